@@ -1,0 +1,32 @@
+// Single-port SRAM wrapper: one read or one whole-word write per cycle.
+module chn_sram_1p_256x32 (
+  input  logic              clk,
+  input  logic              en,
+  input  logic              wr,        // 1: write, 0: read
+  input  logic [7:0] addr,
+  input  logic [31:0] wr_data,
+  output logic [31:0]       rd_data    // valid the cycle after a read
+);
+
+  // Delay trim tied to 1 and BIST off, as the datasheet asks
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (en & wr),
+    .A_REN       (en & ~wr),
+    .A_ADDR      (addr),
+    .A_DIN       (wr_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rd_data),
+    .A_BM        ('1),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+endmodule
