@@ -1,0 +1,37 @@
+# LIBRARIES
+# The standard cells come first because the first library sets the units.
+read_liberty {*}$::env(SYNTH_LIBS)
+read_lef {*}$::env(SYNTH_LEFS)
+set_dont_use $::env(SYNTH_DONT_USE)
+set_thread_count $::env(SYNTH_THREADS)
+
+# DESIGN RULES
+# Registers keep their names and stay even where constant or equal, so that the
+# netlist pairs with the RTL register by register at sign-off.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs rst_n
+
+# SOURCES
+set boxes {}
+foreach module $::env(SYNTH_BLACKBOX) {
+  lappend boxes -blackbox $module
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_FILES)
+
+# CONSTRAINTS
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# BUILD
+set out $::env(SYNTH_OUT)
+file mkdir $out
+synthesize -stages $out/stages
+
+# REPORTS
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+
+write_netlist $out/$::env(SYNTH_TOP).v

@@ -1,0 +1,70 @@
+# SYNTHESIS
+GATESYN ?= gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Liberty and LEF of the standard cells first, macros last: the first library sets the units.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# $(call synthesize,TOP,FILES,SDC,OUT,BLACKBOXES,LIBS,LEFS)
+define synthesize
+	mkdir -p $(4)
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_OUT='$(4)' SYNTH_BLACKBOX='$(5)' SYNTH_LIBS='$(6)' SYNTH_LEFS='$(7)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(4)/synth.log
+endef
+
+# REFERENCE FOR EQUIVALENCE
+# $(call reference,TOP,FILES,OUT,LIBS,REMOVED_PORTS)
+define reference
+	mkdir -p $(3)
+	$(GATESYN) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach port,$(5),--remove-port $(port)) \
+	  --threads $(THREADS) --findings $(3)/ref.findings -o $(3)/ref.v $(2) > $(3)/ref.log 2>&1 \
+	  || { tail -20 $(3)/ref.log; exit 1; }
+endef
+
+# PLACE AND ROUTE
+# The stock flow runs on laypnr, which takes OpenROAD's commands and Tcl.
+LAYPNR ?= /usr/local/bin/laypnr
+PNR_RUN = $(LAYPNR) -no_init -threads $(THREADS) -exit
+# The tree builder spends skew on timing unless -max_skew bounds it; the port
+# registers must stay within 300 ps of the mean. The arguments replace the
+# flow's own, so the cluster size that the kit's fanout limit needs is repeated.
+CTS_MAX_SKEW ?= 0.2
+ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) \
+  CTS_ARGS='-sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets -max_skew $(CTS_MAX_SKEW)'
+
+# EQUIVALENCE
+EQCHECK ?= eqcheck
+
+# $(call equivalence,DIR,TOP,LIBS,CONSTANTS)
+# The job runs in the real folder, because eqcheck refuses paths through links.
+define equivalence
+	cd $$(realpath $(1)) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {$(4)}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > job.yaml && $(EQCHECK) --config job.yaml > result.txt 2>&1; status=$$?; \
+	tail -5 result.txt; exit $$status
+endef
+
+# SIMULATION
+POPPY ?= poppy
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
