@@ -1,0 +1,179 @@
+THREADS := 8
+PYTHON ?= python3
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+include tools/tools.mk
+
+.PHONY: all ci signoff test synth-slice synth-top slice-floorplan slice-global-place slice-place \
+        slice-checks slice-equivalence early-slice early-top bench-slice bench-top clean-slice slice-image slice-cts
+all: slice-place
+
+.DELETE_ON_ERROR:
+FORCE:
+
+# KIT VIEWS
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLICE_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+sram_lefs = $(foreach sram,$(1),$(SRAM_DIR)/lef/$(sram).lef)
+sram_slow = $(foreach sram,$(1),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# A file list is kept beside each netlist and rewritten only when it changes,
+# so that a netlist from another list is rebuilt.
+define file_list
+	mkdir -p $(dir $@)
+	echo '$(1)' > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# SLICE SYNTHESIS
+SLICE := build/chn_slice
+SLICE_RESULTS := $(abspath $(SLICE))/orfs/results
+SLICE_FILES ?= $(call design_files,designs/chn_slice.json)
+SLICE_LIBS := $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS))
+SLICE_LEFS := $(CELL_LEFS) $(call sram_lefs,$(SLICE_SRAMS))
+SLICE_NETLIST := $(SLICE)/synth/chn_slice.v
+
+synth-slice: $(SLICE_NETLIST)
+$(SLICE)/synth/files.txt: FORCE
+	$(call file_list,$(SLICE_FILES))
+$(SLICE_NETLIST): $(SLICE)/synth/files.txt $(SLICE_FILES) constraints/chn_slice_func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,chn_slice,$(SLICE_FILES),constraints/chn_slice_func.sdc,$(SLICE)/synth,,$(SLICE_LIBS),$(SLICE_LEFS))
+
+# TOP SYNTHESIS
+# The slice stays a black box; its timing view is read once the slice has one.
+TOP := build/chn_top
+TOP_FILES ?= $(call design_files,design.json)
+TOP_SLICE_VIEW := $(firstword $(wildcard $(TOP)/slice_views/chn_slice_slow.lib $(SLICE)/views/chn_slice_slow.lib))
+TOP_LIBS := $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS) $(TOP_SRAMS)) $(TOP_SLICE_VIEW)
+TOP_LEFS := $(CELL_LEFS) $(call sram_lefs,$(SLICE_SRAMS) $(TOP_SRAMS))
+TOP_NETLIST := $(TOP)/synth/chn_top.v
+
+synth-top: $(TOP_NETLIST)
+$(TOP)/synth/files.txt: FORCE
+	$(call file_list,$(TOP_FILES) $(TOP_SLICE_VIEW))
+$(TOP_NETLIST): $(TOP)/synth/files.txt $(TOP_FILES) constraints/chn_top_func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,chn_top,$(TOP_FILES),constraints/chn_top_func.sdc,$(TOP)/synth,chn_slice,$(TOP_LIBS),$(TOP_LEFS))
+
+# SLICE FLOORPLAN
+SLICE_FLOORPLAN := $(SLICE)/floorplan/floorplan.mk
+
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_FLOORPLAN): $(SLICE_NETLIST) flow/floorplan/slice_floorplan.py
+	$(PYTHON) flow/floorplan/slice_floorplan.py --netlist $(SLICE_NETLIST) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(SLICE_SRAMS)) --out $(SLICE)/floorplan
+
+# SLICE FLOW
+# The stock flow runs stage by stage; each rule restarts it at the first stage
+# whose inputs changed, and keeps the database, DEF and reports of the stage.
+SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/chn_slice/config.mk \
+  WORK_HOME=$(abspath $(SLICE))/orfs \
+  RESULTS_DIR=$(SLICE_RESULTS) \
+  LOG_DIR=$(abspath $(SLICE))/orfs/logs \
+  REPORTS_DIR=$(abspath $(SLICE))/orfs/reports \
+  OBJECTS_DIR=$(abspath $(SLICE))/orfs/objects \
+  NUM_CORES=$(THREADS) $(ORFS_TOOLS)
+slice_views = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+  STAGE=$(1) STAGE_OUT=$(abspath $(SLICE))/$(2) STAGE_SDC=$(CURDIR)/constraints/chn_slice_func.sdc > /dev/null
+
+SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_FLOORPLAN) flow/chn_slice/config.mk \
+  constraints/chn_slice_flow.sdc constraints/chn_slice_func.sdc \
+  flow/chn_slice/floorplan.tcl flow/chn_slice/tracks.tcl flow/chn_slice/fastroute.tcl \
+  flow/chn_slice/pdn.tcl flow/chn_slice/rows.tcl flow/chn_slice/post_floorplan.tcl \
+  flow/chn_slice/sram_registers.tcl flow/scripts/scan_swap.tcl
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_FLOORPLAN_INPUTS)
+	rm -rf $(SLICE)/orfs && mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp constraints/chn_slice_flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_FLOW) do-1_synth do-floorplan
+	$(call slice_views,2_floorplan,2_floorplan)
+
+slice-global-place: $(SLICE_RESULTS)/3_3_place_gp.odb
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call slice_views,3_3_place_gp,3_3_place_gp)
+
+slice-place: $(SLICE_RESULTS)/3_place.odb
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call slice_views,3_place,3_place)
+	cat $(SLICE)/3_place/summary.txt
+
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/scripts/post_cts.tcl tools/tools.mk
+	$(SLICE_FLOW) do-cts
+	$(call slice_views,4_cts,4_cts)
+	cat $(SLICE)/4_cts/summary.txt
+
+# The picture in runs/img is made here and reduced to a small palette.
+slice-image: $(SLICE_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(SLICE_LEFS)' IMAGE_DEF=$(SLICE)/3_place/chn_slice.def \
+	  IMAGE_PNG=$(SLICE)/3_place/chn_slice.png IMAGE_WIDTH=640 \
+	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(SLICE)/3_place/image.log 2>&1
+	convert $(SLICE)/3_place/chn_slice.png -colors 32 PNG8:runs/img/chn_slice_place.png
+
+clean-slice:
+	rm -rf $(SLICE)/orfs $(SLICE)/floorplan $(SLICE)/2_floorplan $(SLICE)/3_3_place_gp $(SLICE)/3_place $(SLICE)/equivalence
+
+# SLICE CHECKS
+slice-checks: $(SLICE_RESULTS)/3_place.odb
+	$(PYTHON) checks/floorplan_check.py --def $(SLICE)/3_place/chn_slice.def \
+	  --floorplan $(SLICE)/floorplan/floorplan.json --config flow/chn_slice/config.mk \
+	  --lef $(SLICE_LEFS) --reports $(SLICE)/3_place
+
+# SLICE EQUIVALENCE
+# The placed netlist holds scan, so its scan outputs are removed on both sides
+# and scan_en is held at 0.
+SLICE_EQUIVALENCE := $(SLICE)/equivalence
+slice-equivalence: $(SLICE_RESULTS)/3_place.odb
+	rm -rf $(SLICE_EQUIVALENCE) && mkdir -p $(SLICE_EQUIVALENCE)/in
+	$(call reference,chn_slice,$(SLICE_FILES),$(SLICE_EQUIVALENCE)/in,$(SLICE_LIBS),scan_out)
+	$(PYTHON) flow/scripts/remove_ports.py $(SLICE)/3_place/chn_slice.v $(SLICE_EQUIVALENCE)/in/net.v \
+	  --ports scan_out
+	cp -r $(SLICE)/synth/stages $(SLICE_EQUIVALENCE)/in/stages
+	$(call equivalence,$(SLICE_EQUIVALENCE),chn_slice,$(SLICE_LIBS),scan_en: 0)
+
+# EARLY SIGN-OFF
+early-slice: $(SLICE_RESULTS)/3_place.odb
+	signoff run signoff/chn_slice.toml --early $(SLICE)/3_place/chn_slice.def
+
+# The top is judged on its placed DEF once its own flow has one.
+TOP_EARLY = $(firstword $(wildcard $(TOP)/place/chn_top.def) $(TOP_NETLIST))
+early-top: $(TOP_NETLIST)
+	signoff run signoff/chn_top.toml --early $(TOP_EARLY)
+
+# BENCH AND MODEL
+bench-slice:
+	signoff run signoff/chn_slice.toml --only lock,design,bench
+
+bench-top:
+	signoff run signoff/chn_top.toml --only lock,design,bench
+
+# pytest exits 5 when it collects nothing, which fails here as any other code.
+test:
+	$(PYTHON) -m pytest -q tests/
+
+# CI
+# Every step runs, and the target fails at the end if any of them failed.
+CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top
+ci:
+	@failed=""; for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
+
+# SIGN-OFF
+# Runs what exists so far: the slice through placement, and the full command on both levels.
+signoff: slice-place synth-top
+	signoff run signoff/chn_slice.toml
+	signoff run signoff/chn_top.toml
+
+-include flow/chn_top/rules.mk

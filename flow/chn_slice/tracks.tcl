@@ -1,0 +1,8 @@
+# ROUTING TRACKS
+# Tracks on the cells' own grid: 0.48 um across and 0.42 um along the rows.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# TopMetal1 carries only the supply stripes; TopMetal2 gets no tracks.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28

@@ -1,0 +1,53 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  error "scan_en has no net"
+}
+
+# SWAP
+# A twin has more pins than the plain flop, so it is made anew under the old
+# name and takes over the connections, with SCE on scan_en. SCD stays open
+# until the chains are stitched. The power grid, which comes later, joins
+# the new cells to the supplies.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $twins $master]} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
+  foreach {pin net} $connections {
+    [$twin findITerm $pin] connect $net
+  }
+  [$twin findITerm SCE] connect $scan_enable
+  incr swapped
+}
+
+set remaining 0
+foreach inst [$block getInsts] {
+  if {[dict exists $twins [[$inst getMaster] getName]]} {
+    incr remaining
+  }
+}
+if {$remaining || !$swapped} {
+  error "scan swap left $remaining plain flip-flops and swapped $swapped"
+}
+puts "Scan swap: $swapped flip-flops replaced by their scan twins"

@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for
+setup and at the fast corner for hold, with the functional mode's sign-off
+SDC. Before the clock tree, clocks are ideal and hold is not yet repaired.
+Area is that of the standard cells. The picture of the placed slice,
+``img/chn_slice_place.png``, is made by ``make slice-image``.
+
+================================== ============== ========= ======== ========= ========= ===== ==============
+run                                stage          WNS       TNS      hold      overflow  DRC   area
+================================== ============== ========= ======== ========= ========= ===== ==============
+2026-12-25-slice-grid              floorplan      not timed not run  not run   not run   n/a   stand-in
+2026-12-25-slice-pin-registers     placement      +1.088 ns 0        -0.247 ns not run   n/a   300,621 um2
+  (partial blockage, before)
+2026-12-25-slice-pin-registers     placement      +1.106 ns 0        -0.240 ns not run   n/a   300,657 um2
+  (exclusive regions, after)
+2026-12-25-slice-place             placement      +1.053 ns 0        -0.240 ns not run   n/a   300,544 um2
+2026-12-25-slice-cts               clock tree     +1.204 ns 0        +0.100 ns not run   n/a   not counted
+  (skew unbounded, before)
+2026-12-25-slice-cts               clock tree     +1.193 ns 0        +0.101 ns not run   n/a   not counted
+  (skew at most 0.2 ns, after)
+================================== ============== ========= ======== ========= ========= ===== ==============
