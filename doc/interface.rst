@@ -1,0 +1,437 @@
+Ophelia-CHN interface specification
+===================================
+
+``chn_top`` is seen through four interfaces: the sample inputs of the four
+beams, the merged output stream, the AXI4-Lite slave with its interrupt, and
+the scan ports. Everything below is observable at these ports or in the
+registers, and is what the testbench checks. The arithmetic of the results
+is given in the design specification.
+
+Ports of chn_top
+----------------
+
+All ports are timed to ``clk`` unless the table says ``axi_clk``.
+
+=================== ===== ======= ================================================
+port                dir   width   function
+=================== ===== ======= ================================================
+clk                 in    1       core clock, 115 MHz
+axi_clk             in    1       AXI clock, clk / 2, rising edges aligned
+rst_n               in    1       core reset, asynchronous, active low
+axi_rst_n           in    1       AXI reset, asynchronous, active low
+smp<b>_valid        in    1       sample strobe of beam b (0..3)
+smp<b>_i, smp<b>_q  in    12      sample of beam b, signed
+out_data            out   32      {Q[15:0], I[15:0]} after gain
+out_tag             out   8       {beam[1:0], channel[5:0]}
+out_valid           out   1       output word valid
+out_ready           in    1       downstream ready
+s_axi_awaddr        in    12      AXI4-Lite write address (axi_clk)
+s_axi_awvalid       in    1
+s_axi_awready       out   1
+s_axi_wdata         in    32
+s_axi_wstrb         in    4       ignored: every write is a whole word
+s_axi_wvalid        in    1
+s_axi_wready        out   1
+s_axi_bresp         out   2       OKAY (0) or SLVERR (2)
+s_axi_bvalid        out   1
+s_axi_bready        in    1
+s_axi_araddr        in    12
+s_axi_arvalid       in    1
+s_axi_arready       out   1
+s_axi_rdata         out   32
+s_axi_rresp         out   2
+s_axi_rvalid        out   1
+s_axi_rready        in    1
+irq                 out   1       interrupt, level, axi_clk
+scan_en             in    1       scan shift enable
+test_mode           in    1       test mode: reset synchronisers bypassed
+scan_in             in    5       scan chain inputs (chain 4: axi_clk registers)
+scan_out            out   5       scan chain outputs
+=================== ===== ======= ================================================
+
+Samples
+-------
+
+A sample is taken at a rising edge of ``clk`` where ``smp<b>_valid`` is high,
+with ``smp<b>_i`` and ``smp<b>_q`` valid in the same cycle. A beam delivers at
+most one sample every 6 cycles. The input has no ready: it never waits, and a
+frame that does not fit is dropped whole and counted (see Events, counters
+and interrupt).
+
+A beam counts samples into frames of 64 from the first sample that it takes
+after BEAM_EN[b] is set, or after the core leaves reset with BEAM_EN[b] set.
+Strobes are ignored while the core is in reset, while BEAM_EN[b] is clear,
+and while a new enable waits for the slice to become idle. Counting starts
+at most 4 clk cycles after the core leaves reset with BEAM_EN[b] set, or
+after the BVALID of the write that sets BEAM_EN[b] while the slice is idle.
+Strobes before the core leaves reset or before that BVALID are never taken.
+Those in the 4 cycles between may or may not be, so the testbench finds
+frame 0 from the data.
+
+Merged output
+-------------
+
+A word is transferred at a rising edge of ``clk`` where ``out_valid`` and
+``out_ready`` are both high.
+
+* Once ``out_valid`` is high it stays high, with ``out_data`` and ``out_tag``
+  unchanged, until the word is transferred. None of the three depends on
+  ``out_ready`` in the same cycle.
+* ``out_valid`` is low from the assertion of ``rst_n`` until a frame is
+  ready after the core leaves reset. No word of a frame that was in flight
+  at a core reset appears afterwards.
+* The words of one frame come together, channels 0 to 63 in order, all with
+  the same beam in ``out_tag``. ``out_valid`` may drop between words.
+* Beams are served in turn, 0, 1, 2, 3, one whole frame per turn, and a beam
+  with no finished frame is passed over at once. Beams are not aligned frame
+  by frame.
+* Frames of one beam come in frame order. A frame is missing only if it was
+  dropped at the input by an overrun.
+* A flagged frame is delivered like any other. It is marked only by the
+  FLAGGED event.
+
+Each word is ``part * gain[{beam, channel}]``, rounded and saturated to 16
+bits, as the design specification gives. A word whose gain check fails twice
+is delivered as computed and counted (GAIN_ERROR).
+
+While ``out_ready`` is low the output stops. Each slice keeps up to 8
+finished or open frames in its FFT buffers and the complete frames behind
+them in its branch store. When those are full, the slice drops whole input
+frames and counts them as overruns. No word is lost or repeated at the
+output, and the order above holds when the output resumes.
+
+AXI4-Lite slave
+---------------
+
+Transactions
+~~~~~~~~~~~~
+
+* The slave takes one transaction at a time. It takes the next only after
+  the previous response has been transferred (BVALID and BREADY, or RVALID
+  and RREADY).
+* A write is taken when AWVALID and WVALID are both high. AWREADY and
+  WREADY then rise together for one cycle. A read is taken when ARVALID is
+  high, with ARREADY high for one cycle.
+* When a write and a read are both presented, the write goes first, so a read
+  of the same address returns the new value.
+* BVALID and RVALID stay high, with their response and data, until taken.
+* WSTRB is ignored and every write is a whole word. The two low address bits
+  are ignored.
+* An unmapped address answers SLVERR, and a read of it returns 0. The slave
+  answers it itself, whatever the state of the core.
+* A write to a read-only register is ignored and answers OKAY. A read of
+  INJECT returns 0. Unused bits read 0 and are ignored on writes.
+
+Hold-offs
+~~~~~~~~~
+
+Some accesses are held off: their READY signals stay low until the condition
+ends, and the access is then taken and answered normally.
+
+================================================ =======================================
+access                                           held off while
+================================================ =======================================
+any register marked core, COEF_SHADOW, GAIN      the core is in reset, and for up to 3
+                                                 axi_clk cycles after it leaves reset
+reads and writes of COEF_SHADOW, writes of COEF  SWAP_PENDING is 1
+every access                                     the AXI domain is in reset
+================================================ =======================================
+
+A write that is held off also holds a read presented with it or after it,
+because writes go first. A read that is held off does not hold a write.
+
+Latency
+~~~~~~~
+
+Registers marked axi answer in the cycle after the transfer is taken.
+Registers marked core and COEF_SHADOW answer a few cycles later, through the
+handover. A GAIN access also waits for a cycle in which the merger does not
+read the gain table, which can take until the end of the frame being
+delivered. A GAIN write waits in addition until every word that read the old
+gain has been presented, so while ``out_ready`` is held low its response can
+wait for the output to move.
+
+Register map
+------------
+
+Byte addresses on 12 bits; every register is one 32-bit word, and the two low
+address bits are ignored. Registers marked core live in the ``clk`` domain and
+are reached through the handover; the others live in the ``axi_clk`` domain.
+
+====== ================ ====== ====== ==============================================
+offset name             access domain fields
+====== ================ ====== ====== ==============================================
+0x000  CTRL             RW     axi    [3:0] BEAM_EN, one bit per beam
+0x004  COEF             RW     axi    read: [0] SET_SEL (selected set), [1] SWAP_PENDING;
+                                      write: [8] = 1 requests a swap
+0x00C  IRQ_STATUS       R/W1C  core   sticky events: [0] RECOMPUTE, [1] FLAGGED,
+                                      [2] OVERRUN, [3] SATURATE, [4] GAIN_ERROR
+0x010  IRQ_ENABLE       RW     axi    [4:0] enables of the IRQ_STATUS bits
+0x014  INJECT           W      core   pulses: [3:0] filter error of beam b,
+                                      [7:4] FFT error, [11:8] double error,
+                                      [12] gain error once, [13] gain error twice;
+                                      reads 0
+0x018  STATUS           R      core   [3:0] beam idle, [7:4] beam drained, [8] set in use
+0x020  GAIN_ERR_COUNT   R      core   [15:0] words delivered after two gain mismatches
+0x100  BEAM<b> counters R      core   0x100 + 16*b: RECOMPUTE_COUNT, +4 FLAGGED_COUNT,
+                                      +8 OVERRUN_COUNT, +12 SATURATE_COUNT; 16 bits each,
+                                      saturating, cleared by the core reset
+0x400  COEF_SHADOW[w]   RW     core   0x400 + 4*w, w in 0..255: word w of the shadow set
+0x800  GAIN[i]          RW     core   0x800 + 4*i, i = {beam, channel}: [15:0] gain
+====== ================ ====== ====== ==============================================
+
+Any other address answers SLVERR, and reads return 0.
+
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, registered
+on ``axi_clk``.
+
+Coefficient sets and gains
+--------------------------
+
+The shadow set is the set not in use (STATUS[8] inverted), and COEF_SHADOW
+reads and writes it. A swap makes the shadow set the set in use:
+
+#. Write the 256 words of COEF_SHADOW.
+#. Write COEF with bit 8 set. SET_SEL flips and SWAP_PENDING reads 1.
+#. The slices finish every frame they have started, with the old set, and
+   the new set takes effect at the start of a coefficient period.
+   SWAP_PENDING then reads 0 and STATUS[8] equals SET_SEL.
+
+Every frame uses one set, the one it was filtered with, and across a swap a
+beam's frames move from the old set to the new one only once. Input frames
+complete during the swap wait and use the new set. A swap costs no sample
+when swaps are as far apart as the design specification's frame and slot
+schedule requires. Otherwise frames can be dropped and counted as overruns.
+
+Neither the coefficient SRAMs nor the gain SRAM is cleared by a reset. After
+power-up, software writes a coefficient set, swaps, and writes the gain table
+before it sets any BEAM_EN bit. Results of frames filtered before then are
+undefined.
+
+Events, counters and interrupt
+------------------------------
+
+============== ============================================== ===================== ==============
+event          one count per                                  counter               sticky bit
+============== ============================================== ===================== ==============
+recompute      frame recomputed after its first error         RECOMPUTE_COUNT       IRQ_STATUS[0]
+flagged        frame whose recompute also failed              FLAGGED_COUNT         IRQ_STATUS[1]
+overrun        input frame dropped                            OVERRUN_COUNT         IRQ_STATUS[2]
+saturate       cycle in which a rounding of the slice         SATURATE_COUNT        IRQ_STATUS[3]
+               saturated
+gain error     word delivered after two gain mismatches       GAIN_ERR_COUNT        IRQ_STATUS[4]
+============== ============================================== ===================== ==============
+
+* The first four events are counted per beam, the gain error for all beams
+  together. Counters are 16 bits, stop at 0xFFFF, are not cleared by reading, and
+  are cleared only by the core reset.
+* The two results of a butterfly, and a filter and an FFT rounding in the
+  same cycle, count as one saturation. SATURATE_COUNT therefore lies between
+  1 and the number of saturated roundings whenever any rounding saturates.
+  Roundings of a recompute count too.
+* A single gain mismatch, which the repeat corrects, is neither counted nor
+  an event.
+* An IRQ_STATUS bit is set by its event on any beam and stays set until a
+  write of 1 to it clears it. Events on several beams in one cycle set it
+  once and count on each beam.
+* ``irq`` follows IRQ_STATUS and IRQ_ENABLE at the next ``axi_clk`` edge.
+
+Error injection
+---------------
+
+A write to INJECT produces one-cycle pulses in the core domain when the core
+executes it. The pulses reach the slices and the merger within 4 clk cycles
+after the write's BVALID rises.
+
+======== ================================================================
+bits     effect on beam b (bit b of the field)
+======== ================================================================
+[3:0]    filter error in the next frame of beam b whose filtering starts
+         after the pulse arrives: one recompute
+[7:4]    FFT error in the next first transform of beam b that starts after
+         the pulse arrives: one recompute
+[11:8]   error in both the first computation and the recompute of the next
+         frame of beam b to be filtered: one recompute, then the frame is
+         flagged
+[12]     the next word's gain multiply fails once and its repeat passes:
+         no event
+[13]     the next word's gain multiply and its repeat both fail: the word
+         is delivered as computed and counted as a gain error
+======== ================================================================
+
+A frame whose filtering has started when the pulse arrives is never affected.
+An error armed on a beam that is disabled or idle waits for its next frame.
+A second pulse of the same kind before the first is used arms nothing more.
+A core reset clears every armed error.
+
+Resets
+------
+
+Both resets are asynchronous on assertion and are released through a
+two-stage synchroniser in their own domain. The core leaves reset on the
+second rising edge of ``clk`` after ``rst_n`` rises, and the AXI domain on
+the second rising edge of ``axi_clk`` after ``axi_rst_n`` rises.
+
+========================= ================================= =================================
+state                     rst_n alone                       axi_rst_n alone
+========================= ================================= =================================
+slices, merger, frames    cleared, every frame in flight    kept. BEAM_EN clears, so the
+in flight                 is lost                           slices stop taking samples and
+                                                            finish their started frames
+IRQ_STATUS, counters,     cleared                           kept
+armed injections
+CTRL, IRQ_ENABLE          kept                              cleared
+``irq``                   falls, as IRQ_STATUS clears       low
+set in use, SET_SEL       the set in use takes SET_SEL, so  SET_SEL takes the set in use, so
+                          a pending swap completes at once  a pending swap is completed or
+                                                            cancelled (free) and none starts
+AXI transaction in        an accepted core-domain access    dropped without a response; a
+progress                  not yet answered ends with        core-domain write may or may not
+                          SLVERR and RDATA 0, exactly once. have taken effect
+                          A write may or may not have taken
+                          effect. AXI-domain registers
+                          keep working
+coefficient and gain      kept                              kept
+SRAMs
+========================= ================================= =================================
+
+Both resets together set every register to its reset value, with SET_SEL and
+the set in use both 0. No port takes a transfer while the logic behind it is
+in reset:
+
+* Samples are ignored during a core reset and are not counted.
+* ``out_valid`` is low during a core reset.
+* AWREADY, WREADY and ARREADY stay low for every address during an AXI reset,
+  and for core-domain addresses during a core reset (see Hold-offs). BVALID
+  and RVALID are low during an AXI reset.
+
+An access presented in the first cycle after either reset ends is taken as
+soon as the hold-off ends and is answered normally.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+============= ======================== ==========
+reset         minimum low time         in ns
+============= ======================== ==========
+``rst_n``     4 cycles of ``clk``      34.8
+``axi_rst_n`` 2 cycles of ``axi_clk``  34.8
+============= ======================== ==========
+
+Every register of the domain in reset is cleared asynchronously at the
+assertion, so no pipeline, buffer or handshake of that domain needs a clock
+edge to clear, and the synchroniser keeps the domain in reset for two edges
+after the release. The length is set by what must be loaded at clock edges
+while a reset lasts:
+
+* During a core reset, the core's copy of the AXI request toggle and the set
+  in use are loaded on ``clk``, and the AXI side's copy of the acknowledge
+  toggle on ``axi_clk``.
+* During an AXI reset, SET_SEL and the AXI side's copy of the acknowledge are
+  loaded on ``axi_clk``, and the core's copy of the request is loaded and any
+  core-side access is abandoned on ``clk``.
+
+Each load needs one edge that falls clear of the recovery window of the
+asynchronous assertion. Both minimum lengths span two rising edges of
+``axi_clk`` and four of ``clk`` at any phase, so at least one ``axi_clk``
+edge and three ``clk`` edges lie a full ``clk`` cycle after the assertion.
+The AXI side also records a core reset at its assertion and keeps the record
+until it has seen the core out of reset between transactions, so even a
+minimum-length core reset ends an open access with SLVERR.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the order is free, either outcome is correct.
+
+===================================== ======================================================
+case                                  outcome
+===================================== ======================================================
+AXI write and read of one address     The write goes first and the read returns the new
+presented in one cycle                value.
+AXI write and merger read of the      The merger reads first. The AXI access waits for a
+gain SRAM                             free cycle, and no new frame starts while it waits.
+                                      A word whose ``out_valid`` first rises after the
+                                      write's BVALID uses the new gain. Earlier words may
+                                      use either value.
+AXI access to COEF_SHADOW and the     They never meet. The broadcast reads only the set in
+broadcast                             use, and COEF_SHADOW accesses are held off while the
+                                      sets change roles.
+swap request and coefficient writes   From the request until the swap takes effect, reads
+                                      and writes of COEF_SHADOW and writes of COEF
+                                      (including a second swap request) are held off.
+                                      SWAP_PENDING reads 1 meanwhile.
+swap and a recompute                  The swap waits until every started frame, including
+                                      its recompute, has passed or been flagged. The
+                                      recompute uses the old set.
+error injection and a frame in        The error goes to the next frame that starts after
+flight                                the pulse arrives. A frame already started is never
+                                      affected.
+write of 1 to IRQ_STATUS and a new    The event wins and the bit stays set.
+event in the same cycle
+counter read and an increment in the  The read returns the value before or after the
+same cycle                            increment (free).
+core reset and an accepted AXI        A core-domain access not yet answered ends with
+access                                SLVERR and RDATA 0, exactly once. Whether a write took
+                                      effect is free. An AXI-domain access is answered
+                                      normally.
+AXI reset and an accepted AXI access  No response. Whether a core-domain write took effect
+                                      is free.
+core reset and a pending swap         The set in use takes SET_SEL at once.
+AXI reset and a pending swap          SET_SEL takes the set in use. Whether the swap took
+                                      effect is free, and SWAP_PENDING reads 0 afterwards.
+BEAM_EN cleared with frames in        The partial input frame is discarded. Complete frames
+flight                                are filtered, recomputes run, and every started frame
+                                      is delivered.
+BEAM_EN set while the slice is busy   The enable takes effect, and the frame count
+                                      restarts, only when the slice is idle.
+``out_ready`` low and new input       The output stops without loss. Once a beam's buffers
+                                      are full its input frames are dropped whole and
+                                      counted as overruns, and no frame that an open frame
+                                      still needs is overwritten.
+===================================== ======================================================
+
+Ports of chn_slice
+------------------
+
+=================== ===== ======= ================================================
+port                dir   width   function
+=================== ===== ======= ================================================
+clk                 in    1       core clock
+rst_n               in    1       synchronised core reset from the top, active low
+smp_valid           in    1       sample strobe
+smp_i, smp_q        in    12      sample, signed
+coef_data           in    32      coefficient word {tap_hi, tap_lo}
+coef_res            in    4       {r(tap_hi), r(tap_lo)}
+coef_first          in    1       high on word 0
+chan_data           out   32      FFT word {rQ, rI, Q[13:0], I[13:0]}
+chan_index          out   6       channel of chan_data
+chan_flag           out   1       the frame was flagged
+chan_valid          out   1       word valid
+chan_ready          in    1       word taken
+cfg_enable          in    1       beam enable (level)
+cfg_hold            in    1       drain: start no new frame (level)
+cfg_inject          in    3       error injection pulses: filter, FFT, double
+sts_idle            out   1       the slice holds no frame
+sts_drained         out   1       every started frame has passed or is flagged
+sts_recompute       out   1       pulse: a frame is recomputed
+sts_flagged         out   1       pulse: a frame is flagged
+sts_overrun         out   1       pulse: an input frame was dropped
+sts_saturate        out   1       pulse: a rounding saturated
+scan_en             in    1
+test_mode           in    1
+scan_in             in    4
+scan_out            out   4
+=================== ===== ======= ================================================
+
+* ``rst_n`` asserts asynchronously and is released on a ``clk`` edge, as a
+  timed input.
+* The coefficient words arrive one per cycle (two with ``LANES = 1``), five
+  edges after the top's address register, and ``coef_first`` marks word 0.
+* A word moves on ``chan_*`` at a rising edge where ``chan_valid`` and
+  ``chan_ready`` are both high. ``chan_valid`` rises for word 0 only when the
+  whole frame may be sent, and ``chan_flag`` is constant over a frame.
+* ``cfg_enable`` and ``cfg_hold`` are levels, ``cfg_inject`` is a one-cycle
+  pulse per injection. ``sts_idle`` and ``sts_drained`` are levels, and each
+  other ``sts_`` output is a one-cycle pulse per event.
