@@ -52,14 +52,28 @@
   "bench": {
     "top": "chn_top_tb",
     "files": [
+      "tb/chn_ref_pkg.sv",
+      "tb/chn_scoreboard_pkg.sv",
       "tb/chn_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/golden"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=golden",
+      "+test=events",
+      "+test=gain",
+      "+test=beams",
+      "+test=backlog",
+      "+test=swap",
+      "+test=saturate",
+      "+test=resets",
+      "+test=reset_sweep"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/chn_model.py",
@@ -67,7 +81,8 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "chn_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -40,15 +40,29 @@
       "rtl/chn_coef_store.sv",
       "rtl/chn_merger.sv",
       "rtl/chn_top.sv",
+      "tb/chn_ref_pkg.sv",
+      "tb/chn_scoreboard_pkg.sv",
       "tb/chn_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/golden"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=golden",
+      "+test=events",
+      "+test=gain",
+      "+test=beams",
+      "+test=backlog",
+      "+test=swap",
+      "+test=saturate",
+      "+test=resets",
+      "+test=reset_sweep"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/chn_model.py",

@@ -1,0 +1,159 @@
+Testbench of chn_top
+====================
+
+The top-level testbench drives ``chn_top`` through its ports only and checks
+every word on ``out_*`` against a bit-exact reference. Both are written from
+the design specification and the interface specification, without reference
+to the RTL. The slice is tested where it stands, as ``u_slice0`` under the
+same testbench.
+
+=========================== ==========================================================
+file                        contents
+=========================== ==========================================================
+tb/chn_ref_pkg.sv           filter, FFT, rounding, saturation and gain arithmetic
+tb/chn_scoreboard_pkg.sv    record of the stimulus, frame matching and frame order rules
+tb/chn_top_tb.sv            clocks, resets, sample streams, AXI master, monitors and runs
+=========================== ==========================================================
+
+How the output is checked
+-------------------------
+
+The testbench keeps every sample that it presents, with its cycle. When 64
+words of a frame have arrived, the scoreboard computes the frame from those
+samples and compares all 64 words. The rules it applies are these:
+
+* The words of one frame come together, channel 0 to 63, all with the same
+  beam in ``out_tag``. Beams are not frame-aligned.
+* Frames of one beam come in frame order. A frame may be missing only when it
+  was dropped by an overrun. Later frames then read the dropped frame as zero,
+  so the data itself tells which frames were dropped. A drop is accepted only
+  while a frame 8 or more frames older was still undelivered when the dropped
+  frame began, and ``OVERRUN_COUNT`` must equal the number of dropped frames.
+* Each frame uses one coefficient set. Across a swap the sets of a beam only
+  move forward, and a frame whose last sample comes more than 16 cycles after
+  the swap request has been answered must use the new set.
+* A word whose ``out_valid`` first rises after the ``BVALID`` of a gain write
+  must use the new gain. Earlier words may use the old or the new gain.
+* After a core reset or an enable, frame 0 starts at the first sample that the
+  slice takes, which is found from the data. Nothing of an epoch that a core
+  reset ended may arrive afterwards.
+* A flagged frame may carry any data. Because a flagged frame shows only in
+  the counters at the top, a frame that does not match is accepted only on a
+  beam that still has an unused double-error injection, once per injection.
+  A word after a double gain mismatch is accepted in the same way, once per
+  injection of ``INJECT[13]``.
+
+The reference was checked against the golden set in ``tests/cases/golden``,
+which the Python model generated independently. The ``golden`` run checks the
+reference and the design against the golden set.
+
+The monitors also check the handshakes:
+
+* ``out_valid``, ``out_tag`` and ``out_data`` hold while ``out_ready`` is low,
+  and do not change in the cycle that ``out_ready`` changes.
+* ``out_valid`` is low while ``rst_n`` is low. ``irq``, ``out_valid`` and the
+  AXI handshake outputs are never unknown after reset.
+* AWREADY and WREADY take a write together, the slave takes one transaction
+  at a time and only after the previous response has been taken, every
+  response belongs to a transaction, and no core register access is taken
+  while ``rst_n`` is low. Nothing is taken or answered while ``axi_rst_n`` is
+  low.
+
+Every run ends by reading all counters, which must equal what the run
+injected and what the scoreboard saw.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME`` and takes ``+seed=N`` (default 1). The
+clock period comes from ``+period_ns``. ``axi_clk`` is made at half that rate
+with aligned rising edges.
+
+============ ============================================================ ======================
+run          what it covers                                               design review
+============ ============================================================ ======================
+workload     4 beams, one sample every 6 cycles, 36 frames. One residue   finding 1
+             error in every slice every 8 frames through INJECT, filter
+             and FFT in turn. ``out_ready`` low 3 cycles in 32. No
+             recompute, flag or interrupt before the first injection
+             (frame 7 of every beam has passed its checks by then).
+             Prints the throughput and lost-sample figures.
+golden       The golden vector set, which the reference and the design    model check
+             must both reproduce.
+events       Filter and FFT errors on all four beams in the same cycle,   finding 2, double
+             then a double error on each beam in turn, ``irq`` rising     mismatch
+             once per flagged frame (only FLAGGED enabled). The core
+             reset is then released on the other phase of ``axi_clk`` and
+             the round is repeated, so the slot-aligned slice events fall
+             on both phases. Every counter equals the number injected.
+gain         One single gain error (no count), three persistent gain      finding 3, gain
+             errors (counted, GAIN_ERROR and ``irq``, the stream goes     updates, back-pressure
+             on), 40 gain writes under traffic, random back-pressure with
+             bursts, write and read in the same cycle, SLVERR addresses,
+             unaligned address, WSTRB ignored, BREADY and RREADY held
+             low.
+beams        Beam 2 disabled throughout, beam 3 starting 6 frames late,   finding 4, second
+             while beams 0 and 1 go on alone. Beam 1 is then disabled in  round (d)
+             traffic and enabled again while its frames are in flight. No
+             sample is lost on the other beams.
+backlog      ``out_ready`` low for 20 frames, beam 3 three frames behind  findings 10 and 4
+             the others, then filter errors on every beam as the output   (overrun), second
+             resumes, so frames are recomputed at the backlog limit.      round (a)
+             Every drop is counted and no wrong frame is delivered.
+swap         A filter error in the frame before a swap under full         finding 6, second
+             traffic, then the next set written at once (held off until   round (b)
+             the swap ends). Three more swaps follow, 8 frames apart,
+             each at another distance after an error. Every frame matches
+             the set it was filtered with and no sample is lost.
+saturate     Beam 0 reaches 8188 + j8188 at the W^8 butterfly of stage 2  finding 8
+             and beam 2 the negative of it. Beam 1 saturates in the
+             filter. The reference saturates the same way, SATURATE_COUNT
+             and ``irq`` show it, and no frame is recomputed.
+resets       Core reset alone in traffic right after an injection (no     finding 5, second
+             replay), AXI-domain registers used during it, a read in the  round (c)
+             first cycle after it. A core register write and read
+             presented during a core reset. AXI reset alone in traffic
+             after an injection (at most one recompute), a read in the
+             first cycle after it. Core reset during an accepted gain
+             read and during a gain write waiting for BVALID, with one
+             SLVERR each. Both resets at their minimum length from a
+             random point, then overlapping.
+reset_sweep  Minimum-length core reset, AXI reset and both together in    finding 5
+             every clk cycle of a gain write and read transfer. Exactly
+             one response comes, or none after an AXI reset, and the
+             register holds the old or the new value.
+============ ============================================================ ======================
+
+Findings 7 and 9 of the design review concern the floorplan and hold timing,
+so no run covers them.
+
+Figures
+-------
+
+The workload run prints two figures that the locked goals read:
+
+* ``frame_cycles``, the mean number of cycles per 256 output words over the
+  steady state, from the delivery of frame 12 to frame 28 on every beam. That
+  window spans two injection periods, so it holds the same recompute load at
+  both ends. The goal is at most 384.
+* ``lost_samples``, the samples presented to an enabled beam that never
+  reached the output as part of a checked frame. The goal is 0.
+
+Known limits
+------------
+
+* The first sample after a core reset or an enable is found from the data,
+  so the bench does not pin the exact cycle at which a slice starts counting.
+* Round-robin fairness is not checked directly. A starved beam shows up as
+  dropped frames, lost samples or a missing frame at the end of the run.
+* SATURATE_COUNT is only held between 1 and the number of saturating
+  roundings, because the specification does not say how several saturations
+  in one cycle are counted.
+* After an AXI reset the armed injection may be counted once or not at all,
+  and after overlapping resets only the agreement of SET_SEL with the set in
+  use is checked.
+* In the RTL runs of sign-off the SRAMs start at zero. Random SRAM contents
+  at start-up (finding 1) are covered by the netlist runs from random starts.
+* An AXI reset during a pending swap is not exercised.
+* The runs use ``LANES = 2``. The frame time and sample spacing follow the
+  package constant, but ``LANES = 1`` has not been run.
