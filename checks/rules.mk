@@ -1,0 +1,139 @@
+# OWN CHECKS
+# Included by the root Makefile, whose kit, netlist and tool variables they use.
+# They read what synthesis and the sign-off runs leave in build/ and rebuild
+# nothing, so a missing input fails the check that needs it.
+CHECKS := build/checks
+SIGNOFF_SLICE := build/signoff/chn_slice
+SIGNOFF_TOP := build/signoff/chn_top
+SLICE_VIEWS ?= $(SLICE)/views
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+OWN_CHECKS := scan-shift x-after-reset butterfly-loop coef-broadcast ir-split current-density \
+  topmetal2 clock-slew flat-timing
+LEVEL_CHECKS := scan-shift-slice scan-shift-top current-density-slice current-density-top \
+  clock-slew-slice clock-slew-top
+.PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS)
+
+# The machine is shared, so the checks' timing runs take three threads.
+$(OWN_CHECKS) $(LEVEL_CHECKS): THREADS = 3
+
+# $(call run_each,TARGETS,WHAT) runs every target and fails at the end if any failed.
+define run_each
+	@failed=""; for target in $(1); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(2) failed:$$failed"; exit 1; fi; echo "$(2) passed"
+endef
+
+# $(call need,VARIABLE) stops the check where tools/tools.mk lacks a command.
+need = $(if $(filter undefined,$(origin $(1))),$(error tools/tools.mk defines no $(1), which this check needs))
+
+own-checks:
+	$(call run_each,$(OWN_CHECKS),own checks)
+
+# SCAN SHIFT
+# Cell models come from the typical Liberty, the clock gate's from checks/.
+SCAN := $(CHECKS)/scan_shift
+SCAN_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SLICE_SRAMS) $(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+SCAN_MODELS := $(SCAN)/cells.v checks/clock_gate.v
+
+scan-shift:
+	$(call run_each,scan-shift-slice scan-shift-top,scan shift)
+
+$(SCAN)/cells.v:
+	$(call need,cell_models)
+	mkdir -p $(SCAN)
+	$(call cell_models,$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib,$@)
+
+scan-shift-slice: $(SCAN)/cells.v
+	$(call need,simulate)
+	$(PYTHON) checks/scan_shift.py prepare --netlist $(SIGNOFF_SLICE)/layout/final.v --top chn_slice \
+	  --liberty $(SCAN_LIBS) --models $(SCAN_MODELS) --out $(SCAN)/chn_slice
+	$(call simulate,scan_tb,$$(cat $(SCAN)/chn_slice/sources.txt),,$(SCAN)/chn_slice/sim.log)
+	$(PYTHON) checks/scan_shift.py judge --out $(SCAN)/chn_slice --log $(SCAN)/chn_slice/sim.log
+
+scan-shift-top: $(SCAN)/cells.v
+	$(call need,simulate)
+	$(PYTHON) checks/scan_shift.py prepare --netlist $(SIGNOFF_TOP)/layout/final.v --top chn_top \
+	  --block-netlist $(SIGNOFF_SLICE)/layout/final.v --liberty $(SCAN_LIBS) --models $(SCAN_MODELS) \
+	  --clocks clk axi_clk --high rst_n axi_rst_n scan_en test_mode --out $(SCAN)/chn_top
+	$(call simulate,scan_tb,$$(cat $(SCAN)/chn_top/sources.txt),,$(SCAN)/chn_top/sim.log)
+	$(PYTHON) checks/scan_shift.py judge --out $(SCAN)/chn_top --log $(SCAN)/chn_top/sim.log
+
+# FOUR-STATE RUN AFTER RESET
+X_RUN := $(CHECKS)/x_after_reset
+SRAM_MODELS := $(foreach sram,$(SLICE_SRAMS) $(TOP_SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+x-after-reset:
+	$(call need,simulate)
+	mkdir -p $(X_RUN)
+	$(call simulate,x_after_reset_tb,$(SRAM_MODELS) checks/clock_gate.v $(TOP_FILES) checks/x_after_reset_tb.sv,FUNCTIONAL,$(X_RUN)/sim.log) \
+	  || { grep -v warning $(X_RUN)/sim.log | tail -20; exit 1; }
+	grep '^XCHECK' $(X_RUN)/sim.log
+	grep -q '^XCHECK PASS$$' $(X_RUN)/sim.log
+
+# LATENCIES
+butterfly-loop:
+	$(PYTHON) checks/butterfly_loop.py --netlist $(SLICE_NETLIST) --liberty $(SLICE_LIBS)
+
+coef-broadcast:
+	$(PYTHON) checks/coef_broadcast.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  --liberty $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS) $(TOP_SRAMS))
+
+# POWER GRID
+ir-split:
+	$(PYTHON) checks/ir_split.py --slice-report $(SIGNOFF_SLICE)/report.json --top-report $(SIGNOFF_TOP)/report.json
+
+current-density:
+	$(call run_each,current-density-slice current-density-top,current density)
+
+current-density-slice:
+	$(PYTHON) checks/current_density.py --level chn_slice --def $(SIGNOFF_SLICE)/layout/final.def \
+	  --currents $(SIGNOFF_SLICE)/ir --tech-lef $(TECH_LEF) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(SLICE_SRAMS)) \
+	  --shell '$(PNR_RUN)' --work $(CHECKS)/current_density/chn_slice
+
+current-density-top:
+	$(PYTHON) checks/current_density.py --level chn_top --def $(SIGNOFF_TOP)/layout/final.def \
+	  --currents $(SIGNOFF_TOP)/ir --tech-lef $(TECH_LEF) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(TOP_SRAMS)) $(SLICE_VIEWS)/chn_slice.lef \
+	  --shell '$(PNR_RUN)' --work $(CHECKS)/current_density/chn_top
+
+# TOPMETAL2
+# The top's GDS must hold the slices' own shapes, so its chn_slice cell may not be empty.
+topmetal2:
+	$(KLAYOUT_PYTHON) checks/topmetal2.py --gds $(SLICE)/final/chn_slice.gds $(TOP)/final/chn_top.gds \
+	  --layer-map $(LAYER_MAP) --merged chn_slice
+
+# CLOCK-PATH SLEW
+# Measured only where an SDC in constraints/ sets set_max_transition
+# -clock_path. Without one, the script says so and the target passes.
+clock-slew:
+	$(call run_each,clock-slew-slice clock-slew-top,clock-path slew)
+
+clock-slew-slice:
+	$(PYTHON) checks/clock_slew.py --constraints constraints --level chn_slice --top chn_slice \
+	  --netlist $(SIGNOFF_SLICE)/layout/final.v --parasitics $(SIGNOFF_SLICE)/parasitics \
+	  --sdc func=constraints/chn_slice_func.sdc shift=constraints/chn_slice_shift.sdc \
+	  --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --shell '$(PNR_RUN)' --work $(CHECKS)/clock_slew/chn_slice
+
+clock-slew-top:
+	$(PYTHON) checks/clock_slew.py --constraints constraints --level chn_top --top chn_top \
+	  --netlist $(SIGNOFF_TOP)/layout/final.v --parasitics $(SIGNOFF_TOP)/parasitics \
+	  --sdc func=constraints/chn_top_func.sdc shift=constraints/chn_top_shift.sdc \
+	  --views '$(SLICE_VIEWS)/chn_slice_{role}.lib' \
+	  --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --shell '$(PNR_RUN)' --work $(CHECKS)/clock_slew/chn_top
+
+# FLAT TIMING
+flat-timing:
+	$(PYTHON) checks/flat_timing.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
+	  --slice-netlist $(SIGNOFF_SLICE)/layout/final.v \
+	  --top-parasitics $(SIGNOFF_TOP)/parasitics --slice-parasitics $(SIGNOFF_SLICE)/parasitics \
+	  --sdc func=constraints/chn_top_func.sdc shift=constraints/chn_top_shift.sdc \
+	  --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --shell '$(PNR_RUN)' --work $(CHECKS)/flat_timing

@@ -1,0 +1,260 @@
+Own checks
+==========
+
+The sign-off command judges timing per level, the electrical limits, the
+layout, the power grid and the decks. A few targets of the specification lie
+outside what it measures, and these are held by short scripts of our own in
+``checks/``. Each has a make target, and ``make own-checks`` runs all nine,
+reports each result and fails if any of them failed. ``make signoff`` runs
+them after the sign-off runs of both levels.
+
+The checks rebuild nothing. They read what synthesis leaves in
+``build/chn_slice/synth`` and ``build/chn_top/synth``, and what the sign-off
+runs leave in ``build/signoff/chn_slice`` and ``build/signoff/chn_top``
+(``layout/final.v``, ``layout/final.def``, ``parasitics/CORNER.spef``,
+``ir/NET.current.csv`` and ``report.json``). A check that cannot run fails:
+a missing file, report section or figure, a line that cannot be read, a tool
+run that does not finish and a result that cannot be decided all end with
+``FAIL`` and a non-zero exit. Work files go to ``build/checks``. The tool
+commands (cell models, the simulator, the layout tools' shell) come from
+``tools/tools.mk``, and timing runs take three threads.
+
+=================== ============================ ============================================ ==========================
+target              script                       limit                                        input
+=================== ============================ ============================================ ==========================
+``scan-shift``      ``scan_shift.py``            every chain shifts out after exactly its     final netlists of both
+                                                 length, every scan flip-flop on a chain      levels
+``x-after-reset``   ``x_after_reset_tb.sv``      no control output unknown at a clock edge    RTL of ``chn_top``
+                                                 once reset has acted
+``butterfly-loop``  ``butterfly_loop.py``        7 clock edges, read address to write-back    synthesized slice
+``coef-broadcast``  ``coef_broadcast.py``        5 clock edges to each slice's coefficient    synthesized top and slice
+                                                 register, equal in all four
+``ir-split``        ``ir_split.py``              slice and top drop together at most 36 mV    both sign-off reports
+                                                 per rail
+``current-density`` ``current_density.py``       the kit's DC current limits                  final DEF and IR currents
+                                                                                              of both levels
+``topmetal2``       ``topmetal2.py``             no shape on TopMetal2                        GDS of both levels
+``clock-slew``      ``clock_slew.py``            the SDC's clock-path slew limit, where one   final netlists and
+                                                 is set                                       parasitics of both levels
+``flat-timing``     ``flat_timing.py``           no negative setup or hold slack, flat        final netlists and
+                                                                                              parasitics of both levels
+=================== ============================ ============================================ ==========================
+
+The 7 and 5 edges are the targets of the design specification (sections FFT
+and Coefficient store and broadcast), and 36 mV is its static drop limit
+(section IR drop budget).
+
+Scan shift
+----------
+
+The chains are first traced in the netlist. From each ``scan_in`` bit the
+trace follows buffers, inverters and delay cells to the next scan input
+(``SCD``), continues from that flip-flop's output, passes the lockup latch
+and ends at a ``scan_out`` bit. At the top it enters each slice at its
+``scan_in`` pin and follows the slice's own netlist to its ``scan_out`` pin,
+so chains 0 to 3 count the flip-flops of all four slices. A fork, a dead end,
+a loop or a chain that ends on another ``scan_out`` bit fails.
+
+The script then writes a testbench, and the simulator runs it in four states
+with cell models written from the typical Liberty, the clock gate model in
+``checks/clock_gate.v`` (the Liberty-derived models leave that cell out) and
+port-only SRAMs, since no SRAM is on a chain. ``scan_en``, ``test_mode`` and
+the resets are held high, ``clk`` and ``axi_clk`` run together at 40 ns, and a
+pattern of random bits and short runs of equal bits is shifted into every
+chain for its length plus 200 cycles. Every flip-flop starts unknown, so the
+first known bit at a ``scan_out`` pin shows the chain's length. The check
+fails unless that length equals the traced one, every later bit equals the
+bit shifted in (inverted where the chain inverts), every scan flip-flop is on
+a chain and every flip-flop has a scan input.
+
+Seen to fail:
+
+* a copy of the routed slice netlist with one ``SCD`` tied low: the trace
+  stops at the flip-flop before it;
+* a copy of the slice netlist with the test enable of the FFT clock gate tied
+  low: chains 0 and 1 emerged after 602 and 587 cycles instead of 558 and
+  559, with 74 and 82 wrong bits.
+
+Four-state run after reset
+--------------------------
+
+``x_after_reset_tb.sv`` runs ``chn_top``'s RTL in the simulator with the
+kit's SRAM models, in which the memories power up unknown. Both resets are
+low from the start for eight ``clk`` cycles. Software then writes the 256
+shadow coefficient words, swaps sets and waits until SWAP_PENDING reads 0,
+writes all 256 gains, enables every interrupt and sets BEAM_EN. The gains
+must be written before a beam is enabled, because the gain SRAM holds unknown
+words until then. All four beams then deliver a sample every six cycles for
+ten frames, with ``out_ready`` low in one cycle in sixteen.
+
+From the third ``axi_clk`` edge inside the reset, every rising edge of
+``clk`` (and so every edge of ``axi_clk``) checks ``out_valid``, ``irq``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid``. The slices' ``chan_valid`` is internal to the top and shows
+through ``out_valid``. The run fails if any check sees an unknown value, or if
+no output word was transferred, since such a run would prove little.
+
+Seen to fail:
+
+* a copy of ``chn_merger.sv`` whose reset leaves ``out_valid`` as it is: 11
+  unknown checks around the reset;
+* a copy of the testbench that skips the gain writes: 2,840 unknown checks
+  on ``out_valid`` and no word transferred.
+
+Butterfly loop
+--------------
+
+The slice's synthesized netlist is read as a graph of nets, in which logic
+costs nothing and a flip-flop, or an SRAM from its address to its read data,
+costs one register stage. The read address registers are those that reach
+``A_ADDR`` of the two FFT SRAMs through logic alone. From the ``A_DOUT`` pins,
+the walk finds the least number of register stages to each ``B_DIN`` pin of
+either SRAM. The loop is that number for the slowest pin, plus the edge at
+which the SRAM captures the read address and the edge at which it captures
+the write. Every write data pin must be reached. The operands' residue bits
+feed only the compare, and reach write data only through control, so they
+are not held to a path of their own.
+
+Seen to fail: a copy of the netlist with one extra flip-flop in front of a
+``B_DIN`` pin gave 8 edges.
+
+Coefficient broadcast
+---------------------
+
+The walk of the butterfly loop runs over the top's synthesized netlist from
+the outputs of the coefficient address register (``u_coef_store.word``) to the
+``coef_`` pins of each slice instance, with the coefficient SRAMs counted as
+one stage. The slice's own netlist then gives the first register behind each
+``coef_`` pin, which adds one edge. All 37 ``coef_`` pins of a slice must
+arrive after the same number of edges, each pin after the same number in all
+four slices, and none after more than 5. The address register must also reach
+the SRAMs' address through logic alone.
+
+Seen to fail: a copy of the top netlist with slice 2's ``coef_first`` taken
+from the launch register, past its flight register, gave 4 edges on that pin
+and 5 on the others.
+
+IR split
+--------
+
+The slice takes 24 mV of the limit and the top 12 mV (design specification,
+section IR drop budget), and their drops add. The script reads the ``ir``
+check of both sign-off reports, takes the drop of each rail from its
+``drop/NET`` item, and adds the two levels rail by rail. It fails when a
+report, its ``ir`` check or a rail's drop is missing, when an item is in
+error, when the two levels analyse different rails, and when a sum exceeds
+36 mV.
+
+Seen to fail: copies of the reports with the top's VDD drop raised to 31 mV
+(37.4 mV in all), with the top's VSS item in error, and with no ``ir`` check.
+
+Current density
+---------------
+
+Sign-off writes the current of every grid segment and via of each supply net
+to ``ir/NET.current.csv`` and does not judge it. ``grid_shapes.tcl`` reads the
+final DEF in the layout tools' shell and lists the stripes, rails, via arrays
+with their number of cuts, block pins and the supply pins of macros and
+cells. Each segment on one layer is judged at the narrowest metal along it,
+measured across its main direction, where the grid's shapes cover it. The
+solver also joins nodes inside cell pins, sometimes on a slant, and a segment
+that only the cell pins cover is listed apart as ``Metal1 pins`` and judged at
+their width. A segment between two layers is matched to the nearest via array
+of the cut layer between them, within 3 um, and its current is shared by the
+array's cuts.
+
+The limits are the technology LEF's ``DCCURRENTDENSITY AVERAGE``, in mA per um
+of width on routing layers and in mA per cut on cut layers, as the design
+specification's slice power grid section uses them. The check fails on a
+segment or via over its limit, a segment that matches no shape, a supply net
+of the DEF without its current file, and a LEF limit given as a table.
+
+Seen to fail, on an IR run of the slice's clock-tree database made for the
+purpose with the solver's default power (60 mW):
+
+* the run as it came failed on 57 segments, Metal1 rails next to via stacks
+  at up to 1.69 mA/um and cell pins at 2.0 mA/um;
+* a copy with every current scaled to 0.4 passed, at 80% of the Metal1 limit;
+* that copy with one TopVia1 stack raised to 5 mA failed at 1.67 mA per cut;
+* that copy without ``VSS.current.csv`` failed as a missing input.
+
+The same IR run on the routed slice failed on 27 segments, at up to
+1.15 mA/um on a Metal1 rail and 1.54 mA/um in cell pins, all in one patch of
+the logic band near (870, 280) um. This is worth watching in the sign-off
+run: the rails next to the via stacks there carry far more than the 38 uA per
+rail of the grid estimate.
+
+TopMetal2
+---------
+
+``topmetal2.py`` opens the slice's and the top's GDS with KLayout, takes the
+layer number of TopMetal2 from the kit's KLayout layer map (134), and counts
+shapes on every datatype of it through the whole hierarchy, SRAMs and cells
+included. The top's GDS must be the merged one, so its ``chn_slice`` cell must
+hold shapes, or the slices' own TopMetal2 would go unseen.
+
+Seen to fail: a copy of the routed slice GDS with a 60 x 5 um box on 134/0, a
+merged test top with TopMetal2 in a cell master (6,076 shapes), and a top whose
+``chn_slice`` cell is empty.
+
+Clock-path slew
+---------------
+
+The slew on clock paths is measured only where an SDC in ``constraints/`` sets
+``set_max_transition -clock_path``. No SDC sets it at present, so
+``clock-slew`` prints ``NOT APPLICABLE`` for both levels and passes, without
+reading any layout.
+
+Once an SDC sets such a limit, each level is timed in every mode at the slow,
+typical and fast corners, from its final netlist and that corner's
+parasitics, with the SDC read as sign-off reads it and clocks propagated. The
+limits are recorded as the SDC sets them, and the slew is read at every pin of
+the clock network: buffers, inverters, clock gates, muxes and the clock pins
+of registers and SRAMs. At the top the slices are timed by their Liberty
+views. The check fails on a pin over its limit, a limit that binds no pin, or
+a run that does not finish.
+
+Seen to fail: a copy of the slice's functional SDC with a limit of 0.15 ns on
+``clk``, on the routed slice, had 23 pins over at the slow corner (worst
+0.163 ns at a leaf buffer's input). With 0.5 ns it passed.
+
+Flat timing
+-----------
+
+Sign-off times the top with the slices as Liberty views, so paths that cross
+a slice boundary are seen only through the views. ``flat_timing.py`` runs
+``flat_timing.tcl`` in the layout tools' shell, which reads the slice's final
+netlist and then the top's, links the top, reads the top's parasitics and the
+slice's once for each slice instance (``read_spef -path``), and reads the
+top's SDC as sign-off does: from the project root, with the tree built,
+clocks propagated, on-chip variation and the recovery, removal and gating
+checks on. It runs both modes at the slow and fast corners and fails on a
+negative setup or hold slack (recovery and removal included), on a loaded net
+that has no parasitics and is not tied to a constant, on fewer than four
+slices, and on a run that does not finish. The worst paths of each run are
+kept in ``build/checks/flat_timing``.
+
+Seen to fail: a copy of the slice's parasitics with twenty times the capacitance
+gave -67.6 ns of setup slack. The top's clock-tree netlist with estimated
+wires, linked with the routed slice, also failed hold at the fast corner
+(-0.17 ns, a removal check in the top's AXI reset path before hold repair).
+
+Results so far
+--------------
+
+================== ==================================================================
+check              result on the inputs that exist
+================== ==================================================================
+scan-shift         slice: pass on its sign-off netlist, chains of 558, 559, 559
+                   and 559 flip-flops (2,235). Top: no sign-off netlist yet; its
+                   clock-tree netlist with the slice gave chains of 2,631 to 2,636
+                   and a chain 4 of 101 flip-flops, all 10,638 chained, and passed
+x-after-reset      pass: 10,280 edges checked, 1,792 words transferred
+butterfly-loop     pass: 5 register stages to all 64 write data pins, 7 edges
+coef-broadcast     pass: 5 edges on all 37 pins of all four slices
+ir-split           fail: no sign-off report with an ``ir`` check yet
+current-density    fail: no ``ir/NET.current.csv`` from a sign-off run yet
+topmetal2          slice GDS clean; fail: no top GDS yet
+clock-slew         not applicable: no SDC sets a clock-path limit
+flat-timing        fail: no sign-off netlist or parasitics of the top yet
+================== ==================================================================
