@@ -60,7 +60,9 @@
       "+test=swap",
       "+test=saturate",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=recompute",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -91,7 +91,12 @@ gain         One single gain error (no count), three persistent gain      findin
              on), 40 gain writes under traffic, random back-pressure with
              bursts, write and read in the same cycle, SLVERR addresses,
              unaligned address, WSTRB ignored, BREADY and RREADY held
-             low.
+             low. Four writes of a frame's channel-63 gain, requested
+             while ``out_ready`` holds the frame, so that no new frame
+             starts, with ``out_ready`` dropped again while the frame's
+             last words are in the merger. Words that rise after BVALID
+             must carry the new gain, and a read queued behind each write
+             returns it.
 beams        Beam 2 disabled throughout, beam 3 starting 6 frames late,   finding 4, second
              while beams 0 and 1 go on alone. Beam 1 is then disabled in  round (d)
              traffic and enabled again while its frames are in flight. No
@@ -106,9 +111,12 @@ swap         A filter error in the frame before a swap under full         findin
              each at another distance after an error. Every frame matches
              the set it was filtered with and no sample is lost.
 saturate     Beam 0 reaches 8188 + j8188 at the W^8 butterfly of stage 2  finding 8
-             and beam 2 the negative of it. Beam 1 saturates in the
-             filter. The reference saturates the same way, SATURATE_COUNT
-             and ``irq`` show it, and no frame is recomputed.
+             and beam 2 the negative of it, so the real part saturates
+             both ways. The branches of beam 2 four further on reach
+             -8188 + j8188 at the next W^8 butterfly, where the imaginary
+             part saturates upwards. Beam 1 saturates in the filter. The
+             reference saturates the same way, SATURATE_COUNT and
+             ``irq`` show it, and no frame is recomputed.
 resets       Core reset alone in traffic right after an injection (no     finding 5, second
              replay), AXI-domain registers used during it, a read in the  round (c)
              first cycle after it. A core register write and read
@@ -122,6 +130,18 @@ reset_sweep  Minimum-length core reset, AXI reset and both together in    findin
              every clk cycle of a gain write and read transfer. Exactly
              one response comes, or none after an AXI reset, and the
              register holds the old or the new value.
+recompute    A filter error in frame 4 + 9k (k = 0 to 7) of every beam,   recompute in every
+             injected 12 samples before the frame ends, so that it hits   FFT buffer
+             that frame. Nine frames apart, the errors meet each of the
+             eight FFT buffers once and stay within one recompute in
+             eight frames. Every error is counted once. Then a core reset
+             at about the time the recomputes of one more error run, and
+             traffic with an error from the new start.
+test_mode    ``test_mode`` high throughout, so both resets bypass their   test mode
+             synchronisers and act directly. Start-up, traffic with
+             filter and FFT errors, a core reset alone and an AXI reset
+             alone in traffic, each with a read in the first cycle after
+             it.
 ============ ============================================================ ======================
 
 Findings 7 and 9 of the design review concern the floorplan and hold timing,
@@ -157,3 +177,44 @@ Known limits
 * An AXI reset during a pending swap is not exercised.
 * The runs use ``LANES = 2``. The frame time and sample spacing follow the
   package constant, but ``LANES = 1`` has not been run.
+* ``out_valid`` may drop between words, so no run holds a slice to a word
+  rate within a frame. A slower unload shows only once the output falls
+  behind the input frame rate.
+* BRESP and RRESP are checked only while BVALID or RVALID is high, because
+  AXI leaves them free otherwise.
+* The test_mode run does not check the cycle at which the core leaves reset
+  without its synchroniser. It shows that the reset ports act directly and
+  that the design works in that mode.
+
+Mutants that survive
+--------------------
+
+The mutant draw of sign-off leaves these survivors. None of them changes
+what the ports show under the interface specification, so no run is added
+for them.
+
+=============================== ================================ ==========================================
+place                           change                           why no port shows it
+=============================== ================================ ==========================================
+``chn_mac_lane.sv:43``          a lane's coefficient residue is  The lane's sample residues are reset to 0,
+                                not reset                        so the stale residue is multiplied by 0
+                                                                 until it is loaded with the first tap.
+``chn_sram_1p_256x32.sv:16``    set 1 is also read while it is   The SRAM then writes through to its output,
+                                written                          but a COEF_SHADOW read makes its own read,
+                                                                 and the broadcast takes set 1 only from its
+                                                                 first read as the set in use.
+``chn_fft.sv:239``              a transform does not wait for    At a start the queue holds at most the last
+                                the load queue to drain          few loads, which the write port takes in the
+                                                                 transform's first cycles, long before a
+                                                                 butterfly reads them.
+``chn_fft.sv:148``              the unload reads a pair only     Slice 3 unloads at half rate, which still
+                                with no pair read in flight      keeps up with the frame rate.
+``chn_axi_regs.sv:180``         the response code turns OKAY     Only BRESP and RRESP change, while BVALID
+                                while a core access is open      and RVALID are low.
+``chn_fft.sv:232``              the transform buffer follows     It is read only with the done pulse, in the
+                                the start buffer while idle      cycle before the first such load.
+``chn_sequencer.sv:118``        the recompute bit of the slot    It is loaded from the cleared recompute
+                                choice is not reset              flags at the first ``clk`` edge of a reset,
+                                                                 which the minimum reset length ensures, and
+                                                                 no slot starts during a reset.
+=============================== ================================ ==========================================
