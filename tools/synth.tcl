@@ -3,6 +3,9 @@
 read_liberty {*}$::env(SYNTH_LIBS)
 read_lef {*}$::env(SYNTH_LEFS)
 set_dont_use $::env(SYNTH_DONT_USE)
+# The kit's Liberty bars the scan clock gate, which the RTL's clock gate
+# wrapper instantiates.
+unset_dont_use $::env(SYNTH_ALLOWED)
 set_thread_count $::env(SYNTH_THREADS)
 
 # DESIGN RULES
@@ -11,7 +14,7 @@ set_thread_count $::env(SYNTH_THREADS)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_reset_inputs rst_n
+set_reset_inputs {*}$::env(SYNTH_RESETS)
 
 # SOURCES
 set boxes {}

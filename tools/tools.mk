@@ -4,13 +4,14 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 # Liberty and LEF of the standard cells first, macros last: the first library sets the units.
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_ALLOWED := sg13g2_slgcp_1
 
-# $(call synthesize,TOP,FILES,SDC,OUT,BLACKBOXES,LIBS,LEFS)
+# $(call synthesize,TOP,FILES,SDC,OUT,BLACKBOXES,LIBS,LEFS,RESETS)
 define synthesize
 	mkdir -p $(4)
 	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_OUT='$(4)' SYNTH_BLACKBOX='$(5)' SYNTH_LIBS='$(6)' SYNTH_LEFS='$(7)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_ALLOWED='$(SYNTH_ALLOWED)' SYNTH_RESETS='$(8)' SYNTH_THREADS=$(THREADS) \
 	$(GATESYN) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(4)/synth.log
 endef
@@ -33,6 +34,7 @@ PNR_RUN = $(LAYPNR) -no_init -threads $(THREADS) -exit
 # flow's own, so the cluster size that the kit's fanout limit needs is repeated.
 CTS_MAX_SKEW ?= 0.2
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) \
+  LAYER_PARASITICS_FILE=$(CURDIR)/tools/parasitics.tcl \
   CTS_ARGS='-sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets -max_skew $(CTS_MAX_SKEW)'
 
 # EQUIVALENCE
@@ -64,6 +66,13 @@ endef
 
 # SIMULATION
 POPPY ?= poppy
+
+# $(call simulate,TOP,FILES,DEFINES,LOG)
+simulate = $(POPPY) sim --top $(1) $(foreach define,$(3),+define+$(define)) $(2) > $(4) 2>&1
+
+# Cell models from Liberty, for gate-level runs of the layout's netlists.
+# $(call cell_models,LIBS,OUT)
+cell_models = $(GATESYN) models $(foreach lib,$(1),--lib $(lib)) -o $(2) > $(2).log 2>&1
 
 empty :=
 space := $(empty) $(empty)
