@@ -1,4 +1,4 @@
-THREADS := 8
+THREADS := 6
 PYTHON ?= python3
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -7,7 +7,8 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 include tools/tools.mk
 
 .PHONY: all ci signoff test synth-slice synth-top slice-floorplan slice-global-place slice-place \
-        slice-checks slice-equivalence early-slice early-top bench-slice bench-top clean-slice slice-image slice-cts
+        slice-checks slice-equivalence early-slice early-top bench-slice bench-top clean-slice slice-image slice-cts \
+        slice-grt slice-route slice-final slice-gds slice-views slice-route-image
 all: slice-place
 
 .DELETE_ON_ERROR:
@@ -38,12 +39,13 @@ SLICE_FILES ?= $(call design_files,designs/chn_slice.json)
 SLICE_LIBS := $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS))
 SLICE_LEFS := $(CELL_LEFS) $(call sram_lefs,$(SLICE_SRAMS))
 SLICE_NETLIST := $(SLICE)/synth/chn_slice.v
+SLICE_RESETS := rst_n
 
 synth-slice: $(SLICE_NETLIST)
 $(SLICE)/synth/files.txt: FORCE
 	$(call file_list,$(SLICE_FILES))
 $(SLICE_NETLIST): $(SLICE)/synth/files.txt $(SLICE_FILES) constraints/chn_slice_func.sdc $(SYNTH_SCRIPT)
-	$(call synthesize,chn_slice,$(SLICE_FILES),constraints/chn_slice_func.sdc,$(SLICE)/synth,,$(SLICE_LIBS),$(SLICE_LEFS))
+	$(call synthesize,chn_slice,$(SLICE_FILES),constraints/chn_slice_func.sdc,$(SLICE)/synth,,$(SLICE_LIBS),$(SLICE_LEFS),$(SLICE_RESETS))
 
 # TOP SYNTHESIS
 # The slice stays a black box; its timing view is read once the slice has one.
@@ -53,12 +55,13 @@ TOP_SLICE_VIEW := $(firstword $(wildcard $(TOP)/slice_views/chn_slice_slow.lib $
 TOP_LIBS := $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS) $(TOP_SRAMS)) $(TOP_SLICE_VIEW)
 TOP_LEFS := $(CELL_LEFS) $(call sram_lefs,$(SLICE_SRAMS) $(TOP_SRAMS))
 TOP_NETLIST := $(TOP)/synth/chn_top.v
+TOP_RESETS := rst_n axi_rst_n
 
 synth-top: $(TOP_NETLIST)
 $(TOP)/synth/files.txt: FORCE
 	$(call file_list,$(TOP_FILES) $(TOP_SLICE_VIEW))
 $(TOP_NETLIST): $(TOP)/synth/files.txt $(TOP_FILES) constraints/chn_top_func.sdc $(SYNTH_SCRIPT)
-	$(call synthesize,chn_top,$(TOP_FILES),constraints/chn_top_func.sdc,$(TOP)/synth,chn_slice,$(TOP_LIBS),$(TOP_LEFS))
+	$(call synthesize,chn_top,$(TOP_FILES),constraints/chn_top_func.sdc,$(TOP)/synth,chn_slice,$(TOP_LIBS),$(TOP_LEFS),$(TOP_RESETS))
 
 # SLICE FLOORPLAN
 SLICE_FLOORPLAN := $(SLICE)/floorplan/floorplan.mk
@@ -86,7 +89,7 @@ SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_FLOORPLAN) flow/chn_slice/con
   constraints/chn_slice_flow.sdc constraints/chn_slice_func.sdc \
   flow/chn_slice/floorplan.tcl flow/chn_slice/tracks.tcl flow/chn_slice/fastroute.tcl \
   flow/chn_slice/pdn.tcl flow/chn_slice/rows.tcl flow/chn_slice/post_floorplan.tcl \
-  flow/chn_slice/sram_registers.tcl flow/scripts/scan_swap.tcl
+  flow/chn_slice/sram_registers.tcl flow/scripts/scan_swap.tcl tools/parasitics.tcl
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_FLOORPLAN_INPUTS)
 	rm -rf $(SLICE)/orfs && mkdir -p $(SLICE_RESULTS)
@@ -107,10 +110,57 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	cat $(SLICE)/3_place/summary.txt
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/scripts/post_cts.tcl tools/tools.mk
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/chn_slice/cts_sram_detach.tcl \
+  flow/chn_slice/cts_sram_clock.tcl flow/chn_slice/post_cts.tcl tools/tools.mk
 	$(SLICE_FLOW) do-cts
 	$(call slice_views,4_cts,4_cts)
 	cat $(SLICE)/4_cts/summary.txt
+
+# Routing is judged at global route, and detailed routing starts from it.
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/chn_slice/fastroute.tcl flow/chn_slice/post_grt.tcl
+	$(SLICE_FLOW) do-5_1_grt
+	$(call slice_views,5_1_grt,5_1_grt)
+	cat $(SLICE)/5_1_grt/summary.txt
+
+slice-route: $(SLICE_RESULTS)/5_route.odb
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call slice_views,5_route,5_route)
+	cat $(SLICE)/5_route/summary.txt
+
+# The final stage writes the database, DEF, netlist and parasitics that
+# sign-off and the top read, under final/ with the level's name.
+SLICE_FINAL := $(SLICE)/final
+slice-final: $(SLICE_FINAL)/chn_slice.def
+$(SLICE_FINAL)/chn_slice.def: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) do-finish
+	mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL)/chn_slice.odb
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/chn_slice.v
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_FINAL)/chn_slice_flow.sdc
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/chn_slice.spef
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/chn_slice.def
+	$(call slice_views,6_final,6_final)
+	cat $(SLICE)/6_final/summary.txt
+
+slice-gds: $(SLICE_FINAL)/chn_slice.gds
+$(SLICE_FINAL)/chn_slice.gds: $(SLICE_FINAL)/chn_slice.def
+	$(SLICE_FLOW) do-gds
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+# Views for the top, one corner a session, from the functional SDC without
+# its driving cells.
+SLICE_VIEWS := $(SLICE)/views
+slice-views: $(SLICE_VIEWS)/chn_slice.lef
+$(SLICE_VIEWS)/chn_slice.lef: $(SLICE_FINAL)/chn_slice.def flow/chn_slice/views.tcl constraints/chn_slice_func.sdc
+	mkdir -p $(SLICE_VIEWS)
+	grep -v set_driving_cell constraints/chn_slice_func.sdc > $(SLICE_VIEWS)/chn_slice_views.sdc
+	for corner in fast typ slow; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chn_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_SDC=$(abspath $(SLICE_VIEWS))/chn_slice_views.sdc VIEW_OUT=$(abspath $(SLICE_VIEWS)) \
+	    > $(SLICE_VIEWS)/$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
+	done
 
 # The picture in runs/img is made here and reduced to a small palette.
 slice-image: $(SLICE_RESULTS)/3_place.odb
@@ -118,6 +168,12 @@ slice-image: $(SLICE_RESULTS)/3_place.odb
 	  IMAGE_PNG=$(SLICE)/3_place/chn_slice.png IMAGE_WIDTH=640 \
 	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(SLICE)/3_place/image.log 2>&1
 	convert $(SLICE)/3_place/chn_slice.png -colors 32 PNG8:runs/img/chn_slice_place.png
+
+slice-route-image: $(SLICE_FINAL)/chn_slice.def
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(SLICE_LEFS)' IMAGE_DEF=$(SLICE_FINAL)/chn_slice.def \
+	  IMAGE_PNG=$(SLICE_FINAL)/chn_slice.png IMAGE_WIDTH=640 \
+	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(SLICE_FINAL)/image.log 2>&1
+	convert $(SLICE_FINAL)/chn_slice.png -colors 32 PNG8:runs/img/chn_slice_route.png
 
 clean-slice:
 	rm -rf $(SLICE)/orfs $(SLICE)/floorplan $(SLICE)/2_floorplan $(SLICE)/3_3_place_gp $(SLICE)/3_place $(SLICE)/equivalence
@@ -153,8 +209,9 @@ early-top: $(TOP_NETLIST)
 bench-slice:
 	signoff run signoff/chn_slice.toml --only lock,design,bench
 
+# Coverage and mutants are drawn from the top's bench, which tests every slice.
 bench-top:
-	signoff run signoff/chn_top.toml --only lock,design,bench
+	signoff run signoff/chn_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # pytest exits 5 when it collects nothing, which fails here as any other code.
 test:
@@ -171,9 +228,18 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
 
 # SIGN-OFF
-# Runs what exists so far: the slice through placement, and the full command on both levels.
-signoff: slice-place synth-top
-	signoff run signoff/chn_slice.toml
-	signoff run signoff/chn_top.toml
+# Both levels are rebuilt to GDS first. The slice is signed off first, because
+# the top's run needs the slice's run to have passed on the same GDS. The own
+# checks run even when a sign-off run fails, and the target fails at the end
+# if anything did. They stand on a line of their own, because make -n runs
+# every line that calls make and must not start a sign-off run.
+SIGNOFF_MISSES := build/signoff/misses.txt
+signoff: slice-gds slice-views top-final
+	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/chn_slice.toml -j $(THREADS) || echo chn_slice >> $(SIGNOFF_MISSES)
+	signoff run signoff/chn_top.toml -j 4 || echo chn_top >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 -include flow/chn_top/rules.mk
+-include checks/rules.mk

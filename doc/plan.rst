@@ -605,9 +605,10 @@ polygon die area, rows are made only inside it, and the placer, the pin
 placer and the router treat the notch as outside the die. No blockage is
 needed over the notch, and the die area is the L area.
 
-All sizes follow from the slice's placed abstract and are derived by
+All sizes follow from the slice's abstract and are derived by
 ``flow/chn_top/floorplan.py``, which writes the outline for the flow. The
-figures below are for the abstract of 1,480.8 x 1,047.06 um.
+figures below are for the abstract of 1,480.8 x 1,047.06 um, which the routed
+slice keeps.
 
 Slices and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -673,7 +674,9 @@ SRAMs by master name.
 Channels A, B and C carry placement blockages, so that they keep their
 tracks for wires. Repeaters on the nets along them stand at their mouths.
 The strips and the margins along the die edge stay open, because the sample
-and AXI port logic belongs beside its pins.
+and AXI port logic belongs beside its pins. After placement the channel
+blockages become soft, so that the antenna diodes of slice pins that face a
+channel can stand in it (see Antennas at the slices).
 
 Pins
 ~~~~
@@ -683,10 +686,11 @@ pins                         place
 ============================ ====================================================
 ``smp0_*`` to ``smp2_*``     west edge, Metal3, each in line with the slice pin
                              that it feeds
-``smp3_*``                   west edge at the mouth of channel B, Metal3, and
-                             routed along channel B and down channel C
+``smp3_*``                   west edge in the south margin under slice 2,
+                             Metal3, routed along the margin and up channel C
 ``out_*``                    south edge of the notch, from 6 um east of the
-                             inner corner, Metal2 at 0.96 um
+                             inner corner, Metal2 at 0.96 um, ending 0.22 um
+                             short of the notch
 AXI, ``irq``, clocks,        south edge under strip E', alternately on Metal2
 resets, scan, ``test_mode``  and Metal4, two pins per 0.96 um
 ============================ ====================================================
@@ -701,6 +705,27 @@ the channel, against the free tracks of those layers at that boundary. It
 fails when a channel uses more than 60% of its tracks or when channel A, B or
 C is wider than 40 um.
 
+Slice 3's samples first came along channel B and down channel C. Channel C
+then carried them beside all of slice 2's interface above slice 3's sample
+pins, and a placement of the routed flow counted 85 nets (65%) there. They
+now enter under slice 2 and come up channel C from the south, so the two
+groups share no cut of the channel. The samples' way grows by about 0.4 mm,
+which the budget of slice 3's sample pins covers.
+
+The router treats the notch as an obstruction and keeps the Metal2 spacing
+from it, so the ``out_*`` pins stop 0.22 um short of the notch's edge. The
+chip's wires must reach them that far inside the outline.
+
+Antennas at the slices
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router checks antennas only against the gate areas that an abstract
+states. Before global routing the flow therefore puts an
+``sg13g2_antennanp`` just outside the slice edge beside each slice input and
+beside each gate that a slice output drives (``flow/chn_top/slice_antennas.tcl``),
+about 490 diodes in all. They are fixed before the repairs of global routing.
+A repair buffer put on such a net later has no diode of its own.
+
 Top power grid
 --------------
 
@@ -713,11 +738,12 @@ Width, pitch and the place of each net are read from the slice's supply pins,
 so they follow the slice.
 
 * The grid generator stops the stripes about 3.3 um short of each slice, and
-  the slice's own stripes end at its core, 11 um inside its edge. A short
-  piece of TopMetal1 joins every column end to the stripe in line with it.
-  One VDD column of each slice, which the slice's grid adds at its core edge
-  off the pitch, has no stripe in line and is reached through the slice's own
-  grid.
+  the slice's own stripes end at its core, 11 um inside its edge. A piece of
+  TopMetal1 of the same net covers each supply column of a slice over its
+  whole length and meets the stripe in line with it at both ends. The
+  column's own metal lies under it, so the two merge. One VDD column of each
+  slice, which the slice's grid adds at its core edge off the pitch, has no
+  stripe in line and is reached through the slice's own grid.
 * The three SRAMs get macro grids: Metal5 straps 2 um wide at a 10 um pitch
   cross their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join
   the TopMetal1 stripes above. Metal5 is used nowhere else at the top, so the
@@ -727,12 +753,49 @@ so they follow the slice.
   by side for over 50 um therefore applies only to the chip's straps.
 
 The top is fed where the chip's TopMetal2 straps cross our TopMetal1 stripes.
-We assume straps that run east to west over the whole block in VDD and VSS
-pairs every 151.2 um (two stripe pitches), with a via array at every crossing
-of a stripe of the same net. These crossings are the feed points of the top's
-static IR analysis. The static drop limit of 3% is split into 2.0% for the
-slice and 1.0% (12 mV at 1.2 V) for the top's own grid, from the crossings to
-the top's cells.
+We assume straps that run east to west over the whole block, one VDD and one
+VSS strap in every 151.2 um (two stripe pitches), with a via array at every
+crossing of a stripe of the same net:
+
+* VDD straps at y = 37.8 + 151.2 k um and VSS straps at y = 113.4 + 151.2 k um
+  from the die's south edge,
+* a feed point wherever such a strap crosses one of the top's own TopMetal1
+  stripes of its net.
+
+``flow/chn_top/feed_points.py`` lists these points from the final DEF for the
+sign-off configuration (682 for VDD and 689 for VSS). Points over a slice lie
+on the pieces that cover its columns. Without those pieces the drop analysis
+could feed the slices only at their column ends, and slices 0 to 2, which no
+VSS strap crosses outside their outline, read 470 mV of VSS drop with 80 mW
+each. The static drop limit of 3% is split into 2.0% for the slice and 1.0%
+(12 mV at 1.2 V) for the top's own grid, from the crossings to the slices'
+pins and the top's cells.
+
+Top clock tree
+--------------
+
+``clk`` and ``axi_clk`` enter at the south edge under strip E'. The slices'
+timing views carry their own clock tree as an insertion delay (about 1.5 ns
+at the slow corner and 0.65 ns at the fast one), and the top's tree is built
+to it: the tree reaches each slice's ``clk`` pin that much before the top's
+registers, so that registers on either side of each slice boundary see the
+same edge. The far slices lie up to 4.5 mm from the clock pins, so the top's
+registers sit at about 3.9 ns of latency at the slow corner.
+
+* The tree builder bounds skew to 0.2 ns (sign-off allows 0.5 ns at the port
+  registers, where macros are involved).
+* The SRAMs are taken off the clock before the tree is built and then hung on
+  the tree net that clocks each about 0.5 ns ahead of the registers at its
+  output pins, as in the slice (``flow/chn_top/post_cts.tcl``). The read then
+  gains that time and the SRAMs' inputs need less hold delay.
+* ``axi_clk`` has a tree of about 100 registers, which would arrive at about
+  0.75 ns, long before the core registers. The handover between the domains
+  is timed at the core period, so a chain of ``sg13g2_buf_2`` at the
+  ``axi_clk`` port delays its tree to within 40 ps of the mean of the core
+  registers (20 to 30 buffers).
+
+After the tree the SDC is read again, so that port budgets count from the
+built tree, and setup and hold are repaired with a hold margin of 0.1 ns.
 
 Slice port budgets
 ------------------
@@ -810,3 +873,39 @@ the slice's at the same pitch, and by Metal5, where the core stripes take
 under 3% of the tracks. Current density is far from the kit's DC limits: a
 rail carries at most 38 uA against 0.44 mA for its width, and a via cut at
 most 19 uA against 0.4 mA.
+
+Slice floorplan and clock tree
+------------------------------
+
+The slice's clock enters on the east edge, half way between the SRAM rows,
+and one tree serves its 2,235 registers and the clock gates of the filter
+lanes and the butterfly. The tree builder keeps every leaf to the kit's
+fanout of 8 and bounds skew to 0.2 ns.
+
+The four SRAMs are clocked about 0.5 ns ahead of the registers at their pins
+(see Memories and wrappers). Their eight clock pins leave the clock net while
+the tree is built, so that the tree balances the registers alone. Each SRAM
+then gets its own ``sg13g2_buf_8``, fed from the point of the built tree
+whose arrival puts the SRAM's clock pins 0.5 ns before the mean arrival at
+the registers that feed or capture it. The buffer stands at that tree point
+and drives the wire to the SRAM, so that the tree's net takes only one more
+short load. Both are kept from later repairs. After the tree the SDC is read
+again, so that the port budgets count from the registers' mean arrival, and
+setup and hold are repaired with a hold margin of 0.1 ns. The rows along the
+SRAM pin edges, which hold only the read registers until then, are opened for
+the hold cells.
+
+================================== ================== ==================
+routed slice, extracted            slow corner        fast corner
+================================== ================== ==================
+registers' mean clock latency      1.38 ns            0.60 ns
+registers' clock arrival spread    80 ps              33 ps
+SRAM clock pins ahead of the mean  0.46 to 0.48 ns    0.20 ns
+hold cells (to SRAM inputs)        208 (147)
+================================== ================== ==================
+
+The advance is in proportion to the tree's latency, so at the fast corner it
+is 0.2 ns, where the SRAM inputs need about 0.4 ns of hold. Most hold cells
+therefore sit on the SRAM data inputs (``B_DIN``). The figures are those of
+the flow's reports with the kit's nominal extraction rules; sign-off's own
+are in the run records.

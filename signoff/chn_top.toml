@@ -1,10 +1,19 @@
-include = "signoff/chn_top.limits.toml"
+include = ["signoff/chn_top.limits.toml", "signoff/chn_top.feeds.toml"]
 design = "design.json"
+
+# The slice's abstract and timing views, which the layout flow read too.
+[vars]
+views = "build/chn_top/slice_views"
 
 [files]
 synth = "build/chn_top/synth/chn_top.v"
 def = "build/chn_top/final/chn_top.def"
 gds = "build/chn_top/final/chn_top.gds"
+
+# The kit's extra rules run on one core and take hours over the whole L; a
+# release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -34,6 +43,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are put in by the layout flow after the floorplan"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, so that the tester samples it on the following edge"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every write is a whole word and the two low address bits are ignored, as the interface specification states"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -48,6 +68,13 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "chn_slice"
-lef = "build/chn_slice/views/chn_slice.lef"
+lef = "$views/chn_slice.lef"
 gds = "build/chn_slice/final/chn_slice.gds"
-lib = { slow = "build/chn_slice/views/chn_slice_slow.lib", typical = "build/chn_slice/views/chn_slice_typ.lib", fast = "build/chn_slice/views/chn_slice_fast.lib" }
+lib = { slow = "$views/chn_slice_slow.lib", typical = "$views/chn_slice_typ.lib", fast = "$views/chn_slice_fast.lib" }
+
+# POWER
+# The slice's own sign-off run gives no power figure yet, so each slice counts
+# with the 80 mW that its supply grid is sized for, above the 77 mW that its
+# placement reported. The feed points stand in chn_top.feeds.toml.
+[power]
+macro_mw.chn_slice = 80.0

@@ -51,8 +51,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.t
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/chn_slice/cts_sram_detach.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/chn_slice/post_cts.tcl
 export SLICE_FLOW_SDC = $(SDC_FILE)
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/chn_slice/post_grt.tcl
 
 # REPAIR
 # Hold into the SRAMs needs a margin at the fast corner.

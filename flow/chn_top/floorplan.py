@@ -198,7 +198,10 @@ def derive(slice_macro, srams, ports):
     south_window = (snap(slice3_east + 10, VERTICAL_PITCH), snap(width - 10, VERTICAL_PITCH))
     if (south_window[1] - south_window[0]) * 2 / PIN_PITCH < len(south):
         sys.exit("floorplan: the south pins do not fit under strip E'")
-    smp3_window = (rows[0] + slice_height, rows[1])
+    # Slice 3's samples enter below slice 2 and come up channel C from the
+    # south, so that above slice 3's sample pins the channel carries only
+    # slice 2's interface.
+    smp3_window = (CORE_INSET, south_row)
 
     die = [(0, 0), (width, 0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0, height)]
     core = [(CORE_INSET, CORE_INSET), (width - CORE_INSET, CORE_INSET), (width - CORE_INSET, notch_y - CORE_INSET),

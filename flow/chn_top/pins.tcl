@@ -34,7 +34,8 @@ foreach beam {0 1 2} {
 }
 
 # SAMPLES OF SLICE 3
-# They enter at the mouth of channel B and run along it and down channel C.
+# They enter at the south end of the west edge, under slice 2, and run east
+# along the south margin and up channel C to slice 3's west edge.
 lassign $::chn_smp3_window low high
 set ports [port_names smp3_*]
 set step [expr {floor(($high - $low) / ([llength $ports] + 1) / 0.42) * 0.42}]
@@ -45,12 +46,15 @@ foreach port $ports {
 }
 
 # MERGED OUTPUT
-# On the south edge of the notch, starting at its inner corner.
+# On the south edge of the notch, starting at its inner corner. The router
+# takes the notch for an obstruction and keeps the Metal2 spacing of 0.21 um
+# from it, so these pins stop 0.22 um short of the notch's edge.
 lassign $::chn_notch notch_x notch_y
 lassign $::chn_out_window low high
 set x [on_grid $low 0.48]
+set out_y [expr {$notch_y - $depth / 2 - 0.22}]
 foreach port [concat [port_names out_data*] [port_names out_tag*] out_valid out_ready] {
-  place_pin -pin_name $port -layer Metal2 -location [list $x [expr {$notch_y - $depth / 2}]] -pin_size [list 0.2 $depth]
+  place_pin -pin_name $port -layer Metal2 -location [list $x $out_y] -pin_size [list 0.2 $depth]
   set x [expr {$x + 0.96}]
 }
 if {$x - 0.96 > $high + 0.001} {

@@ -1,8 +1,10 @@
-# The grid stops a few microns short of each slice, and the slice's stripes
-# stop at its core. Each TopMetal1 supply column of a slice is joined at both
-# ends to the top's stripe in line with it by a short piece of TopMetal1. A
-# column off the pitch (the slice's grid adds one at its core edge) has no
-# stripe in line and is reached through the slice's own grid.
+# The grid stops a few microns short of each slice. Each TopMetal1 supply
+# column of a slice is covered by a piece of TopMetal1 of its net that runs
+# over the whole column and meets the top's stripe in line with it at both
+# ends. The chip's TopMetal2 straps cross these pieces as they cross the
+# stripes, so the slices are fed from above and not only at their column
+# ends. A column off the pitch (the slice's grid adds one at its core edge)
+# has no stripe in line and is reached through the slice's own grid.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer TopMetal1]
@@ -45,7 +47,7 @@ foreach inst [$block getInsts] {
       utl::error FLW 21 "[$inst getName]/[[$iterm getMTerm] getName] has no TopMetal1 stripe"
     }
 
-    # BRIDGES
+    # COLUMN COVERS
     set stripes [stripe_boxes $net $layer]
     set bridge [odb::dbSWire_create $net ROUTED]
     set pin_joined 0
@@ -54,18 +56,22 @@ foreach inst [$block getInsts] {
       lassign $key x0 x1
       lassign $ends low high
       set column_joined 0
+      set bottom $low
+      set top $high
       foreach stripe $stripes {
         if {[$stripe xMin] != $x0 || [$stripe xMax] != $x1} { continue }
         if {[$stripe yMax] <= $low && $low - [$stripe yMax] < $reach} {
-          odb::dbSBox_create $bridge $layer $x0 [$stripe yMax] $x1 $low STRIPE
+          set bottom [$stripe yMax]
           incr column_joined
         } elseif {[$stripe yMin] >= $high && [$stripe yMin] - $high < $reach} {
-          odb::dbSBox_create $bridge $layer $x0 $high $x1 [$stripe yMin] STRIPE
+          set top [$stripe yMin]
           incr column_joined
         }
       }
       if {$column_joined == 0} {
         incr pin_skipped
+      } else {
+        odb::dbSBox_create $bridge $layer $x0 $bottom $x1 $top STRIPE
       }
       incr pin_joined $column_joined
     }

@@ -102,7 +102,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tail [$block findInst [lindex $members end]]
   set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
   set tie [odb::dbInst_create $block $tiehi "scan_tie_$chain"]
-  set tie_net [odb::dbNet_create $block "scan_tie_$chain"]
+  set tie_net [odb::dbNet_create $block "scan_lockup_reset_$chain"]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $net
