@@ -27,11 +27,8 @@ inputs, and a clock tree 0.3 ns faster than at global route::
     u_store.g_bank[1].u_sram.u_macro/B_CLK 0.851
     library hold time                      1.017     slack -0.334
 
-laypnr's ``extract_parasitics`` does not hand its result to the timer::
-
-    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
-
-so the report had timed the routed slice with no wires at all. The stage
+The router's ``extract_parasitics`` does not hand its result to the timer
+(its message is kept in tools/README.rst), so the report had timed the routed slice with no wires at all. The stage
 report now writes the SPEF and reads it back for each corner. The routed slice
 then met hold at both corners.
 
