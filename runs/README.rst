@@ -20,4 +20,10 @@ run                                stage          WNS       TNS      hold      o
   (skew unbounded, before)
 2026-12-25-slice-cts               clock tree     +1.193 ns 0        +0.101 ns not run   n/a   not counted
   (skew at most 0.2 ns, after)
+2026-12-25-slice-route             detailed route +1.277 ns 0        +0.068 ns 0         0     not counted
+slice sign-off chn_slice_fix       sign-off       +1.123 ns 0        +0.058 ns 0         0     309,274 um2
+2026-12-25-top-channel-c           global route   not timed not run  not run   n/a       n/a   stand-in
+2026-12-25-top-place               global route   +0.620 ns 0        -0.071 ns 47        n/a   163,327 um2
+2026-12-25-top-route               global route   +0.989 ns 0        +0.100 ns 0         0     204,220 um2
+2026-12-25-top-signoff             sign-off       +1.059 ns 0        +0.086 ns 0         0     204,274 um2
 ================================== ============== ========= ======== ========= ========= ===== ==============
