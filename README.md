@@ -40,6 +40,18 @@ last column (reports under `build/signoff/`; run records in `runs/`).
 | mutants | 85% of 30, 70% of 20 in control | 90%, 85% | slice sign-off |
 | DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; its extra rules not run | slice `chn_slice_fix`, top `2026-12-25-top-signoff` |
 
+## RTL freeze
+
+The RTL is frozen at commit `fded288`, the last change under `rtl/`; a later
+RTL change needs a reason from a report, a review or a failing test. The
+outlines that the 52% starting utilization of the slice gives:
+
+| outline | width x height | area |
+|---|---|---|
+| slice die | 1,480.8 x 1,047.06 um | 1.551 mm2 |
+| top bounding box | 3,102.72 x 3,281.04 um | 10.180 mm2 |
+| top L (die) | the bounding box less its northeast quarter, from (1,551.36, 1,640.52) | 7.635 mm2 |
+
 ## What is closed and open
 
 Closed:
@@ -67,7 +79,6 @@ Open (each row of `signoff/pending` gives the figure and cause):
   split, current density, TopMetal2 of the merged GDS, flat timing.
 - Flat timing across the hierarchy has not been run.
 - The kit update ECO has not started.
-- RTL freeze is not declared yet.
 
 Notes:
 
