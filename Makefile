@@ -221,11 +221,13 @@ test:
 # Every step runs, and the target fails at the end if any of them failed.
 CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top
 ci:
-	@failed=""; for step in $(CI_STEPS); do \
+	@failed=""; passed=0; count=0; for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; count=$$((count + 1)); fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; echo "CI passed"
+	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; fi; \
+	echo "ci: $$passed passed, $$count failed"; \
+	test -z "$$failed"
 
 # SIGN-OFF
 # Both levels are rebuilt to GDS first. The slice is signed off first, because
