@@ -124,7 +124,7 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/chn_slice/fastrout
 	cat $(SLICE)/5_1_grt/summary.txt
 
 slice-route: $(SLICE_RESULTS)/5_route.odb
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb flow/chn_slice/post_drt.tcl
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call slice_views,5_route,5_route)
 	cat $(SLICE)/5_route/summary.txt
@@ -176,7 +176,8 @@ slice-route-image: $(SLICE_FINAL)/chn_slice.def
 	convert $(SLICE_FINAL)/chn_slice.png -colors 32 PNG8:runs/img/chn_slice_route.png
 
 clean-slice:
-	rm -rf $(SLICE)/orfs $(SLICE)/floorplan $(SLICE)/2_floorplan $(SLICE)/3_3_place_gp $(SLICE)/3_place $(SLICE)/equivalence
+	rm -rf $(SLICE)/orfs $(SLICE)/floorplan $(SLICE)/2_floorplan $(SLICE)/3_3_place_gp $(SLICE)/3_place $(SLICE)/equivalence \
+	  $(SLICE)/4_cts $(SLICE)/5_1_grt $(SLICE)/5_route $(SLICE)/6_final $(SLICE)/final $(SLICE)/views
 
 # SLICE CHECKS
 slice-checks: $(SLICE_RESULTS)/3_place.odb

@@ -874,6 +874,14 @@ under 3% of the tracks. Current density is far from the kit's DC limits: a
 rail carries at most 38 uA against 0.44 mA for its width, and a via cut at
 most 19 uA against 0.4 mA.
 
+The sign-off of the routed slice reads 21.5 mW from the workload and a
+static drop of 0.64 mV (0.054%) on VSS and 0.56 mV on VDD, fed at the
+TopMetal1 supply pins. The flow's own analysis, with a default activity in
+place of the workload, gives a small patch of residue logic in the
+butterfly (near x 857, y 310 um) 3.7 mW and reads 36 mV there. That activity
+is far above the workload's, and the spot is where a denser one would show
+first.
+
 Slice floorplan and clock tree
 ------------------------------
 
@@ -899,7 +907,7 @@ the hold cells.
 routed slice, extracted            slow corner        fast corner
 ================================== ================== ==================
 registers' mean clock latency      1.38 ns            0.60 ns
-registers' clock arrival spread    80 ps              33 ps
+registers' clock arrival spread    74 ps              32 ps
 SRAM clock pins ahead of the mean  0.46 to 0.48 ns    0.20 ns
 hold cells (to SRAM inputs)        208 (147)
 ================================== ================== ==================

@@ -2,9 +2,9 @@ Slice: clock tree skew
 ======================
 
 The first clock tree of the placed slice (17,102-cell netlist) was built with
-the flow's own arguments. The tree builder traded skew for setup slack::
-
-    [INFO CTS-0901]  Latency 920.9 - 1675.0 ps, skew 754.1 ps, largest slew at a register 81.4 ps
+the flow's own arguments. The tree builder traded skew for setup slack: its
+registers' latency spread from 0.92 to 1.68 ns, a skew of 754 ps, with at
+most 81 ps of slew at a register.
 
 Sign-off wants the registers on port paths within 300 ps of the mean arrival
 (2% of the period is 174 ps), and the slice's setup slack of 1.1 ns at

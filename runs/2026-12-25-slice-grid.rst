@@ -10,11 +10,9 @@ Metal5 stripes over the rows
 
 The first grid had Metal5 stripes 2.0 um wide at the TopMetal1 pitch. The
 generator left the VDD rails of four rows around every stripe without a via
-stack and gave up::
-
-    [WARNING PDN-0178] Remaining channel (10.0800, 173.6600) - (1470.7200, 189.2200) on Metal1 for nets: VDD
-    ...
-    [ERROR PDN-0179] Unable to repair all channels.
+stack, reported a channel of unconnected VDD rail from x 10.08 to 1,470.72
+um at y 173.66 to 189.22 um, and every 37.8 um after it, and gave up (the
+messages are among the tools' log excerpts).
 
 Moving the stripes off the rails, into the middle of a row, did not change
 the message: with 2.0 um the stripe edge lies 0.67 um from the rail, too

@@ -3,12 +3,17 @@ Slice: routing and the stage reports
 
 The slice was routed from the clock tree with the global-route adjustments
 of the floorplan (0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5).
-Global routing ended without overflow after three extra rounds::
+Global routing ended without overflow after three extra rounds:
 
-    [INFO GRT-9038] Overflow of the first routes: 312 tracks on 226 gcell edges, 4 edges short of tracks.
-    [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
-    Total           827861        119668           14.46%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (1051.2, 388.8) (1080.0, 417.6) um: 83% of what detailed routing can fill
+============================ ================================
+global route                 overflow
+============================ ================================
+first routes                 312 tracks on 226 gcell edges
+after the first round        58 tracks on 55 edges
+after the third round        none; 14.5% of the derated
+                             tracks used, the tightest gcell
+                             (1,051, 389 um) at 83%
+============================ ================================
 
 Setup had 1.3 ns in hand at global route, so detailed routing followed. It
 went from 168 violations to none in three rounds, and its antenna repair
@@ -28,8 +33,9 @@ inputs, and a clock tree 0.3 ns faster than at global route::
     library hold time                      1.017     slack -0.334
 
 The router's ``extract_parasitics`` does not hand its result to the timer
-(its message is kept in tools/README.rst), so the report had timed the routed slice with no wires at all. The stage
-report now writes the SPEF and reads it back for each corner. The routed slice
+(see the tools' log excerpts), so the report had timed the routed slice with
+no wires at all. The stage report now writes the SPEF and reads it back for
+each corner. The routed slice
 then met hold at both corners.
 
 Estimates against extraction
@@ -63,30 +69,38 @@ again from the floorplan.
 Results
 -------
 
+The build with the rules was made twice more: once for the RTL at freeze
+(17,166 cells after synthesis, against 17,102) and once for the antenna
+margin of the sign-off run (run 2026-12-25-slice-signoff). The table is of
+the final build.
+
 ======================= =========== ========== ========== ========== ========
 stage                   setup       hold       hold       skew       hold
                         (slow)      (slow)     (fast)     (slow)     cells
 ======================= =========== ========== ========== ========== ========
-placement               +1.079 ns   -0.618 ns  -0.249 ns  ideal      0
-clock tree              +1.271 ns   +0.199 ns  +0.096 ns  85 ps      144
-global route            +1.252 ns   +0.221 ns  +0.102 ns  99 ps      159
-routed, extracted       +1.260 ns   +0.192 ns  +0.086 ns  131 ps     159
+placement               +1.208 ns   -0.625 ns  -0.252 ns  ideal      0
+clock tree              +1.206 ns   +0.218 ns  +0.096 ns  54 ps      194
+global route            +1.212 ns   +0.218 ns  +0.100 ns  61 ps      208
+routed, extracted       +1.133 ns   +0.200 ns  +0.086 ns  74 ps      208
 ======================= =========== ========== ========== ========== ========
 
 Slack is from the functional SDC with 5% derates and the flow's nominal RC.
-Hold cells are counted by the repair's instance names; 100 of the 159 feed
-SRAM inputs. Of the clock tree, the registers' mean latency is 1.46 ns at the
-slow corner and 0.63 ns at the fast one, and the SRAM clock pins are 0.47 to
-0.52 ns ahead of it at the slow corner.
+Hold cells are counted by the repair's instance names; 147 of the 208 feed
+SRAM inputs. Skew is the spread of the registers' clock arrivals. The
+registers' mean latency is 1.38 ns at the slow corner and 0.60 ns at the
+fast one, and the SRAM clock pins are 0.46 to 0.48 ns ahead of it at the
+slow corner (0.20 ns at the fast one).
 
-The global route of this build ended with no overflow (3 tracks on 3 edges
-before the last round), the tightest gcell at 86%. Detailed routing finished
-with no violation, after repairing four antenna violations with 2 jumpers
-and 2 diodes.
+Global routing ended with no overflow (1 track on 1 edge before the last
+round), 14.3% of the derated tracks used and the tightest gcell at 80%.
+Detailed routing finished with no violation. The antenna repairs put 5
+diodes on the global routes, then 3 diodes and 22 bridges on the detailed
+routes, 19 bridges and 1 diode of them for the margin of 20%. The area is 311,117 um2 of standard cells
+(20,605 placed cells, fill aside).
 
 Not judged here: timing at the sign-off's RC corners (nominal capacitance
-times 1.12 and 0.88), the shift mode, and the drop, which the flow's own
-analysis reads with a default activity. That analysis puts 36 mV on VDD at
-one spot over the butterfly's residue logic (x 857, y 310), where the default
-activity gives a 50 x 40 um patch of small XOR gates 3.7 mW. The sign-off
-reads the drop with the workload's activity.
+times 1.12 and 0.88) and the shift mode. The flow's own drop analysis reads
+a default activity and puts 36 mV on VDD at one spot over the butterfly's
+residue logic (x 857, y 310), where that activity gives a 50 x 40 um patch of
+small XOR gates 3.7 mW. The sign-off reads the workload's activity and finds
+0.64 mV (run 2026-12-25-slice-signoff).

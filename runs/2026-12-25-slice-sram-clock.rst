@@ -3,24 +3,23 @@ Slice: SRAM clock advance
 
 The plan clocks each SRAM about 0.5 ns ahead of the registers at its pins.
 The first tree (run 2026-12-25-slice-cts) left the SRAM clock pins on the
-register tree, and the tree builder balanced them with the registers::
+register tree, and the tree builder balanced them with the registers. The
+registers' latency spread over 1.44 to 1.59 ns at the slow corner, and the
+SRAMs sat among them::
 
     u_fft.g_bank[0].u_sram.u_macro/A_CLK arrival 1.539 ns
     u_store.g_bank[0].u_sram.u_macro/A_CLK arrival 1.524 ns
-    [INFO CTS-0901]  Latency 1439.2 - 1593.0 ps, skew 153.9 ps
 
 Latencies on the pins
 ---------------------
 
 We first set a clock latency 0.5 ns lower on the eight SRAM clock pins than
 on the clock and let the tree builder turn it into skew. The builder refused
-it and built a deeper, slower tree instead::
-
-    [INFO CTS-0922] No skew on purpose: latencies set on pins or ports hide the tree from the timer.
-    [INFO CTS-0901]  Latency 1714.4 - 2225.2 ps, skew 510.8 ps
-
-The SRAMs then sat at 1.80 ns, inside the registers' spread, and the skew
-broke the 0.2 ns bound. We dropped the idea.
+to build skew on purpose once latencies were set on pins (its messages are
+among the tools' log excerpts), and built a deeper, slower tree instead, at
+1.71 to 2.23 ns with 511 ps of skew. The SRAMs then sat at 1.80 ns, inside
+the registers' spread, and the skew broke the 0.2 ns bound. We dropped the
+idea.
 
 SRAMs taken off the tree
 ------------------------

@@ -4,8 +4,10 @@ Runs
 One row per run that decided something. Slack is at the slow corner for
 setup and at the fast corner for hold, with the functional mode's sign-off
 SDC. Before the clock tree, clocks are ideal and hold is not yet repaired.
-Area is that of the standard cells. The picture of the placed slice,
-``img/chn_slice_place.png``, is made by ``make slice-image``.
+Area is that of the standard cells. The pictures of the placed and the
+routed slice, ``img/chn_slice_place.png`` and ``img/chn_slice_route.png``,
+are made by ``make slice-image`` and ``make slice-route-image``. Sign-off
+rows give the command's own figures, at its RC corners.
 
 ================================== ============== ========= ======== ========= ========= ===== ==============
 run                                stage          WNS       TNS      hold      overflow  DRC   area
@@ -20,8 +22,18 @@ run                                stage          WNS       TNS      hold      o
   (skew unbounded, before)
 2026-12-25-slice-cts               clock tree     +1.193 ns 0        +0.101 ns not run   n/a   not counted
   (skew at most 0.2 ns, after)
-2026-12-25-slice-route             detailed route +1.277 ns 0        +0.068 ns 0         0     not counted
-slice sign-off chn_slice_fix       sign-off       +1.123 ns 0        +0.058 ns 0         0     309,274 um2
+2026-12-25-slice-sram-clock        clock tree     not run   not run  not run   not run   n/a   not counted
+  (latencies on the SRAM pins)
+2026-12-25-slice-sram-clock        clock tree     +1.225 ns 0        +0.102 ns not run   n/a   310,357 um2
+  (SRAMs off the tree, after)
+2026-12-25-slice-route             global route   +1.324 ns 0        +0.100 ns 0         n/a   312,046 um2
+  (layer values, before)
+2026-12-25-slice-route             detailed route +1.133 ns 0        +0.086 ns 0         0     311,117 um2
+  (extraction rules, after)
+2026-12-25-slice-signoff           sign-off       +1.254 ns 0        +0.076 ns 0         error 309,274 um2
+  (first whole run)
+2026-12-25-slice-signoff           sign-off       +1.120 ns 0        +0.061 ns 0         0     311,117 um2
+  (final, recorded)
 2026-12-25-top-channel-c           global route   not timed not run  not run   n/a       n/a   stand-in
 2026-12-25-top-place               global route   +0.620 ns 0        -0.071 ns 47        n/a   163,327 um2
 2026-12-25-top-route               global route   +0.989 ns 0        +0.100 ns 0         0     204,220 um2

@@ -1,4 +1,18 @@
 name,figure,value
+chn_slice,bench_frame_cycles,384
+chn_slice,bench_lost_samples,0
+chn_slice,cell_area_um2,311117
+chn_slice,core_area_um2,1.29197e+06
+chn_slice,die_area_um2,1.55049e+06
+chn_slice,excepted_endpoints,0
+chn_slice,exceptions,4
+chn_slice,hold_slack_ns,0.060681
+chn_slice,period_ns,8.695
+chn_slice,power_mw,21.4778
+chn_slice,setup_slack_ns,1.11979
+chn_slice,synth_cells,17166
+chn_slice,timed_endpoints,13940
+chn_slice,wire_length_um,870910
 chn_top,bench_frame_cycles,384
 chn_top,bench_lost_samples,0
 chn_top,cell_area_um2,204274

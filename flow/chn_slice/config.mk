@@ -57,6 +57,7 @@ export SLICE_FLOW_SDC = $(SDC_FILE)
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/chn_slice/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/chn_slice/post_drt.tcl
 
 # REPAIR
 # Hold into the SRAMs needs a margin at the fast corner.
@@ -64,4 +65,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # FILL
+# Plain fill cells alone, because the kit's decap cells break its Metal1 rule
+# M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
