@@ -14,31 +14,33 @@ switch.
 
 ![Routed top level](runs/img/chn_top_route.png)
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS yet; what is
-open is listed below and in `signoff/pending`.
+**Status: not signed off.** The slice has a SIGNOFF PASS from its whole run
+(recorded in `runs/signoff.csv`); the top has none yet, so the design is not
+signed off. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `d674021` and the sign-off runs named in the
+Slice figures come from its whole run on the build of commit `2788f57`, top
+figures from its last whole run on the build of `d674021`; the runs are named in the
 last column (reports under `build/signoff/`; run records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.695 ns | setup slack: slice +1.123 ns, top +1.059 ns (func); slice +9.19 ns, top +8.70 ns (shift) | slice `chn_slice_fix`, top `2026-12-25-top-signoff` |
-| hold, fast corner | 0 ns with 50 ps uncertainty | slice +0.058 ns, top +0.086 ns | slice `chn_slice_fix`, top `2026-12-25-top-signoff` |
+| core clock, slow corner 1.08 V 125 C | 8.695 ns | setup slack: slice +1.120 ns, top +1.059 ns (func); slice +9.19 ns, top +8.70 ns (shift) | slice whole run, top `2026-12-25-top-signoff` |
+| hold, fast corner | 0 ns with 50 ps uncertainty | slice +0.061 ns, top +0.086 ns | slice whole run, top `2026-12-25-top-signoff` |
 | throughput | 384 cycles per 256 output words | 384 | bench `workload` |
 | lost samples, one recompute in eight frames | 0 | 0 | bench `workload` |
-| slice size | 17,000 instances | 17,098 synthesized cells, 20,278 placed | slice sign-off |
+| slice size | 17,000 instances | 17,166 synthesized cells, 20,605 placed | slice whole run |
 | top size of its own | 13,000 instances | 9,148 synthesized cells, 12,285 placed | `2026-12-25-top-signoff` |
-| starting utilization of the slice | 52% | 51.9% at the floorplan, 62.2% routed | `2026-12-25-slice-place`, slice sign-off |
+| starting utilization of the slice | 52% | 51.9% at the floorplan, 62.3% routed (cells and SRAMs over the core) | `2026-12-25-slice-place`, slice sign-off |
 | channels between slices | at most 40 um, at most 60% of tracks | A and B 39.9 um; track use A 20%, B 40%, C 52%, E 52%, E' 47% | `2026-12-25-top-route`, `make top-channels` |
-| static IR drop, slice share | 2.0% | 0.054% (0.64 mV, fed at its TopMetal1 pins) | slice sign-off, `chn_slice_fix` |
+| static IR drop, slice share | 2.0% | 0.054% (0.64 mV, fed at its TopMetal1 pins) | slice whole run |
 | static IR drop, top share | 1.0% | 0.28% (3.37 mV, each slice counted at 80 mW, an estimate) | top whole run, `2026-12-25-top-signoff` |
 | butterfly read to write-back | at most 7 cycles | 7 | `make butterfly-loop` |
 | coefficient address to slice register | at most 5 cycles, equal in all four | 5 in all four | `make coef-broadcast` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | slice sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 85% | slice sign-off |
-| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; its extra rules not run | slice `chn_slice_fix`, top `2026-12-25-top-signoff` |
+| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; its extra rules not run | slice whole run, top `2026-12-25-top-signoff` |
 
 ## RTL freeze
 
@@ -58,10 +60,8 @@ Closed:
 
 - RTL of both levels, the reference model and the self-checking testbench
   (12 runs, 24 s); the bench, coverage and mutant checks pass.
-- The slice is routed to GDS and passes, in its last sign-off runs, every
-  check but one antenna net and the run record: timing in both modes at all
-  three corners, gate-level simulation, equivalence, crossings, structure,
-  routing, DRC, LVS, power and IR.
+- The slice is routed to GDS and its whole sign-off run gives SIGNOFF PASS
+  (28 checks passed, 5 not applicable), recorded with `--record`.
 - The top is floorplanned as an L with a polygon die, scanned into five
   chains, clock-tree built to the slices' insertion delay and routed to a
   merged GDS. Its last whole sign-off run passes every check but `levels`
@@ -71,10 +71,9 @@ Closed:
 
 Open (each row of `signoff/pending` gives the figure and cause):
 
-- Slice: one antenna net (ratio 204 against 200 on an SRAM address pin), and
-  `runs/signoff.csv`, which needs a whole run with `--record`.
-- Top: `levels`, which needs the slice's own whole run to pass, and the
-  run record; every other check of its last whole run passes.
+- Top: its last whole run passes every check but `levels` and `record`; it
+  read slice views from before the slice's final rebuild and must be rerun on
+  the current views, which should also clear `levels`.
 - Own checks that wait for the top's sign-off files: top scan shift, IR
   split, current density, TopMetal2 of the merged GDS, flat timing.
 - Flat timing across the hierarchy has not been run.
