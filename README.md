@@ -81,7 +81,7 @@ Open (each row of `signoff/pending` gives the figure and cause):
 
 Notes:
 
-- `LANES` is 2: the slice synthesizes to 17,098 cells against the estimate
+- `LANES` is 2: the slice synthesizes to 17,166 cells against the estimate
   of 17,000; one lane gives 14,581 (run `2026-12-25-first-synthesis`).
 - The locked limits plan 34,000 cells for the slice and 26,000 for the top,
   twice the specification's estimates; `signoff/pending` records this.
