@@ -1,5 +1,6 @@
 THREADS := 6
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -13,6 +14,17 @@ all: slice-place
 
 .DELETE_ON_ERROR:
 FORCE:
+
+# CONTENT STAMPS
+# A stage depends on the stamps of its source files, not on the files, so it
+# is redone when their content changes and not when a checkout dates them.
+# Each stamp holds a checksum and is rewritten only when that changes.
+STAMPS := build/stamps
+content = $(patsubst %,$(STAMPS)/%.sum,$(1))
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # KIT VIEWS
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -44,14 +56,15 @@ SLICE_RESETS := rst_n
 synth-slice: $(SLICE_NETLIST)
 $(SLICE)/synth/files.txt: FORCE
 	$(call file_list,$(SLICE_FILES))
-$(SLICE_NETLIST): $(SLICE)/synth/files.txt $(SLICE_FILES) constraints/chn_slice_func.sdc $(SYNTH_SCRIPT)
+$(SLICE_NETLIST): $(SLICE)/synth/files.txt $(call content,$(SLICE_FILES) constraints/chn_slice_func.sdc $(SYNTH_SCRIPT))
 	$(call synthesize,chn_slice,$(SLICE_FILES),constraints/chn_slice_func.sdc,$(SLICE)/synth,,$(SLICE_LIBS),$(SLICE_LEFS),$(SLICE_RESETS))
 
 # TOP SYNTHESIS
-# The slice stays a black box; its timing view is read once the slice has one.
+# The slice is a black box with the timing view of its routed layout.
 TOP := build/chn_top
 TOP_FILES ?= $(call design_files,design.json)
-TOP_SLICE_VIEW := $(firstword $(wildcard $(TOP)/slice_views/chn_slice_slow.lib $(SLICE)/views/chn_slice_slow.lib))
+SLICE_VIEWS := $(SLICE)/views
+TOP_SLICE_VIEW := $(SLICE_VIEWS)/chn_slice_slow.lib
 TOP_LIBS := $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS) $(TOP_SRAMS)) $(TOP_SLICE_VIEW)
 TOP_LEFS := $(CELL_LEFS) $(call sram_lefs,$(SLICE_SRAMS) $(TOP_SRAMS))
 TOP_NETLIST := $(TOP)/synth/chn_top.v
@@ -60,14 +73,14 @@ TOP_RESETS := rst_n axi_rst_n
 synth-top: $(TOP_NETLIST)
 $(TOP)/synth/files.txt: FORCE
 	$(call file_list,$(TOP_FILES) $(TOP_SLICE_VIEW))
-$(TOP_NETLIST): $(TOP)/synth/files.txt $(TOP_FILES) constraints/chn_top_func.sdc $(SYNTH_SCRIPT)
+$(TOP_NETLIST): $(TOP)/synth/files.txt $(TOP_SLICE_VIEW) $(call content,$(TOP_FILES) constraints/chn_top_func.sdc $(SYNTH_SCRIPT))
 	$(call synthesize,chn_top,$(TOP_FILES),constraints/chn_top_func.sdc,$(TOP)/synth,chn_slice,$(TOP_LIBS),$(TOP_LEFS),$(TOP_RESETS))
 
 # SLICE FLOORPLAN
 SLICE_FLOORPLAN := $(SLICE)/floorplan/floorplan.mk
 
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
-$(SLICE_FLOORPLAN): $(SLICE_NETLIST) flow/floorplan/slice_floorplan.py
+$(SLICE_FLOORPLAN): $(SLICE_NETLIST) $(call content,flow/floorplan/slice_floorplan.py)
 	$(PYTHON) flow/floorplan/slice_floorplan.py --netlist $(SLICE_NETLIST) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(SLICE_SRAMS)) --out $(SLICE)/floorplan
 
@@ -85,13 +98,13 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 slice_views = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
   STAGE=$(1) STAGE_OUT=$(abspath $(SLICE))/$(2) STAGE_SDC=$(CURDIR)/constraints/chn_slice_func.sdc > /dev/null
 
-SLICE_FLOORPLAN_INPUTS := $(SLICE_NETLIST) $(SLICE_FLOORPLAN) flow/chn_slice/config.mk \
+SLICE_FLOORPLAN_SOURCES := flow/chn_slice/config.mk \
   constraints/chn_slice_flow.sdc constraints/chn_slice_func.sdc \
   flow/chn_slice/floorplan.tcl flow/chn_slice/tracks.tcl flow/chn_slice/fastroute.tcl \
   flow/chn_slice/pdn.tcl flow/chn_slice/rows.tcl flow/chn_slice/post_floorplan.tcl \
   flow/chn_slice/sram_registers.tcl flow/scripts/scan_swap.tcl tools/parasitics.tcl
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_FLOORPLAN_INPUTS)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_FLOORPLAN) $(call content,$(SLICE_FLOORPLAN_SOURCES))
 	rm -rf $(SLICE)/orfs && mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp constraints/chn_slice_flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
@@ -99,7 +112,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_FLOORPLAN_INPUTS)
 	$(call slice_views,2_floorplan,2_floorplan)
 
 slice-global-place: $(SLICE_RESULTS)/3_3_place_gp.odb
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call content,flow/scripts/scan_stitch.tcl)
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call slice_views,3_3_place_gp,3_3_place_gp)
 
@@ -110,21 +123,21 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	cat $(SLICE)/3_place/summary.txt
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/chn_slice/cts_sram_detach.tcl \
-  flow/chn_slice/cts_sram_clock.tcl flow/chn_slice/post_cts.tcl tools/tools.mk
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content,flow/chn_slice/cts_sram_detach.tcl \
+  flow/chn_slice/cts_sram_clock.tcl flow/chn_slice/post_cts.tcl tools/tools.mk)
 	$(SLICE_FLOW) do-cts
 	$(call slice_views,4_cts,4_cts)
 	cat $(SLICE)/4_cts/summary.txt
 
 # Routing is judged at global route, and detailed routing starts from it.
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/chn_slice/fastroute.tcl flow/chn_slice/post_grt.tcl
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,flow/chn_slice/fastroute.tcl flow/chn_slice/post_grt.tcl)
 	$(SLICE_FLOW) do-5_1_grt
 	$(call slice_views,5_1_grt,5_1_grt)
 	cat $(SLICE)/5_1_grt/summary.txt
 
 slice-route: $(SLICE_RESULTS)/5_route.odb
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb flow/chn_slice/post_drt.tcl
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call content,flow/chn_slice/post_drt.tcl)
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call slice_views,5_route,5_route)
 	cat $(SLICE)/5_route/summary.txt
@@ -145,22 +158,31 @@ $(SLICE_FINAL)/chn_slice.def: $(SLICE_RESULTS)/5_route.odb
 	cat $(SLICE)/6_final/summary.txt
 
 slice-gds: $(SLICE_FINAL)/chn_slice.gds
-$(SLICE_FINAL)/chn_slice.gds: $(SLICE_FINAL)/chn_slice.def
+$(SLICE_FINAL)/chn_slice.gds: $(SLICE_FINAL)/chn_slice.def $(call content,flow/scripts/gds_fixed_dates.py)
 	$(SLICE_FLOW) do-gds
-	cp $(SLICE_RESULTS)/6_final.gds $@
+	$(KLAYOUT_PYTHON) flow/scripts/gds_fixed_dates.py $(SLICE_RESULTS)/6_final.gds $@
 
-# Views for the top, one corner a session, from the functional SDC without
-# its driving cells.
-SLICE_VIEWS := $(SLICE)/views
-slice-views: $(SLICE_VIEWS)/chn_slice.lef
-$(SLICE_VIEWS)/chn_slice.lef: $(SLICE_FINAL)/chn_slice.def flow/chn_slice/views.tcl constraints/chn_slice_func.sdc
-	mkdir -p $(SLICE_VIEWS)
-	grep -v set_driving_cell constraints/chn_slice_func.sdc > $(SLICE_VIEWS)/chn_slice_views.sdc
+# Views for the top and the hand-off, one corner a session, from the
+# functional SDC without its driving cells, so that the port's driver is not
+# counted into every arc.
+define slice_view_corners
+	mkdir -p $(3)
+	grep -v set_driving_cell constraints/chn_slice_func.sdc > $(3)/chn_slice_views.sdc
+	echo "$(1)" > $(3)/source.txt
 	for corner in fast typ slow; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chn_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_SDC=$(abspath $(SLICE_VIEWS))/chn_slice_views.sdc VIEW_OUT=$(abspath $(SLICE_VIEWS)) \
-	    > $(SLICE_VIEWS)/$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
+	  $(SLICE_FLOW) LOG_DIR=$(abspath $(3)) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_DB=$(abspath $(1)) VIEW_PARASITICS=$(2) \
+	    VIEW_SDC=$(abspath $(3))/chn_slice_views.sdc VIEW_OUT=$(abspath $(3)) \
+	    > $(3)/$$corner.log 2>&1 || { tail -20 $(3)/$$corner.log; exit 1; }; \
 	done
+endef
+
+slice-views: $(SLICE_VIEWS)/chn_slice.lef
+$(TOP_SLICE_VIEW): $(SLICE_VIEWS)/chn_slice.lef ;
+$(SLICE_VIEWS)/chn_slice.lef: $(SLICE_FINAL)/chn_slice.def $(call content,flow/scripts/slice_views.tcl constraints/chn_slice_func.sdc)
+	rm -f $@
+	$(call slice_view_corners,$(SLICE_FINAL)/chn_slice.odb,$(abspath $(SLICE_FINAL))/chn_slice.spef,$(SLICE_VIEWS))
 
 # The picture in runs/img is made here and reduced to a small palette.
 slice-image: $(SLICE_RESULTS)/3_place.odb

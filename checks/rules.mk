@@ -6,7 +6,6 @@ CHECKS := build/checks
 SIGNOFF_SLICE := build/signoff/chn_slice
 SIGNOFF_TOP := build/signoff/chn_top
 SLICE_VIEWS ?= $(SLICE)/views
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 

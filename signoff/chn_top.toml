@@ -71,10 +71,3 @@ name = "chn_slice"
 lef = "$views/chn_slice.lef"
 gds = "build/chn_slice/final/chn_slice.gds"
 lib = { slow = "$views/chn_slice_slow.lib", typical = "$views/chn_slice_typ.lib", fast = "$views/chn_slice_fast.lib" }
-
-# POWER
-# The slice's own sign-off run gives no power figure yet, so each slice counts
-# with the 80 mW that its supply grid is sized for, above the 77 mW that its
-# placement reported. The feed points stand in chn_top.feeds.toml.
-[power]
-macro_mw.chn_slice = 80.0

@@ -6,11 +6,8 @@ TOP_RESULTS := $(TOP_ORFS)/results
 TOP_PLACE := $(TOP)/place
 TOP_SDC ?= $(firstword $(wildcard constraints/chn_top_flow.sdc) constraints/chn_top_func.sdc)
 
-# The top and its sign-off read the slice's views from TOP_VIEWS. They are
-# written here from the slice's routed database, or, before the slice is
-# routed, from its placed database with a clock tree built on a copy.
+# The top and its sign-off read the slice's views from TOP_VIEWS.
 TOP_VIEWS := $(TOP)/slice_views
-TOP_SLICE_ROUTED := $(SLICE)/final/chn_slice.odb
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/chn_top/config.mk \
@@ -23,57 +20,30 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(TOP_ORFS)/objects \
   NUM_CORES=$(TOP_THREADS) $(ORFS_TOOLS)
 
-.PHONY: top-slice-cts top-slice-views top-floorplan top-place top-cts top-grt top-route top-final top-channels top-route-image top-image
-
-# SLICE CLOCK TREE
-# The placed slice has no clock tree, so its view would give the top a clock
-# pin of several picofarads and no latency. Until the slice is routed, its
-# own clock tree step is run on a copy of its placed database, and the views
-# are written from that.
-TOP_SLICE_CTS := $(abspath $(TOP))/slice_cts
-top-slice-cts: $(TOP_SLICE_CTS)/results/4_cts.odb
-$(TOP_SLICE_CTS)/results/4_cts.odb: $(SLICE_RESULTS)/3_place.odb
-	rm -rf $(TOP_SLICE_CTS) && mkdir -p $(TOP_SLICE_CTS)/results
-	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc $(TOP_SLICE_CTS)/results/
-	$(SLICE_FLOW) NUM_CORES=$(TOP_THREADS) WORK_HOME=$(TOP_SLICE_CTS) RESULTS_DIR=$(TOP_SLICE_CTS)/results \
-	  LOG_DIR=$(TOP_SLICE_CTS)/logs REPORTS_DIR=$(TOP_SLICE_CTS)/reports OBJECTS_DIR=$(TOP_SLICE_CTS)/objects \
-	  do-cts > $(TOP_SLICE_CTS)/cts.log 2>&1 || { tail -20 $(TOP_SLICE_CTS)/cts.log; exit 1; }
+.PHONY: top-slice-views top-floorplan top-place top-cts top-grt top-route top-final top-channels top-route-image top-image
 
 # SLICE VIEWS
-# Abstract and timing views, one corner a session, from an SDC without
-# set_driving_cell so that the port's driver is not counted into every arc.
-# The routed slice is extracted, the placed one estimated.
-TOP_SLICE_DB := $(if $(wildcard $(TOP_SLICE_ROUTED)),$(TOP_SLICE_ROUTED),$(TOP_SLICE_CTS)/results/4_cts.odb)
-TOP_SLICE_PARASITICS := $(if $(wildcard $(TOP_SLICE_ROUTED)),extract,placement)
+# The top reads the routed slice's hand-off views.
 top-slice-views: $(TOP_VIEWS)/chn_slice.lef
-$(TOP_VIEWS)/chn_slice.lef: $(TOP_SLICE_DB) flow/chn_top/slice_views.tcl constraints/chn_slice_func.sdc
-	mkdir -p $(TOP_VIEWS) && rm -f $(TOP_VIEWS)/chn_slice.lef
-	grep -v set_driving_cell constraints/chn_slice_func.sdc > $(TOP_VIEWS)/chn_slice_views.sdc
-	echo "$(TOP_SLICE_DB)" > $(TOP_VIEWS)/source.txt
-	for corner in fast typ slow; do \
-	  echo "writing the $$corner view of $(TOP_SLICE_DB)"; \
-	  $(SLICE_FLOW) NUM_CORES=$(TOP_THREADS) LOG_DIR=$(abspath $(TOP_VIEWS)) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/chn_top/slice_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(abspath $(TOP_SLICE_DB)) \
-	    VIEW_PARASITICS=$(TOP_SLICE_PARASITICS) \
-	    VIEW_SDC=$(abspath $(TOP_VIEWS))/chn_slice_views.sdc VIEW_OUT=$(abspath $(TOP_VIEWS)) \
-	    > $(TOP_VIEWS)/$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/$$corner.log; exit 1; }; \
-	done
+$(TOP_VIEWS)/chn_slice.lef: $(SLICE_VIEWS)/chn_slice.lef
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	cp $(SLICE_VIEWS)/chn_slice*.lib $(SLICE_VIEWS)/source.txt $(TOP_VIEWS)/
+	cp $(SLICE_VIEWS)/chn_slice.lef $@
 
 # TOP FLOORPLAN
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-$(TOP)/floorplan/outline.mk: $(TOP_NETLIST) $(TOP_VIEWS)/chn_slice.lef flow/chn_top/floorplan.py
+$(TOP)/floorplan/outline.mk: $(TOP_NETLIST) $(TOP_VIEWS)/chn_slice.lef $(call content,flow/chn_top/floorplan.py)
 	mkdir -p $(TOP)/floorplan
 	$(PYTHON) flow/chn_top/floorplan.py --slice-lef $(TOP_VIEWS)/chn_slice.lef \
 	  --gain-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
 	  --coef-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	  --netlist $(TOP_NETLIST) --out $(TOP)/floorplan | tee $(TOP)/floorplan/outline.txt
 
-TOP_FLOORPLAN_INPUTS := $(TOP)/floorplan/outline.mk $(TOP_SDC) flow/chn_top/config.mk \
+TOP_FLOORPLAN_SOURCES := $(TOP_SDC) flow/chn_top/config.mk \
   flow/chn_top/tracks.tcl flow/chn_top/fastroute.tcl flow/chn_top/macro_place.tcl flow/chn_top/pins.tcl \
   flow/chn_top/rows.tcl flow/chn_top/pdn.tcl flow/chn_top/slice_supply.tcl flow/scripts/scan_swap.tcl
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_INPUTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan/outline.mk $(call content,$(TOP_FLOORPLAN_SOURCES))
 	rm -rf $(TOP_ORFS) $(TOP_PLACE) && mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -83,10 +53,10 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_INPUTS)
 # Placement ends with a global route, whose congestion and guides the
 # channel count reads.
 top-place: $(TOP_PLACE)/chn_top.def
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/chn_top/scan_stitch.tcl flow/chn_top/place_repair.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content,flow/chn_top/scan_stitch.tcl flow/chn_top/place_repair.tcl)
 	$(TOP_FLOW) do-place
 
-$(TOP_PLACE)/chn_top.def: $(TOP_RESULTS)/3_place.odb flow/chn_top/place_report.tcl
+$(TOP_PLACE)/chn_top.def: $(TOP_RESULTS)/3_place.odb $(call content,flow/chn_top/place_report.tcl)
 	mkdir -p $(TOP_PLACE)
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/chn_top/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
 	  PLACE_OUT=$(abspath $(TOP_PLACE)) > $(TOP_PLACE)/report.log 2>&1 || { tail -20 $(TOP_PLACE)/report.log; exit 1; }
@@ -94,8 +64,8 @@ $(TOP_PLACE)/chn_top.def: $(TOP_RESULTS)/3_place.odb flow/chn_top/place_report.t
 
 # TOP CLOCK TREE
 top-cts: $(TOP_RESULTS)/4_cts.odb
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/chn_top/pre_cts.tcl flow/chn_top/post_cts.tcl \
-  flow/chn_top/stage_report.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content,flow/chn_top/pre_cts.tcl flow/chn_top/post_cts.tcl \
+  flow/chn_top/stage_report.tcl)
 	$(TOP_FLOW) do-cts
 	cat $(TOP)/stages/4_cts/summary.txt
 
@@ -103,8 +73,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/chn_top/pre_cts.tcl fl
 # Diodes go beside the slices' pins first. The route is judged here, before
 # any detailed routing: overflow, timing and the channels' track use.
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/chn_top/slice_antennas.tcl flow/chn_top/post_grt.tcl \
-  flow/chn_top/fastroute.tcl flow/chn_top/stage_report.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content,flow/chn_top/slice_antennas.tcl flow/chn_top/post_grt.tcl \
+  flow/chn_top/fastroute.tcl flow/chn_top/stage_report.tcl)
 	$(TOP_FLOW) do-5_1_grt
 	cat $(TOP)/stages/5_1_grt/summary.txt
 	$(PYTHON) checks/channel_tracks.py --def $(TOP)/stages/5_1_grt/chn_top.def --guides $(TOP)/stages/5_1_grt/chn_top.guide \
@@ -120,13 +90,13 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # layouts merged in. Sign-off reads the copies in build/chn_top/final.
 TOP_FINAL := $(TOP)/final
 top-final: $(TOP_FINAL)/chn_top.gds
-$(TOP_FINAL)/chn_top.gds: $(TOP_RESULTS)/5_route.odb $(SLICE)/final/chn_slice.gds
+$(TOP_FINAL)/chn_top.gds: $(TOP_RESULTS)/5_route.odb $(SLICE)/final/chn_slice.gds $(call content,flow/scripts/gds_fixed_dates.py)
 	$(TOP_FLOW) do-finish do-gds
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/chn_top.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/chn_top.v
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/chn_top_flow.sdc
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/chn_top.gds
+	$(KLAYOUT_PYTHON) flow/scripts/gds_fixed_dates.py $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/chn_top.gds
 
 top-channels: $(TOP_PLACE)/chn_top.def
 	$(PYTHON) checks/channel_tracks.py --def $(TOP_PLACE)/chn_top.def --guides $(TOP_PLACE)/chn_top.guide \

@@ -8,17 +8,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 # The slice's clock latency goes into the arcs, so its tree is propagated.
+# A routed slice reads the flow's extracted SPEF; a placed one is estimated.
 set_propagated_clock [all_clocks]
-if {$::env(VIEW_PARASITICS) eq "extract"} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-} else {
+if {$::env(VIEW_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
+} else {
+  read_spef $::env(VIEW_PARASITICS)
 }
 
 set corner $::env(CORNERS)
 set out $::env(VIEW_OUT)
 file mkdir $out
 write_timing_model -corner $corner -library_name chn_slice_$corner $out/chn_slice_$corner.lib
+
 # ABSTRACT
 # Every routing layer in use is blocked over the whole slice, which the
 # router reads with access kept at the signal pins. TopMetal1 holds only the
