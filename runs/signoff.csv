@@ -15,16 +15,16 @@ chn_slice,timed_endpoints,13940
 chn_slice,wire_length_um,870910
 chn_top,bench_frame_cycles,384
 chn_top,bench_lost_samples,0
-chn_top,cell_area_um2,204274
+chn_top,cell_area_um2,201150
 chn_top,core_area_um2,1.0141e+07
 chn_top,die_area_um2,1.01801e+07
 chn_top,excepted_endpoints,14
 chn_top,exceptions,8
-chn_top,hold_slack_ns,0.086338
+chn_top,hold_slack_ns,0.0606
 chn_top,max_delays_ns,26.085
 chn_top,period_ns,8.695
-chn_top,power_mw,334.536
-chn_top,setup_slack_ns,1.05915
-chn_top,synth_cells,9148
+chn_top,power_mw,100.104
+chn_top,setup_slack_ns,1.18313
+chn_top,synth_cells,9153
 chn_top,timed_endpoints,11185
-chn_top,wire_length_um,1.0956e+06
+chn_top,wire_length_um,1.08523e+06
