@@ -170,7 +170,7 @@ define slice_view_corners
 	grep -v set_driving_cell constraints/chn_slice_func.sdc > $(3)/chn_slice_views.sdc
 	echo "$(1)" > $(3)/source.txt
 	for corner in fast typ slow; do \
-	  $(SLICE_FLOW) LOG_DIR=$(abspath $(3)) \
+	  $(or $(4),$(SLICE_FLOW)) LOG_DIR=$(abspath $(3)) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_DB=$(abspath $(1)) VIEW_PARASITICS=$(2) \
 	    VIEW_SDC=$(abspath $(3))/chn_slice_views.sdc VIEW_OUT=$(abspath $(3)) \
@@ -253,18 +253,23 @@ ci:
 	test -z "$$failed"
 
 # SIGN-OFF
-# Both levels are rebuilt to GDS first. The slice is signed off first, because
-# the top's run needs the slice's run to have passed on the same GDS. The own
-# checks run even when a sign-off run fails, and the target fails at the end
-# if anything did. They stand on a line of their own, because make -n runs
-# every line that calls make and must not start a sign-off run.
+# Both levels are rebuilt to GDS, and the kit-update ECO is run on copies of
+# their databases. Each slice run comes before its top's, because the top's
+# run needs the slice's run to have passed on the same GDS. The own checks
+# run even when a sign-off run fails, and the target fails at the end if
+# anything did. They stand on lines of their own, because make -n runs every
+# line that calls make and must not start a sign-off run.
 SIGNOFF_MISSES := build/signoff/misses.txt
-signoff: slice-gds slice-views top-final
+signoff: slice-gds slice-views top-final eco
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/chn_slice.toml -j $(THREADS) || echo chn_slice >> $(SIGNOFF_MISSES)
-	signoff run signoff/chn_top.toml -j 4 || echo chn_top >> $(SIGNOFF_MISSES)
+	signoff run signoff/chn_slice.toml -j 8 || echo chn_slice >> $(SIGNOFF_MISSES)
+	signoff run signoff/chn_top.toml -j 8 || echo chn_top >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	signoff run signoff/chn_slice_eco.toml -j 8 || echo chn_slice_eco >> $(SIGNOFF_MISSES)
+	signoff run signoff/chn_top_eco.toml -j 8 || echo chn_top_eco >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_MISSES)
 	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 -include flow/chn_top/rules.mk
 -include checks/rules.mk
+-include eco/rules.mk

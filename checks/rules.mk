@@ -2,10 +2,12 @@
 # Included by the root Makefile, whose kit, netlist and tool variables they use.
 # They read what synthesis and the sign-off runs leave in build/ and rebuild
 # nothing, so a missing input fails the check that needs it.
-CHECKS := build/checks
-SIGNOFF_SLICE := build/signoff/chn_slice
-SIGNOFF_TOP := build/signoff/chn_top
+CHECKS ?= build/checks
+SIGNOFF_SLICE ?= build/signoff/chn_slice
+SIGNOFF_TOP ?= build/signoff/chn_top
 SLICE_VIEWS ?= $(SLICE)/views
+SLICE_GDS ?= $(SLICE)/final/chn_slice.gds
+TOP_GDS ?= $(TOP)/final/chn_top.gds
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
@@ -13,7 +15,7 @@ OWN_CHECKS := scan-shift x-after-reset butterfly-loop coef-broadcast ir-split cu
   topmetal2 clock-slew flat-timing
 LEVEL_CHECKS := scan-shift-slice scan-shift-top current-density-slice current-density-top \
   clock-slew-slice clock-slew-top
-.PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS)
+.PHONY: own-checks eco-checks banned-cells $(OWN_CHECKS) $(LEVEL_CHECKS)
 
 # The machine is shared, so the checks' timing runs take three threads.
 $(OWN_CHECKS) $(LEVEL_CHECKS): THREADS = 3
@@ -32,6 +34,19 @@ need = $(if $(filter undefined,$(origin $(1))),$(error tools/tools.mk defines no
 
 own-checks:
 	$(call run_each,$(OWN_CHECKS),own checks)
+
+# KIT UPDATE
+# The same checks on the ECO's sign-off files, and no banned cell at either level.
+ECO_CHECK_VARIABLES := CHECKS=build/checks_eco SIGNOFF_SLICE=build/signoff/chn_slice_eco \
+  SIGNOFF_TOP=build/signoff/chn_top_eco SLICE_VIEWS=build/chn_slice_eco/views \
+  SLICE_GDS=build/chn_slice_eco/final/chn_slice.gds TOP_GDS=build/chn_top_eco/final/chn_top.gds
+
+eco-checks:
+	$(MAKE) --no-print-directory -k own-checks banned-cells $(ECO_CHECK_VARIABLES)
+
+banned-cells:
+	$(PYTHON) checks/banned_cells.py --banned build/kit/ihp-sg13g2/banned_cells.txt \
+	  --netlist $(SIGNOFF_SLICE)/layout/final.v $(SIGNOFF_TOP)/layout/final.v
 
 # SCAN SHIFT
 # Cell models come from the typical Liberty, the clock gate's from checks/.
@@ -107,7 +122,7 @@ current-density-top:
 # TOPMETAL2
 # The top's GDS must hold the slices' own shapes, so its chn_slice cell may not be empty.
 topmetal2:
-	$(KLAYOUT_PYTHON) checks/topmetal2.py --gds $(SLICE)/final/chn_slice.gds $(TOP)/final/chn_top.gds \
+	$(KLAYOUT_PYTHON) checks/topmetal2.py --gds $(SLICE_GDS) $(TOP_GDS) \
 	  --layer-map $(LAYER_MAP) --merged chn_slice
 
 # CLOCK-PATH SLEW

@@ -1,0 +1,102 @@
+# KIT UPDATE AND ECO
+# Included by the root Makefile after the top's rules. The frozen databases
+# stay as make builds them; the ECO runs on copies under build/*_eco with the
+# updated kit, which a script writes as a platform of its own.
+KIT := build/kit/ihp-sg13g2
+KIT_PLATFORM := $(abspath $(KIT))
+
+.PHONY: kit eco eco-slice eco-top eco-slice-views
+
+kit: $(KIT)/config.mk
+$(KIT)/config.mk: $(call content,eco/kit_update.py)
+	$(PYTHON) eco/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT)
+
+# $(call eco_flow,FLOW,DIR) points a level's flow at the kit and the ECO's folders.
+eco_flow = $(1) PLATFORM_DIR=$(KIT_PLATFORM) WORK_HOME=$(abspath $(2))/orfs \
+  RESULTS_DIR=$(abspath $(2))/orfs/results LOG_DIR=$(abspath $(2))/orfs/logs \
+  REPORTS_DIR=$(abspath $(2))/orfs/reports OBJECTS_DIR=$(abspath $(2))/orfs/objects
+
+# $(call eco_swap,FLOW,DIR,FROZEN_RESULTS,FROZEN_ODB) swaps the banned cells of
+# the frozen database and leaves it as the clock tree stage's database of the ECO.
+define eco_swap
+	rm -rf $(2)/orfs $(2)/stages && mkdir -p $(2)/orfs/results
+	cp $(3)/4_cts.sdc $(2)/orfs/results/4_cts.sdc
+	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/eco/swap_banned.tcl RUN_LOG_NAME_STEM=4_eco_swap \
+	  ECO_START=$(abspath $(4)) ECO_OUT=$(abspath $(2))/orfs/results/4_cts.odb > $(2)/swap.log 2>&1 \
+	  || { tail -20 $(2)/swap.log; exit 1; }
+	grep -E '^swapped|^kit update' $(2)/swap.log
+endef
+
+# SLICE
+SLICE_ECO := build/chn_slice_eco
+SLICE_ECO_RESULTS := $(abspath $(SLICE_ECO))/orfs/results
+SLICE_ECO_FLOW = $(call eco_flow,$(SLICE_FLOW),$(SLICE_ECO))
+SLICE_ECO_FINAL := $(SLICE_ECO)/final
+SLICE_ECO_VIEWS := $(SLICE_ECO)/views
+eco_slice_stage = $(SLICE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+  STAGE=$(1) STAGE_OUT=$(abspath $(SLICE_ECO))/$(1) STAGE_SDC=$(CURDIR)/constraints/chn_slice_func.sdc > /dev/null
+
+eco-slice: $(SLICE_ECO_FINAL)/chn_slice.gds
+$(SLICE_ECO_RESULTS)/4_cts.odb: $(SLICE_FINAL)/chn_slice.def $(KIT)/config.mk $(call content,eco/swap_banned.tcl)
+	$(call eco_swap,$(SLICE_FLOW),$(SLICE_ECO),$(SLICE_RESULTS),$(SLICE_FINAL)/chn_slice.odb)
+
+# The flow's routing stages run again under the kit, with their repairs.
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_RESULTS)/4_cts.odb
+	$(SLICE_ECO_FLOW) do-5_1_grt
+	$(call eco_slice_stage,5_1_grt)
+	cat $(SLICE_ECO)/5_1_grt/summary.txt
+	$(SLICE_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_ECO_FINAL)/chn_slice.gds: $(SLICE_ECO_RESULTS)/5_route.odb $(call content,flow/scripts/gds_fixed_dates.py)
+	$(SLICE_ECO_FLOW) do-finish do-gds
+	mkdir -p $(SLICE_ECO_FINAL)
+	cp $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_FINAL)/chn_slice.odb
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO_FINAL)/chn_slice.v
+	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(SLICE_ECO_FINAL)/chn_slice_flow.sdc
+	cp $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_ECO_FINAL)/chn_slice.spef
+	cp $(SLICE_ECO_RESULTS)/6_final.def $(SLICE_ECO_FINAL)/chn_slice.def
+	$(call eco_slice_stage,6_final)
+	cat $(SLICE_ECO)/6_final/summary.txt
+	$(KLAYOUT_PYTHON) flow/scripts/gds_fixed_dates.py $(SLICE_ECO_RESULTS)/6_final.gds $@
+
+eco-slice-views: $(SLICE_ECO_VIEWS)/chn_slice.lef
+$(SLICE_ECO_VIEWS)/chn_slice.lef: $(SLICE_ECO_FINAL)/chn_slice.gds $(call content,flow/scripts/slice_views.tcl constraints/chn_slice_func.sdc)
+	rm -f $@
+	$(call slice_view_corners,$(SLICE_ECO_FINAL)/chn_slice.odb,$(abspath $(SLICE_ECO_FINAL))/chn_slice.spef,$(SLICE_ECO_VIEWS),$(SLICE_ECO_FLOW))
+
+# TOP
+# The top reads the ECO slice's views and GDS. The diodes beside the slices'
+# pins are in the frozen database already, so the hook that adds them is left out.
+TOP_ECO := build/chn_top_eco
+TOP_ECO_RESULTS := $(abspath $(TOP_ECO))/orfs/results
+TOP_ECO_VIEWS := $(TOP_ECO)/slice_views
+TOP_ECO_FINAL := $(TOP_ECO)/final
+TOP_ECO_FLOW = $(call eco_flow,$(TOP_FLOW),$(TOP_ECO)) CHN_SLICE_VIEWS=$(abspath $(TOP_ECO_VIEWS)) \
+  CHN_SLICE_GDS=$(abspath $(SLICE_ECO_FINAL))/chn_slice.gds CHN_REPORTS=$(abspath $(TOP_ECO))/stages \
+  PRE_GLOBAL_ROUTE_TCL=
+
+eco-top: $(TOP_ECO_FINAL)/chn_top.gds
+$(TOP_ECO_VIEWS)/chn_slice.lef: $(SLICE_ECO_VIEWS)/chn_slice.lef
+	rm -rf $(TOP_ECO_VIEWS) && mkdir -p $(TOP_ECO_VIEWS)
+	cp $(SLICE_ECO_VIEWS)/chn_slice*.lib $(SLICE_ECO_VIEWS)/source.txt $(TOP_ECO_VIEWS)/
+	cp $(SLICE_ECO_VIEWS)/chn_slice.lef $@
+
+$(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_FINAL)/chn_top.gds $(TOP_ECO_VIEWS)/chn_slice.lef $(KIT)/config.mk \
+  $(call content,eco/swap_banned.tcl)
+	$(call eco_swap,$(TOP_ECO_FLOW),$(TOP_ECO),$(TOP_RESULTS),$(TOP_RESULTS)/6_final.odb)
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/4_cts.odb
+	$(TOP_ECO_FLOW) do-5_1_grt
+	cat $(TOP_ECO)/stages/5_1_grt/summary.txt
+	$(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_ECO_FINAL)/chn_top.gds: $(TOP_ECO_RESULTS)/5_route.odb $(SLICE_ECO_FINAL)/chn_slice.gds \
+  $(call content,flow/scripts/gds_fixed_dates.py)
+	$(TOP_ECO_FLOW) do-finish do-gds
+	mkdir -p $(TOP_ECO_FINAL)
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_FINAL)/chn_top.def
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_FINAL)/chn_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_FINAL)/chn_top_flow.sdc
+	$(KLAYOUT_PYTHON) flow/scripts/gds_fixed_dates.py $(TOP_ECO_RESULTS)/6_final.gds $@
+
+eco: eco-slice eco-slice-views eco-top
