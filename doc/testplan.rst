@@ -164,6 +164,8 @@ Known limits
 
 * The first sample after a core reset or an enable is found from the data,
   so the bench does not pin the exact cycle at which a slice starts counting.
+  After a core reset it only bounds it: every sample given more than four
+  cycles after the core leaves reset must be counted.
 * Round-robin fairness is not checked directly. A starved beam shows up as
   dropped frames, lost samples or a missing frame at the end of the run.
 * SATURATE_COUNT is only held between 1 and the number of saturating
@@ -203,18 +205,54 @@ place                           change                           why no port sho
                                 written                          but a COEF_SHADOW read makes its own read,
                                                                  and the broadcast takes set 1 only from its
                                                                  first read as the set in use.
-``chn_fft.sv:239``              a transform does not wait for    At a start the queue holds at most the last
+``chn_fft.sv:237``              a transform does not wait for    At a start the queue holds at most the last
                                 the load queue to drain          few loads, which the write port takes in the
                                                                  transform's first cycles, long before a
                                                                  butterfly reads them.
-``chn_fft.sv:148``              the unload reads a pair only     Slice 3 unloads at half rate, which still
+``chn_fft.sv:146``              the unload reads a pair only     Slice 3 unloads at half rate, which still
                                 with no pair read in flight      keeps up with the frame rate.
 ``chn_axi_regs.sv:180``         the response code turns OKAY     Only BRESP and RRESP change, while BVALID
                                 while a core access is open      and RVALID are low.
-``chn_fft.sv:232``              the transform buffer follows     It is read only with the done pulse, in the
+``chn_fft.sv:230``              the transform buffer follows     It is read only with the done pulse, in the
                                 the start buffer while idle      cycle before the first such load.
 ``chn_sequencer.sv:118``        the recompute bit of the slot    It is loaded from the cleared recompute
                                 choice is not reset              flags at the first ``clk`` edge of a reset,
                                                                  which the minimum reset length ensures, and
                                                                  no slot starts during a reset.
+``chn_branch_store.sv:31``      the read register of bank 1 is   It is loaded from the SRAM at every
+                                not reset                        ``clk`` edge, in a reset too, so it agrees
+                                                                 with the reset design from the first edge
+                                                                 after a reset. A lane takes it only into
+                                                                 its operand register while a slot computes
+                                                                 with the tap valid, which is never that
+                                                                 early.
+``chn_fft.sv:279``              an FFT injection stays armed for Every butterfly of the transform then
+                                the whole transform              inverts bit 0 of its upper real sum, not
+                                                                 only the first. Rounding keeps bits 31:14,
+                                                                 which the inversion never reaches, so the
+                                                                 words written are the same, and the
+                                                                 outcome is the same single error and
+                                                                 recompute.
+``chn_fft.sv:230``              bit 1 of the transform buffer    The buffer number is read only with the
+                                clears while idle without a      done pulse, in the first idle cycle,
+                                start                            before the edge that clears the bit. The
+                                                                 next start loads all three bits.
+``chn_fft.sv:255``              the error flag of a transform is Every start clears it, before the
+                                not reset                        transform's first butterfly, and it is
+                                                                 read only with the transform's last write.
+``chn_fft.sv:230``              the load queue mark is taken one It misses only a load presented in the
+                                cycle before the start           start cycle. A frame's last load comes at
+                                                                 least two cycles before its transform
+                                                                 starts, so that load is of another buffer,
+                                                                 and the queue writes it in the next cycle.
+                                                                 Only the cycle in which frames are
+                                                                 delivered moves, which the interface
+                                                                 specification leaves free.
 =============================== ================================ ==========================================
+
+Without its reset, the sequencer's frame pointer (``chn_sequencer.sv:159``)
+kept a slice busy for about 32 cycles after a core reset, so the slice took
+its first samples late. Two checks catch it. After a core reset, an enabled
+beam must count every sample given to it more than four cycles after the core
+leaves reset, and the first access after both resets reads every beam idle in
+STATUS.
