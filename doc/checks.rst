@@ -4,7 +4,7 @@ Own checks
 The sign-off command judges timing per level, the electrical limits, the
 layout, the power grid and the decks. A few targets of the specification lie
 outside what it measures, and these are held by short scripts of our own in
-``checks/``. Each has a make target, and ``make own-checks`` runs all nine,
+``checks/``. Each has a make target, and ``make own-checks`` runs the nine below,
 reports each result and fails if any of them failed. ``make signoff`` runs
 them after the sign-off runs of both levels.
 
@@ -239,22 +239,48 @@ gave -67.6 ns of setup slack. The top's clock-tree netlist with estimated
 wires, linked with the routed slice, also failed hold at the fast corner
 (-0.17 ns, a removal check in the top's AXI reset path before hold repair).
 
-Results so far
+No banned cell
 --------------
 
+After the kit update, ``checks/banned_cells.py`` reads the final netlists of
+both levels from their ECO sign-off runs and counts the instances of each
+cell that the update bans (the list that ``eco/kit_update.py`` writes with
+the updated kit). Any instance fails, as do a missing netlist, an empty ban
+list and a netlist in which no instance is found.
+
+Seen to fail: the frozen netlists, which hold 1,590 ``sg13g2_buf_1``, 1,939
+``sg13g2_inv_1``, 2,125 ``sg13g2_sdfrbpq_1`` and 42 long delay gates in the
+slice, and 1,365, 1,332, 1,693 and 25 at the top.
+
+``make eco-checks`` runs every check above on the ECO's sign-off files
+(``build/signoff/chn_slice_eco`` and ``build/signoff/chn_top_eco``) and then
+this one. The checks that read synthesized netlists or the RTL give the same
+result as before, because the ECO changes neither.
+
+Results
+-------
+
+On the build of commit ``48d1f53``, after the whole sign-off runs of both
+levels on that build (run ``2026-12-25-levels-signoff``):
+
 ================== ==================================================================
-check              result on the inputs that exist
+check              result
 ================== ==================================================================
-scan-shift         slice: pass on its sign-off netlist, chains of 558, 559, 559
-                   and 559 flip-flops (2,235). Top: no sign-off netlist yet; its
-                   clock-tree netlist with the slice gave chains of 2,631 to 2,636
-                   and a chain 4 of 101 flip-flops, all 10,638 chained, and passed
+scan-shift         pass. Slice chains of 558, 559, 559 and 559 flip-flops (2,235);
+                   top chains of 2,631, 2,635, 2,635 and 2,636 through the four
+                   slices and a chain 4 of 101, all 10,638 chained
 x-after-reset      pass: 10,280 edges checked, 1,792 words transferred
 butterfly-loop     pass: 5 register stages to all 64 write data pins, 7 edges
 coef-broadcast     pass: 5 edges on all 37 pins of all four slices
-ir-split           fail: no sign-off report with an ``ir`` check yet
-current-density    fail: no ``ir/NET.current.csv`` from a sign-off run yet
-topmetal2          slice GDS clean; fail: no top GDS yet
+ir-split           pass: VDD 0.56 + 2.69 = 3.25 mV, VSS 0.64 + 0.92 = 1.56 mV
+                   against 36 mV
+current-density    pass: worst 10.3% of the limit in the slice (Metal1 pins),
+                   the top's worst 3.7% (Via2 to Via4 beside a slice)
+topmetal2          pass: no shape in the slice GDS nor in the merged top GDS
 clock-slew         not applicable: no SDC sets a clock-path limit
-flat-timing        fail: no sign-off netlist or parasitics of the top yet
+flat-timing        pass: func setup +0.993 ns slow, hold +0.061 ns fast; shift
+                   +8.353 ns and +0.061 ns
 ================== ==================================================================
+
+The slice's current-density result replaces the trial run named above, which
+drew about three times the workload's current.

@@ -917,3 +917,58 @@ is 0.2 ns, where the SRAM inputs need about 0.4 ns of hold. Most hold cells
 therefore sit on the SRAM data inputs (``B_DIN``). The figures are those of
 the flow's reports with the kit's nominal extraction rules; sign-off's own
 are in the run records.
+
+Kit update
+----------
+
+After sign-off the design is frozen, and a late release of the kit changes
+two things. It bans five cells, and it raises the wire capacitance of Metal1
+to Metal5 by 10%. We absorb both by an ECO on the frozen databases, which
+keeps the RTL, the outlines, the pins and the macros.
+
+The update enters the kit set-up by script (``eco/kit_update.py``). It writes
+the kit as a platform of its own under ``build/kit``, in which the banned
+cells join the don't-use list, the flow's smallest buffer becomes
+``sg13g2_buf_2``, and the capacitance of Metal1 to Metal5 is raised in the
+extraction rules, the layer values for estimates and the technology LEF.
+Sign-off extracts its slow and fast corners at 1.12 and 0.88 times the
+kit's rules, so the script also writes one rule set for each corner with
+that spread and the rise built in.
+
+========================== ========================== ====================
+banned cell                becomes                    slice, top
+========================== ========================== ====================
+``sg13g2_dlygate4sd2_1``   ``sg13g2_dlygate4sd1_1``   24, 5
+``sg13g2_dlygate4sd3_1``   ``sg13g2_dlygate4sd1_1``   18, 20
+``sg13g2_buf_1``           ``sg13g2_buf_2``           1,590, 1,365
+``sg13g2_inv_1``           ``sg13g2_inv_2``           1,939, 1,332
+``sg13g2_sdfrbpq_1``       ``sg13g2_sdfrbpq_2``       2,125, 1,693
+``sg13g2_sdfrbp_1``        ``sg13g2_sdfrbp_2``        none in the design
+========================== ========================== ====================
+
+The kit's text names one drive-1 scan flip-flop with reset. It has two, with
+and without the inverted output, and we ban both. Every replacement has the
+same pins and is one site (0.48 um) wider, except the delay gate, which has
+the shorter delay. Hold is then repaired again.
+
+The ECO runs each level in turn, the slice first because the top reads its
+new views (``make eco``):
+
+* ``eco/swap_banned.tcl`` reads the frozen routed database, swaps each banned
+  cell, removes the fill cells and legalises with every other cell locked, so
+  that only swapped cells move. It stops if a macro moved or a banned cell is
+  left, and takes the signal wiring off. Supply wiring stays.
+* The flow's routing stages run again under the updated kit, from global
+  routing with its repair of slew, capacitance, setup and hold (hold margin
+  0.1 ns), its antenna repair and detailed routing to fill, the final
+  reports and the GDS.
+* The slice's views are written again, one corner a session, and the top's
+  ECO reads them and the slice's new GDS. The diodes beside the slices' pins
+  are in the frozen top already.
+
+Each level's ECO has its own sign-off configuration
+(``signoff/chn_slice_eco.toml``, ``signoff/chn_top_eco.toml``) with the same
+limits, the corners' new rules and a ``[frozen]`` table that holds ports,
+logic, pins, pin order and outline to the frozen database. Its own targets
+are the frozen die area and no removed cell. ``make eco-checks`` repeats the
+own checks on the ECO's sign-off files and fails on any banned cell.

@@ -38,4 +38,12 @@ run                                stage          WNS       TNS      hold      o
 2026-12-25-top-place               global route   +0.620 ns 0        -0.071 ns 47        n/a   163,327 um2
 2026-12-25-top-route               global route   +0.989 ns 0        +0.100 ns 0         0     204,220 um2
 2026-12-25-top-signoff             sign-off       +1.059 ns 0        +0.086 ns 0         0     204,274 um2
+2026-12-25-levels-signoff          sign-off       +1.120 ns 0        +0.061 ns 0         0     311,117 um2
+  (slice, GDS without dates)
+2026-12-25-levels-signoff          sign-off       +1.183 ns 0        +0.061 ns 0         0     201,150 um2
+  (top, on the current views)
+2026-12-25-kit-update-eco          sign-off       +0.839 ns 0        +0.060 ns 0         0     322,374 um2
+  (slice ECO, kit update)
+2026-12-25-kit-update-eco          sign-off       +1.111 ns 0        +0.084 ns 0         0     210,352 um2
+  (top ECO, kit update)
 ================================== ============== ========= ======== ========= ========= ===== ==============

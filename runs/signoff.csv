@@ -13,6 +13,20 @@ chn_slice,setup_slack_ns,1.11979
 chn_slice,synth_cells,17166
 chn_slice,timed_endpoints,13940
 chn_slice,wire_length_um,870910
+chn_slice_eco,bench_frame_cycles,384
+chn_slice_eco,bench_lost_samples,0
+chn_slice_eco,cell_area_um2,322374
+chn_slice_eco,core_area_um2,1.29197e+06
+chn_slice_eco,die_area_um2,1.55049e+06
+chn_slice_eco,excepted_endpoints,0
+chn_slice_eco,exceptions,4
+chn_slice_eco,hold_slack_ns,0.060091
+chn_slice_eco,period_ns,8.695
+chn_slice_eco,power_mw,22.0717
+chn_slice_eco,setup_slack_ns,0.839036
+chn_slice_eco,synth_cells,17166
+chn_slice_eco,timed_endpoints,13940
+chn_slice_eco,wire_length_um,881645
 chn_top,bench_frame_cycles,384
 chn_top,bench_lost_samples,0
 chn_top,cell_area_um2,201150
@@ -28,3 +42,18 @@ chn_top,setup_slack_ns,1.18313
 chn_top,synth_cells,9153
 chn_top,timed_endpoints,11185
 chn_top,wire_length_um,1.08523e+06
+chn_top_eco,bench_frame_cycles,384
+chn_top_eco,bench_lost_samples,0
+chn_top_eco,cell_area_um2,210352
+chn_top_eco,core_area_um2,1.0141e+07
+chn_top_eco,die_area_um2,1.01801e+07
+chn_top_eco,excepted_endpoints,14
+chn_top_eco,exceptions,8
+chn_top_eco,hold_slack_ns,0.083607
+chn_top_eco,max_delays_ns,26.085
+chn_top_eco,period_ns,8.695
+chn_top_eco,power_mw,103.042
+chn_top_eco,setup_slack_ns,1.11135
+chn_top_eco,synth_cells,9153
+chn_top_eco,timed_endpoints,11185
+chn_top_eco,wire_length_um,1.09707e+06

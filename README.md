@@ -14,33 +14,41 @@ switch.
 
 ![Routed top level](runs/img/chn_top_route.png)
 
-**Status: not signed off.** The slice has a SIGNOFF PASS from its whole run
-(recorded in `runs/signoff.csv`); the top has none yet, so the design is not
-signed off. What is open is listed below and in `signoff/pending`.
+**Status: both levels and the kit-update ECO pass sign-off, run by run.**
+The slice and the top each give SIGNOFF PASS from a whole run on one build,
+and so do the ECO's runs of both levels under the updated kit; every own
+check passes on the files of those runs. The runs were started one by one;
+a single `make signoff` from a clean checkout is the step that signs the
+design off, and its result is stated below once it has run.
 
 ## Targets and results
 
-Slice figures come from its whole run on the build of commit `2788f57`, top
-figures from its last whole run on the build of `d674021`; the runs are named in the
-last column (reports under `build/signoff/`; run records in `runs/`).
+Figures come from whole sign-off runs on the build of commit `48d1f53`
+(frozen design, run `2026-12-25-levels-signoff`) and on its ECO under the
+kit update (run `2026-12-25-kit-update-eco`), all recorded in
+`runs/signoff.csv`. Reports are under `build/signoff/`, run records in
+`runs/`.
 
-| target | specification | measured | run |
+| target | specification | frozen design | after the kit update |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.695 ns | setup slack: slice +1.120 ns, top +1.059 ns (func); slice +9.19 ns, top +8.70 ns (shift) | slice whole run, top `2026-12-25-top-signoff` |
-| hold, fast corner | 0 ns with 50 ps uncertainty | slice +0.061 ns, top +0.086 ns | slice whole run, top `2026-12-25-top-signoff` |
-| throughput | 384 cycles per 256 output words | 384 | bench `workload` |
-| lost samples, one recompute in eight frames | 0 | 0 | bench `workload` |
-| slice size | 17,000 instances | 17,166 synthesized cells, 20,605 placed | slice whole run |
-| top size of its own | 13,000 instances | 9,148 synthesized cells, 12,285 placed | `2026-12-25-top-signoff` |
-| starting utilization of the slice | 52% | 51.9% at the floorplan, 62.3% routed (cells and SRAMs over the core) | `2026-12-25-slice-place`, slice sign-off |
-| channels between slices | at most 40 um, at most 60% of tracks | A and B 39.9 um; track use A 20%, B 40%, C 52%, E 52%, E' 47% | `2026-12-25-top-route`, `make top-channels` |
-| static IR drop, slice share | 2.0% | 0.054% (0.64 mV, fed at its TopMetal1 pins) | slice whole run |
-| static IR drop, top share | 1.0% | 0.28% (3.37 mV, each slice counted at 80 mW, an estimate) | top whole run, `2026-12-25-top-signoff` |
-| butterfly read to write-back | at most 7 cycles | 7 | `make butterfly-loop` |
-| coefficient address to slice register | at most 5 cycles, equal in all four | 5 in all four | `make coef-broadcast` |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | slice sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | slice sign-off |
-| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; its extra rules not run | slice whole run, top `2026-12-25-top-signoff` |
+| core clock, slow corner 1.08 V 125 C | 8.695 ns | setup slack: slice +1.120 ns, top +1.183 ns (func); slice +9.19 ns, top +8.41 ns (shift) | slice +0.839 ns, top +1.111 ns (func) |
+| hold, fast corner | 0 ns with 50 ps uncertainty | slice +0.061 ns, top +0.061 ns | slice +0.060 ns, top +0.084 ns |
+| flat timing across the hierarchy | no negative slack | setup +0.993 ns, hold +0.061 ns | setup +0.838 ns, hold +0.060 ns |
+| throughput | 384 cycles per 256 output words | 384 (bench `workload`) | 384 |
+| lost samples, one recompute in eight frames | 0 | 0 (bench `workload`) | 0 |
+| slice size | 17,000 instances | 17,166 synthesized cells, 20,605 placed | 20,678 placed |
+| top size of its own | 13,000 instances | 9,153 synthesized cells, 11,972 placed | 12,058 placed |
+| starting utilization of the slice | 52% | 51.9% at the floorplan, 62.3% routed (cells and SRAMs over the core) | 63.2% routed, outline kept |
+| channels between slices | at most 40 um, at most 60% of tracks | A and B 39.9 um; track use A 20%, B 40%, C 49%, E 51%, E' 45% at global route | outline kept |
+| static IR drop per rail, both levels together | 36 mV (3%) | VDD 3.25 mV, VSS 1.56 mV | VDD 3.24 mV, VSS 1.34 mV |
+| DC current density | the kit's limits | worst 10.3% (slice), 3.7% (top) | worst 11.3% (slice), 20.0% (top) |
+| butterfly read to write-back | at most 7 cycles | 7 | RTL unchanged |
+| coefficient address to slice register | at most 5 cycles, equal in all four | 5 in all four | RTL unchanged |
+| TopMetal2 | the chip's | no shape in either GDS | no shape |
+| banned cells | none after the update | n/a | none at either level |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | same bench |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% (slice draw, before its new check) | same |
+| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; its extra rules not run | clean, same decks |
 
 ## RTL freeze
 
@@ -59,35 +67,46 @@ outlines that the 52% starting utilization of the slice gives:
 Closed:
 
 - RTL of both levels, the reference model and the self-checking testbench
-  (12 runs, 24 s); the bench, coverage and mutant checks pass.
-- The slice is routed to GDS and its whole sign-off run gives SIGNOFF PASS
-  (28 checks passed, 5 not applicable), recorded with `--record`.
-- The top is floorplanned as an L with a polygon die, scanned into five
-  chains, clock-tree built to the slices' insertion delay and routed to a
-  merged GDS. Its last whole sign-off run passes every check but `levels`
-  and `record`.
-- Own checks: scan shift of the slice, the four-state simulation after reset,
-  the butterfly loop and the coefficient broadcast depth pass.
+  (12 runs); the bench, coverage and mutant checks pass. Survivors of the
+  mutant draws are caught by a new check or listed in `doc/testplan.rst`
+  with the reason no port shows them.
+- Both levels routed to GDS, the slice's GDS merged into the top's; whole
+  sign-off runs give SIGNOFF PASS at both levels on one build (slice 28
+  checks passed, top 30), recorded.
+- Own checks on those runs' files: scan shift through every chain of both
+  levels, the four-state run after reset, butterfly loop, coefficient
+  broadcast, IR split, current density, TopMetal2 and flat timing pass; the
+  clock-path slew check is not applicable (no SDC sets such a limit).
+- The kit update: the kit is patched by `eco/kit_update.py`, and the ECO
+  (`make eco`) swaps every banned cell of the frozen databases and routes
+  again. Both ECO runs give SIGNOFF PASS with the `[frozen]` table holding
+  logic, ports, pins and outline, and the ECO's own checks, with no banned
+  cell, pass.
+- The build redoes a stage only when the content of its sources changes,
+  and a rebuild of unchanged sources gives the same DEF and GDS hashes.
 
-Open (each row of `signoff/pending` gives the figure and cause):
+Open:
 
-- Top: its last whole run passes every check but `levels` and `record`; it
-  read slice views from before the slice's final rebuild and must be rerun on
-  the current views, which should also clear `levels`.
-- Own checks that wait for the top's sign-off files: top scan shift, IR
-  split, current density, TopMetal2 of the merged GDS, flat timing.
-- Flat timing across the hierarchy has not been run.
-- The kit update ECO has not started.
+- One `make signoff` from a clean checkout, which rebuilds both levels and
+  the ECO and runs every sign-off and own check, has not yet been run as one
+  command; the runs above were started one by one.
+- The locked limits plan 34,000 cells for the slice and 26,000 for the top,
+  twice the specification's estimates; `signoff/pending` records this.
 
 Notes:
 
 - `LANES` is 2: the slice synthesizes to 17,166 cells against the estimate
   of 17,000; one lane gives 14,581 (run `2026-12-25-first-synthesis`).
-- The locked limits plan 34,000 cells for the slice and 26,000 for the top,
-  twice the specification's estimates; `signoff/pending` records this.
 - The kit's extra DRC rules are left out at both levels (`decks.extra_rules`),
   as a release of over 10,000 cells does; one of their decks had not ended
   after 90 minutes on the slice.
+- The ECO's slow and fast corners extract with the kit's rules spread by
+  1.12 and 0.88, the spread that sign-off applied to the frozen design, and
+  raised by 10% on Metal1 to Metal5. The ECO did not rebuild the clock
+  trees, so the drive-2 cells that replaced drive-1 ones in them raised the
+  skew (slice 76 to 147 ps, top 274 to 418 ps), within the port limits.
+- Fast-corner hold is +0.06 ns at both levels, with the 50 ps uncertainty
+  already counted.
 
 ## Using the repository
 
@@ -97,8 +116,11 @@ The test command, which CI runs, is:
 
 It runs the bench checks of both levels, the model tests, the slice flow
 through global placement with its floorplan check, equivalence of the placed
-slice against the RTL, and the early sign-off of both levels. `make signoff`
-rebuilds both levels to GDS and runs the sign-off command and the own checks.
+slice against the RTL, and the early sign-off of both levels (the top's
+synthesis reads the routed slice's timing view, so the slice is built to its
+views first). `make signoff` rebuilds both levels to GDS, runs the kit-update
+ECO on copies of their databases, and runs the sign-off command and the own
+checks on the frozen design and on the ECO.
 
 Required tools: the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation
@@ -114,6 +136,7 @@ names the four project tools is in `tools/`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, clock tree and routing scripts of both levels |
 | `checks/` | the project's own checks (`doc/checks.rst`) |
+| `eco/` | kit update and the ECO on the frozen databases |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, test plan, integration notes |
 | `runs/` | run table and run records |
