@@ -89,24 +89,37 @@ The block has five chains, from ``scan_in[k]`` to ``scan_out[k]``, with
   through top registers. Each slice's part ends in a lockup latch.
 * Chain 4 holds the ``axi_clk`` registers.
 
-The chain lengths of the top are not known yet. In the first slice placement
-(run 2026-12-25-slice-place) each slice has four chains of 558 or 559 flops.
+In the signed-off layout each slice has four chains of 558 or 559 flops, so
+chains 0 to 3 of the top hold 2,631, 2,635, 2,635 and 2,636 flops and chain
+4 holds 101 (run 2026-12-25-levels-signoff). The kit-update ECO keeps them.
 
 Hand-off views
 --------------
 
-======================= ================================================= ===============
-view                    contents                                          state
-======================= ================================================= ===============
-GDS                     the block with its slices and SRAMs merged        not yet built
-LEF                     L outline, pins, TopMetal1 supply pins,           not yet built
-                        obstructions up to TopMetal1
-Liberty                 slow, typical and fast corners                    not yet built
-netlist                 routed Verilog netlist with SRAM and slice        not yet built
-                        instances
-SPEF                    extracted parasitics, per corner                  not yet built
-SDC                     functional and shift modes                        not yet built
-======================= ================================================= ===============
+``make handoff`` writes the views of the top after the kit update into
+``build/handoff``, from the ECO's routed database. Liberty and SPEF are
+written one corner a session, and the Liberty from the functional SDC without
+its driving cells.
 
-The Makefile is to build every view from a clean checkout. None of them has
-been built yet, and the Makefile has no target for them so far.
+======================= ================================================= ==========================
+view                    contents                                          file
+======================= ================================================= ==========================
+GDS                     the top with its slices and SRAMs merged          ``chn_top.gds``
+LEF                     bounding box 3,102.72 x 3,281.04 um, the L on     ``chn_top.lef``
+                        the overlap layer, blockages cut to the L on
+                        Metal1 to TopMetal1, TopMetal2 free, TopMetal1
+                        supply pins
+Liberty                 slow, typical and fast corners                    ``chn_top_CORNER.lib``
+netlist                 routed Verilog netlist with SRAM and slice        ``chn_top.v``
+                        instances
+SPEF                    extracted parasitics of the top, per corner,      ``chn_top_CORNER.spef``
+                        with the updated kit's rules
+SDC                     functional and shift modes                        ``chn_top_func.sdc``,
+                                                                          ``chn_top_shift.sdc``
+======================= ================================================= ==========================
+
+The LEF can only give the L by the overlap layer and by its blockages, so a
+floorplanner that reads the size alone must be told that the northeast
+quarter, from (1,551.36, 1,640.52) um, is free for the channel switch. The
+SPEF covers the top's own nets; each slice's parasitics stay inside its
+Liberty view, and its routed netlist and SPEF are in ``build/chn_slice_eco``.

@@ -100,3 +100,27 @@ $(TOP_ECO_FINAL)/chn_top.gds: $(TOP_ECO_RESULTS)/5_route.odb $(SLICE_ECO_FINAL)/
 	$(KLAYOUT_PYTHON) flow/scripts/gds_fixed_dates.py $(TOP_ECO_RESULTS)/6_final.gds $@
 
 eco: eco-slice eco-slice-views eco-top
+
+# HAND-OFF VIEWS
+# The views that chip integration takes, from the top after the kit update:
+# GDS with the slices and SRAMs merged in, abstract LEF, routed netlist, SDC
+# by mode, and Liberty and SPEF for each corner, one corner a session, from
+# the functional SDC without its driving cells.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(HANDOFF)/chn_top.lef
+$(HANDOFF)/chn_top.lef: $(TOP_ECO_FINAL)/chn_top.gds $(call content,flow/scripts/top_views.tcl \
+  constraints/chn_top_func.sdc constraints/chn_top_shift.sdc)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v set_driving_cell constraints/chn_top_func.sdc > $(HANDOFF)/chn_top_views.sdc
+	for view in fast:min typ:nom slow:max; do \
+	  corner=$${view%%:*}; rules=$${view##*:}; \
+	  $(TOP_ECO_FLOW) LOG_DIR=$(abspath $(HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	    VIEW_RULES=$(KIT_PLATFORM)/rcx_patterns.$$rules.rules VIEW_SDC=$(abspath $(HANDOFF))/chn_top_views.sdc \
+	    VIEW_OUT=$(abspath $(HANDOFF)) > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_ECO_FINAL)/chn_top.gds $(TOP_ECO_FINAL)/chn_top.v $(HANDOFF)/
+	cp constraints/chn_top_func.sdc constraints/chn_top_shift.sdc $(HANDOFF)/
+	rm $(HANDOFF)/chn_top_views.sdc
+	ls $(HANDOFF)

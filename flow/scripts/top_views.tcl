@@ -1,0 +1,74 @@
+# One corner a session, as for the slice's views: with several loaded, the
+# fast view would carry the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_DB)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set corner $::env(CORNERS)
+set out $::env(VIEW_OUT)
+file mkdir $out
+
+# PARASITICS
+# Each corner is extracted with its own rules, which carry sign-off's spread.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(VIEW_RULES)
+write_spef $out/chn_top_$corner.spef
+read_spef $out/chn_top_$corner.spef
+
+# VIEWS
+write_timing_model -corner $corner -library_name chn_top_$corner $out/chn_top_$corner.lib
+# ABSTRACT
+# The writer blocks the whole bounding box on every layer. The top is an L
+# around the chip's channel switch, and TopMetal2 is the chip's, so each
+# blockage is cut to the L, TopMetal2 is left free, and the L is stated on
+# the overlap layer for the chip's floorplan.
+if {$corner eq "slow"} {
+  source $::env(CHN_OUTLINE_TCL)
+  lassign $::chn_notch notch_x notch_y
+  set width $::chn_outline_width
+  set height $::chn_outline_height
+  set box_rect [format {RECT  0 0 %s %s ;} $width $height]
+  set l_rects [list [format {RECT  0 0 %s %s ;} $width $notch_y] [format {RECT  0 %s %s %s ;} $notch_y $notch_x $height]]
+
+  write_abstract_lef -bloat_occupied_layers $out/chn_top_box.lef
+  set source [open $out/chn_top_box.lef]
+  set lef [open $out/chn_top.lef w]
+  set in_obs 0
+  set skip 0
+  set cut 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+      puts $lef $line
+      puts $lef "    LAYER OVERLAP ;"
+      foreach rect $l_rects {
+        puts $lef "     $rect"
+      }
+      continue
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line match layer]} {
+      set skip [expr {$layer eq "TopMetal2"}]
+    } elseif {$in_obs && !$skip && [string trim $line] eq $box_rect} {
+      foreach rect $l_rects {
+        puts $lef "     $rect"
+      }
+      incr cut
+      continue
+    }
+    if {!$skip} {
+      puts $lef $line
+    }
+  }
+  close $source
+  close $lef
+  file delete $out/chn_top_box.lef
+  if {$cut == 0} {
+    utl::error FLW 40 "no blockage of the whole bounding box was found to cut to the L"
+  }
+  puts "abstract: $cut blockages cut to the L"
+}

@@ -120,7 +120,9 @@ slice against the RTL, and the early sign-off of both levels (the top's
 synthesis reads the routed slice's timing view, so the slice is built to its
 views first). `make signoff` rebuilds both levels to GDS, runs the kit-update
 ECO on copies of their databases, and runs the sign-off command and the own
-checks on the frozen design and on the ECO.
+checks on the frozen design and on the ECO. `make handoff` writes the
+views that chip integration takes (GDS, LEF, Liberty and SPEF per corner,
+netlist and SDC) from the top after the kit update, into `build/handoff`.
 
 Required tools: the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation
