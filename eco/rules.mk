@@ -101,6 +101,10 @@ $(TOP_ECO_FINAL)/chn_top.gds: $(TOP_ECO_RESULTS)/5_route.odb $(SLICE_ECO_FINAL)/
 
 eco: eco-slice eco-slice-views eco-top
 
+.PHONY: eco-top-route-image
+eco-top-route-image: $(TOP_ECO_FINAL)/chn_top.gds
+	$(call top_route_image,$(TOP_ECO_VIEWS),$(TOP_ECO_FINAL),runs/img/chn_top_eco_route.png)
+
 # HAND-OFF VIEWS
 # The views that chip integration takes, from the top after the kit update:
 # GDS with the slices and SRAMs merged in, abstract LEF, routed netlist, SDC

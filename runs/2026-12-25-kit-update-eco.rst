@@ -42,6 +42,9 @@ levels. Global routing's repair added 58 hold cells in the slice, where the
 shorter delay gates had left 87 endpoints short of the 0.1 ns margin, and 64
 at the top, with 13 and 15 buffers for slew and capacitance.
 
+The routed top after the ECO is ``img/chn_top_eco_route.png`` (``make
+eco-top-route-image``).
+
 Sign-off
 --------
 

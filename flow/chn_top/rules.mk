@@ -109,10 +109,14 @@ top-image: $(TOP_PLACE)/chn_top.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/chn_top/place_image.tcl > $(TOP_PLACE)/image.log 2>&1
 
 # The routed top is drawn from the final DEF and reduced to a small palette.
-top-route-image: $(TOP_FINAL)/chn_top.gds
+# $(call top_route_image,VIEWS,FINAL,PNG)
+define top_route_image
 	mkdir -p runs/img
-	IMAGE_LEFS="$(CELL_LEFS) $(call sram_lefs,$(TOP_SRAMS)) $(abspath $(TOP_VIEWS))/chn_slice.lef" \
-	IMAGE_DEF=$(abspath $(TOP_FINAL))/chn_top.def IMAGE_WIDTH=900 IMAGE_PNG=$(abspath $(TOP_FINAL))/chn_top_route.png \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/chn_top/route_image.tcl > $(TOP_FINAL)/image.log 2>&1
-	convert $(TOP_FINAL)/chn_top_route.png -colors 32 PNG8:runs/img/chn_top_route.png
+	IMAGE_LEFS="$(CELL_LEFS) $(call sram_lefs,$(TOP_SRAMS)) $(abspath $(1))/chn_slice.lef" \
+	IMAGE_DEF=$(abspath $(2))/chn_top.def IMAGE_WIDTH=900 IMAGE_PNG=$(abspath $(2))/chn_top_route.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/chn_top/route_image.tcl > $(2)/image.log 2>&1
+	convert $(2)/chn_top_route.png -colors 32 PNG8:$(3)
+endef
 
+top-route-image: $(TOP_FINAL)/chn_top.gds
+	$(call top_route_image,$(TOP_VIEWS),$(TOP_FINAL),runs/img/chn_top_route.png)
