@@ -854,7 +854,10 @@ The slice's share of the static drop is 2.0%, or 24 mV of 1.2 V on each rail.
 We size for 80 mW, above the 77 mW that placement reports at the fast corner
 with inputs toggling at 0.2, which is 67 mA. Of it 90% flows in the logic
 rows, whose 82 VDD rails of 1,460 um carry 0.50 uA per um. The top feeds the
-stripes where its TopMetal2 straps cross them, every 151.2 um.
+stripes where its TopMetal2 straps cross them, every 151.2 um. On the bench's
+workload the signed-off slice draws 21.5 mW and drops 0.64 mV (run
+2026-12-25-levels-signoff), so the grid sized for 80 mW keeps its margin
+for denser traffic.
 
 ============================================ =====================================
 part of the path                             static drop

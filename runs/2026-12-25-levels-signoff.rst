@@ -108,5 +108,6 @@ applicable, since no SDC sets such a limit. Flat setup (+0.993 ns) is below
 either level's own, because the paths that cross a slice's edge are timed
 end to end only there.
 
-Not run: ``make signoff`` as one command on a clean checkout; the runs above
-were started one by one on the same build.
+The runs above were started one by one on the same build. ``make signoff``
+later repeated them as one command on a clean checkout, with the same
+figures (run ``2026-12-25-make-signoff``).

@@ -46,4 +46,6 @@ run                                stage          WNS       TNS      hold      o
   (slice ECO, kit update)
 2026-12-25-kit-update-eco          sign-off       +1.111 ns 0        +0.084 ns 0         0     210,352 um2
   (top ECO, kit update)
+2026-12-25-make-signoff            sign-off       all four  0        all four  0         0     as above
+  (clean checkout, one command)
 ================================== ============== ========= ======== ========= ========= ===== ==============

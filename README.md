@@ -14,19 +14,19 @@ switch.
 
 ![Routed top level](runs/img/chn_top_route.png)
 
-**Status: both levels and the kit-update ECO pass sign-off, run by run.**
-The slice and the top each give SIGNOFF PASS from a whole run on one build,
-and so do the ECO's runs of both levels under the updated kit; every own
-check passes on the files of those runs. The runs were started one by one;
-a single `make signoff` from a clean checkout is the step that signs the
-design off, and its result is stated below once it has run.
+**Status: signed off, frozen design and kit-update ECO.** One `make signoff`
+on a clean checkout of commit `e79c8f9` rebuilt both levels and the ECO and
+gave SIGNOFF PASS at every level (slice, top, slice ECO, top ECO), and every
+own check passed (run `2026-12-25-make-signoff`). The kit's extra DRC rules
+are left out, as below.
 
 ## Targets and results
 
 Figures come from whole sign-off runs on the build of commit `48d1f53`
 (frozen design, run `2026-12-25-levels-signoff`) and on its ECO under the
 kit update (run `2026-12-25-kit-update-eco`), all recorded in
-`runs/signoff.csv`. Reports are under `build/signoff/`, run records in
+`runs/signoff.csv`; coverage and mutants from the `make signoff` run on
+`e79c8f9`, whose bench has the restart check. Reports are under `build/signoff/`, run records in
 `runs/`.
 
 | target | specification | frozen design | after the kit update |
@@ -46,8 +46,8 @@ kit update (run `2026-12-25-kit-update-eco`), all recorded in
 | coefficient address to slice register | at most 5 cycles, equal in all four | 5 in all four | RTL unchanged |
 | TopMetal2 | the chip's | no shape in either GDS | no shape |
 | banned cells | none after the update | n/a | none at either level |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | same bench |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% (slice draw, before its new check) | same |
+| RTL coverage | 90% lines and branches | 100% lines, 100% branches (slice 645 and 263, top 1,099 and 436) | same bench |
+| mutants | 85% of 30, 70% of 20 in control | slice draw 27 of 30 and 18 of 20, top draw 28 of 30 and 15 of 20 | same |
 | DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; its extra rules not run | clean, same decks |
 
 ## RTL freeze
@@ -85,11 +85,11 @@ Closed:
 - The build redoes a stage only when the content of its sources changes,
   and a rebuild of unchanged sources gives the same DEF and GDS hashes.
 
+- One `make signoff` from a clean checkout rebuilt both levels and the ECO
+  and passed every sign-off run and own check (68 minutes).
+
 Open:
 
-- One `make signoff` from a clean checkout, which rebuilds both levels and
-  the ECO and runs every sign-off and own check, has not yet been run as one
-  command; the runs above were started one by one.
 - The locked limits plan 34,000 cells for the slice and 26,000 for the top,
   twice the specification's estimates; `signoff/pending` records this.
 
