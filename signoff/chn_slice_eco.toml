@@ -34,10 +34,6 @@ start = "build/chn_slice/final/chn_slice.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the kit update may change cell sizes and wiring, never the function or the slice's abstract"
 
-# The die and core of the signed-off slice.
-[[goal]]
-figure = "die_area_um2"
-max = 1550500.0
 
 [[goal]]
 figure = "cells_removed"

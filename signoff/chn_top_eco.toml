@@ -45,10 +45,6 @@ start = "build/chn_top/final/chn_top.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the kit update may change cell sizes and wiring, never the function, the pins or the L outline"
 
-# The bounding box of the signed-off top.
-[[goal]]
-figure = "die_area_um2"
-max = 10180150.0
 
 [[goal]]
 figure = "cells_removed"
