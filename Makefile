@@ -259,17 +259,26 @@ ci:
 # run even when a sign-off run fails, and the target fails at the end if
 # anything did. They stand on lines of their own, because make -n runs every
 # line that calls make and must not start a sign-off run.
+# The command exits 0 on SIGNOFF OPEN too, so a run counts as passed only
+# when its last line is SIGNOFF PASS.
 SIGNOFF_MISSES := build/signoff/misses.txt
+SIGNOFF_FLAGS := --release -j 8
+define signoff_run
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$(1).out; \
+	  tail -n 1 build/signoff/$(1).out | grep -q '^SIGNOFF PASS ' || echo $(1) >> $(SIGNOFF_MISSES)
+endef
+
 signoff: slice-gds slice-views top-final eco
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/chn_slice.toml -j 8 || echo chn_slice >> $(SIGNOFF_MISSES)
-	signoff run signoff/chn_top.toml -j 8 || echo chn_top >> $(SIGNOFF_MISSES)
+	$(call signoff_run,chn_slice)
+	$(call signoff_run,chn_top)
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
-	signoff run signoff/chn_slice_eco.toml -j 8 || echo chn_slice_eco >> $(SIGNOFF_MISSES)
-	signoff run signoff/chn_top_eco.toml -j 8 || echo chn_top_eco >> $(SIGNOFF_MISSES)
+	$(call signoff_run,chn_slice_eco)
+	$(call signoff_run,chn_top_eco)
 	$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_MISSES)
 	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 -include flow/chn_top/rules.mk
 -include checks/rules.mk
 -include eco/rules.mk
+-include tools/unit_sizes.mk
