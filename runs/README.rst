@@ -48,4 +48,8 @@ run                                stage          WNS       TNS      hold      o
   (top ECO, kit update)
 2026-12-25-make-signoff            sign-off       all four  0        all four  0         0     as above
   (clean checkout, one command)
+2026-12-25-unit-sizes              synthesis      not timed not run  not run   not run   n/a   251,846 um2
+  (slice, every module kept)
+2026-12-25-unit-sizes              synthesis      not timed not run  not run   not run   n/a   153,617 um2
+  (top, every module kept)
 ================================== ============== ========= ======== ========= ========= ===== ==============
