@@ -15,7 +15,7 @@ OWN_CHECKS := scan-shift x-after-reset butterfly-loop coef-broadcast ir-split cu
   topmetal2 clock-slew flat-timing
 LEVEL_CHECKS := scan-shift-slice scan-shift-top current-density-slice current-density-top \
   clock-slew-slice clock-slew-top
-.PHONY: own-checks eco-checks banned-cells $(OWN_CHECKS) $(LEVEL_CHECKS)
+.PHONY: own-checks eco-checks banned-cells ir-sparse $(OWN_CHECKS) $(LEVEL_CHECKS)
 
 # The machine is shared, so the checks' timing runs take three threads.
 $(OWN_CHECKS) $(LEVEL_CHECKS): THREADS = 3
@@ -103,6 +103,14 @@ coef-broadcast:
 # POWER GRID
 ir-split:
 	$(PYTHON) checks/ir_split.py --slice-report $(SIGNOFF_SLICE)/report.json --top-report $(SIGNOFF_TOP)/report.json
+
+# The ECO top fed at a quarter of the assumed crossings. The feed file must
+# still be what feed_points.py writes from the ECO's DEF.
+IR_SPARSE ?= build/signoff/chn_top_sparse_feeds
+ir-sparse:
+	$(PYTHON) flow/chn_top/feed_points.py --def build/chn_top_eco/final/chn_top.def --every 2 \
+	  | cmp - signoff/chn_top_quarter_feeds.toml
+	signoff run signoff/chn_top_sparse_feeds.toml --only power,ir -j 4 --out $(IR_SPARSE)
 
 current-density:
 	$(call run_each,current-density-slice current-density-top,current density)

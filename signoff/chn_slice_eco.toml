@@ -1,31 +1,9 @@
-include = ["signoff/chn_slice.limits.toml", "signoff/chn_slice.common.toml"]
+include = ["signoff/chn_slice.limits.toml", "signoff/chn_slice.common.toml", "signoff/eco_corners.toml"]
 
 [files]
 synth = "build/chn_slice/synth/chn_slice.v"
 def = "build/chn_slice_eco/final/chn_slice.def"
 gds = "build/chn_slice_eco/final/chn_slice.gds"
-
-# KIT UPDATE
-# The kit update raises the wire capacitance of Metal1 to Metal5 by 10%, in
-# the extraction rules that eco/kit_update.py writes, one set a corner with
-# the spread of the kit's maximum and minimum RC built in.
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-rc = "max"
-rcx = "build/kit/ihp-sg13g2/rcx_patterns.max.rules"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-rc = "nom"
-rcx = "build/kit/ihp-sg13g2/rcx_patterns.nom.rules"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-rc = "min"
-rcx = "build/kit/ihp-sg13g2/rcx_patterns.min.rules"
 
 # The ECO resizes cells and moves only those, and routes the signal nets
 # again. Logic, ports, pins and outline stay as they were signed off.
@@ -33,7 +11,6 @@ rcx = "build/kit/ihp-sg13g2/rcx_patterns.min.rules"
 start = "build/chn_slice/final/chn_slice.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the kit update may change cell sizes and wiring, never the function or the slice's abstract"
-
 
 [[goal]]
 figure = "cells_removed"
