@@ -65,19 +65,68 @@ Clocks and resets
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes, running north to south at
-the slices' pitch. Nothing of ours is drawn on TopMetal2, which belongs to the
-chip. We assume that the chip runs TopMetal2 straps east to west over the
-whole L in VDD and VSS pairs, at the pitch given in the design specification
-(Top power grid), with a via array wherever a strap crosses one of our
-stripes of the same net. Those crossings are the feed points of the block's
-static IR analysis. Their exact positions will be taken from the top grid
-script, which does not place them yet.
+The block's supply pins are its TopMetal1 stripes, 3.0 um wide, which run
+north to south over the whole L at the slices' pitch of 75.6 um: VDD at
+x = 10.44 + 75.6 k um and VSS at x = 48.24 + 75.6 k um from the die's west
+edge. Three VSS stripes lie off that pitch, in the west margin, channel C
+and strip E (x = 3.92, 1,511.00 and 1,515.56 um). Nothing of ours is drawn
+on TopMetal2, which belongs to the chip.
+
+The chip must feed the block from TopMetal2 straps laid out as below. The
+block's static IR analysis takes these crossings, and only these, as ideal
+supplies on our stripes.
+
+================= ==============================================================
+item              requirement
+================= ==============================================================
+layer             TopMetal2, straps running east to west over the whole L
+pitch             one VDD and one VSS strap in every 151.2 um, VDD centred at
+                  y = 37.8 + 151.2 k um and VSS at y = 113.4 + 151.2 k um from
+                  the die's south edge
+width             at least 10 um
+via array         1 x 5 TopVia2 cuts wherever a strap crosses one of our stripes
+                  of its own net, 682 crossings for VDD and 689 for VSS
+================= ==============================================================
+
+Our 3.0 um stripe holds a single column of TopVia2 cuts (0.9 um square,
+1.06 um apart, enclosed by 0.5 um of both metals), so the strap's width sets
+the number of cuts, and 10 um holds five. Five cuts of 2.2 ohm in parallel
+are 0.44 ohm. The busiest crossing in the sign-off after the kit update
+carries 0.85 mA (run 2026-12-25-kit-update-eco), so the array adds at most
+0.4 mV, which the analysis leaves out. Straps of 10 um leave 65.6 um between
+the VDD and VSS straps, well clear of the kit's rule TM2.bR, and stay under
+the 30 um at which TopMetal2 needs slits.
 
 The static drop limit of 3% (36 mV of 1.2 V) per rail is split between the
-block's levels, 2.0% for the slice and 1.0% for the top, measured from the
-assumed crossings. The chip's own drop down to those crossings is outside
+block's levels, 2.0% for the slice and 1.0% (12 mV) for the top, measured
+from these crossings. The chip's own drop down to the crossings is outside
 this budget.
+
+The top's share leaves room for a sparser chip grid. We analysed the top
+after the kit update once more with every other strap of each net, and with
+a via array only on every other stripe of its net along each strap, which
+leaves 181 VDD and 190 VSS crossings, about a quarter
+(``make ir-sparse``, run 2026-12-25-sparse-feeds):
+
+====== ======================= ======================= ==========
+rail   all crossings           a quarter of them       top share
+====== ======================= ======================= ==========
+VDD    2.56 mV                 2.75 mV                 12 mV
+VSS    0.78 mV                 2.00 mV                 12 mV
+====== ======================= ======================= ==========
+
+The full-grid figures are those of run 2026-12-25-kit-update-eco. In both
+runs the worst VDD drop lies in the channel between the two coefficient
+SRAMs, which the grid reaches only through Metal1 rails, and the worst VSS
+drop lies by the junction of channels B and C. At the slices' supply pins
+the drop rises from 0.25 to 0.87 mV (VDD) and from 0.19 to 0.88 mV (VSS).
+Each of the remaining crossings carries up to 1.86 mA, which the 1 x 5 array
+passes with 0.8 mV.
+
+No decap cells are placed in the block, at either level, because the kit's
+decap cells break its Metal1 spacing rule M1.b. The rows are filled with
+plain fill cells. The chip's dynamic drop analysis must therefore count on
+no decoupling capacitance inside the block.
 
 Scan
 ----
@@ -99,7 +148,8 @@ Hand-off views
 ``make handoff`` writes the views of the top after the kit update into
 ``build/handoff``, from the ECO's routed database. Liberty and SPEF are
 written one corner a session, and the Liberty from the functional SDC without
-its driving cells.
+its driving cells. Each mode's SDC is written at each corner in a session of
+its own.
 
 ======================= ================================================= ==========================
 view                    contents                                          file
@@ -114,8 +164,8 @@ netlist                 routed Verilog netlist with SRAM and slice        ``chn_
                         instances
 SPEF                    extracted parasitics of the top, per corner,      ``chn_top_CORNER.spef``
                         with the updated kit's rules
-SDC                     functional and shift modes                        ``chn_top_func.sdc``,
-                                                                          ``chn_top_shift.sdc``
+SDC                     functional and shift modes, per corner, plain     ``chn_top_MODE_CORNER.sdc``
+                        SDC with driving cells and loads
 ======================= ================================================= ==========================
 
 The LEF can only give the L by the overlap layer and by its blockages, so a
@@ -123,3 +173,46 @@ floorplanner that reads the size alone must be told that the northeast
 quarter, from (1,551.36, 1,640.52) um, is free for the channel switch. The
 SPEF covers the top's own nets; each slice's parasitics stay inside its
 Liberty view, and its routed netlist and SPEF are in ``build/chn_slice_eco``.
+
+The timer writes the SDCs back from the routed top after reading the mode's
+constraints as sign-off reads them, on the corner's SPEF with the clock tree
+built and clocks propagated. Our constraints count the port budgets from the
+mean clock arrival at the registers, which the sign-off command's helper
+finds. In the written file each port delay names instead, by
+``-reference_pin``, the register clock pin nearest that mean at the corner, so
+the file needs no helper and differs from corner to corner. It holds the
+clocks with their uncertainty and propagation, the mode's case analysis, the
+5% early and late derates, the driving cell ``sg13g2_buf_4`` on every input,
+20 fF on every output and the reset exceptions, in ns and pF. The analysis
+type is not part of an SDC, so the top must be timed with on-chip variation,
+clock reconvergence pessimism removed, and with recovery and removal checks,
+as sign-off times it.
+
+``make handoff-timing`` times the top in a fresh session for each mode at the
+slow and fast corners from these files alone: ``chn_top.v``, the corner's
+SPEF and SDC, the slice's Liberty view of the corner, and the kit's and SRAMs'
+Liberty. It fails when the functional setup slack at the slow corner or the
+hold slack at the fast corner lies more than 2% of the clk period (0.174 ns)
+from sign-off's, when a derate or a propagated clock is missing, or when a
+figure cannot be read. Run 2026-12-25-release measured these figures on the
+ECO top of the 2026-12-25 build, against the ECO's sign-off report of that
+build:
+
+============== ====== ============ ============ =============
+mode, corner   check  hand-off ns  sign-off ns  difference ns
+============== ====== ============ ============ =============
+func, slow     setup  1.096        1.111        -0.016
+func, fast     hold   0.090        0.084        +0.006
+shift, slow    setup  8.396        8.406        -0.010
+shift, fast    hold   0.090        0.084        +0.006
+============== ====== ============ ============ =============
+
+The SPEF was first extracted with the database's via resistances, which the
+flow's wire estimates set to a tenth of the kit's. The worst slacks agreed
+even so, but sign-off's worst hold path at the fast corner, into the data
+input of a coefficient SRAM, had 0.173 ns of slack against sign-off's
+0.084 ns. Each extraction now sets the cut layers to the resistances of the
+kit's technology LEF first, as sign-off does, and that path has 0.091 ns.
+What difference remains comes from the extraction. The hand-off SPEF holds
+2.3% more capacitance than sign-off's at both corners, and with sign-off's SPEF
+in its place the hand-off netlist and SDCs give sign-off's figures to 0.1 ps.

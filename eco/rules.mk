@@ -107,10 +107,12 @@ eco-top-route-image: $(TOP_ECO_FINAL)/chn_top.gds
 
 # HAND-OFF VIEWS
 # The views that chip integration takes, from the top after the kit update:
-# GDS with the slices and SRAMs merged in, abstract LEF, routed netlist, SDC
-# by mode, and Liberty and SPEF for each corner, one corner a session, from
-# the functional SDC without its driving cells.
+# GDS with the slices and SRAMs merged in, abstract LEF, routed netlist, and
+# Liberty, SPEF and an SDC for each mode at each corner, one corner a session.
+# The Liberty comes from the functional SDC without its driving cells, and each
+# mode's SDC is written back from a session of its own on the corner's SPEF.
 HANDOFF := build/handoff
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,fast typ slow,$(HANDOFF)/chn_top_$(mode)_$(corner).sdc))
 .PHONY: handoff
 handoff: $(HANDOFF)/chn_top.lef
 $(HANDOFF)/chn_top.lef: $(TOP_ECO_FINAL)/chn_top.gds $(call content,flow/scripts/top_views.tcl \
@@ -123,8 +125,44 @@ $(HANDOFF)/chn_top.lef: $(TOP_ECO_FINAL)/chn_top.gds $(call content,flow/scripts
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(TOP_ECO_RESULTS)/6_final.odb \
 	    VIEW_RULES=$(KIT_PLATFORM)/rcx_patterns.$$rules.rules VIEW_SDC=$(abspath $(HANDOFF))/chn_top_views.sdc \
 	    VIEW_OUT=$(abspath $(HANDOFF)) > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	  for mode in func shift; do \
+	    $(TOP_ECO_FLOW) LOG_DIR=$(abspath $(HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl \
+	      RUN_LOG_NAME_STEM=views_$${mode}_$$corner CORNERS=$$corner VIEW_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	      VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/chn_top_$$mode.sdc VIEW_OUT=$(abspath $(HANDOFF)) \
+	      > $(HANDOFF)/$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	cp $(TOP_ECO_FINAL)/chn_top.gds $(TOP_ECO_FINAL)/chn_top.v $(HANDOFF)/
-	cp constraints/chn_top_func.sdc constraints/chn_top_shift.sdc $(HANDOFF)/
 	rm $(HANDOFF)/chn_top_views.sdc
+	# Nothing of the sign-off helper may be left in a hand-off SDC.
+	grep -n -E '^[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival|/opt/signoff' $(HANDOFF_SDCS); \
+	  test $$? -eq 1
 	ls $(HANDOFF)
+
+# HAND-OFF TIMING
+# The top is timed in a fresh session for each mode and corner from the
+# hand-off files, the slice's Liberty view and the kit's and SRAMs' Liberty
+# alone, and held to the ECO's sign-off figures. It rebuilds nothing, so a
+# missing file fails it.
+HANDOFF_TIMING := build/checks_eco/handoff_timing
+HANDOFF_REPORT := build/signoff/chn_top_eco/report.json
+HANDOFF_TIMING_RUNS := $(addprefix handoff-timing-,func-slow func-fast shift-slow shift-fast)
+
+.PHONY: handoff-timing $(HANDOFF_TIMING_RUNS)
+handoff-timing:
+	$(call run_each,$(HANDOFF_TIMING_RUNS),hand-off timing)
+
+$(HANDOFF_TIMING_RUNS): handoff_mode = $(word 1,$(subst -, ,$*))
+$(HANDOFF_TIMING_RUNS): handoff_corner = $(word 2,$(subst -, ,$*))
+$(HANDOFF_TIMING_RUNS): cell_corner = $(if $(filter slow,$(handoff_corner)),slow_1p08V_125C,fast_1p32V_m40C)
+$(HANDOFF_TIMING_RUNS): sram_corner = $(if $(filter slow,$(handoff_corner)),slow_1p08V_125C,fast_1p32V_m55C)
+$(HANDOFF_TIMING_RUNS): handoff_libs = $(KIT)/lib/sg13g2_stdcell_$(cell_corner).lib \
+  $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(sram_corner).lib) $(TOP_ECO_VIEWS)/chn_slice_$(handoff_corner).lib
+$(HANDOFF_TIMING_RUNS): handoff-timing-%:
+	mkdir -p $(HANDOFF_TIMING)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) \
+	  HANDOFF_SIGNOFF_CORNER=$(cell_corner) HANDOFF_REPORT=$(HANDOFF_REPORT) HANDOFF_PATHS=$(HANDOFF_TIMING)/$*.rpt \
+	  HANDOFF_LIBS='$(handoff_libs)' \
+	  sta -no_init -no_splash -threads 4 -exit checks/handoff_timing.tcl > $(HANDOFF_TIMING)/$*.log 2>&1; \
+	  status=$$?; grep '^handoff' $(HANDOFF_TIMING)/$*.log || tail -20 $(HANDOFF_TIMING)/$*.log; exit $$status
+

@@ -3,16 +3,52 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DB)
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 set corner $::env(CORNERS)
 set out $::env(VIEW_OUT)
 file mkdir $out
 
+# MODE SDC
+# A mode's SDC is read in a session of its own, as sign-off reads it: on the
+# corner's parasitics with the tree built and clocks propagated. Written back,
+# each port delay names the register clock pin that the helper picked at this
+# corner, so the hand-off file is plain SDC and differs from corner to corner.
+if {[info exists ::env(VIEW_MODE)]} {
+  read_spef $out/chn_top_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -digits 6 $out/chn_top_$::env(VIEW_MODE)_$corner.sdc
+  exit
+}
+
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
 # PARASITICS
 # Each corner is extracted with its own rules, which carry sign-off's spread.
+# The flow's wire estimates leave the database's via resistances at a tenth of
+# the kit's, so the cut layers take the tech LEF's values back first, as
+# sign-off extracts them.
+set tech [ord::get_db_tech]
+set cuts 0
+set layer NULL
+set lef [open $::env(TECH_LEF)]
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line match name]} {
+    set layer [$tech findLayer $name]
+  } elseif {[regexp {^\s*END\s} $line]} {
+    set layer NULL
+  } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line match ohms]} {
+    $layer setResistance $ohms
+    incr cuts
+  }
+}
+close $lef
+if {$cuts == 0} {
+  utl::error FLW 41 "no cut layer resistance found in $::env(TECH_LEF)"
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
 write_spef $out/chn_top_$corner.spef
