@@ -260,7 +260,9 @@ ci:
 # anything did. They stand on lines of their own, because make -n runs every
 # line that calls make and must not start a sign-off run.
 # The command exits 0 on SIGNOFF OPEN too, so a run counts as passed only
-# when its last line is SIGNOFF PASS.
+# when its last line is SIGNOFF PASS. The hand-off views are timed against
+# the ECO's run, and the sparse-feed drop and the clock-skew study are taken
+# from the same runs.
 SIGNOFF_MISSES := build/signoff/misses.txt
 SIGNOFF_FLAGS := --release -j 8
 define signoff_run
@@ -268,7 +270,7 @@ define signoff_run
 	  tail -n 1 build/signoff/$(1).out | grep -q '^SIGNOFF PASS ' || echo $(1) >> $(SIGNOFF_MISSES)
 endef
 
-signoff: slice-gds slice-views top-final eco
+signoff: slice-gds slice-views top-final eco handoff
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	$(call signoff_run,chn_slice)
 	$(call signoff_run,chn_top)
@@ -276,6 +278,8 @@ signoff: slice-gds slice-views top-final eco
 	$(call signoff_run,chn_slice_eco)
 	$(call signoff_run,chn_top_eco)
 	$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory handoff-timing || echo handoff-timing >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory ir-sparse eco-skew || echo studies >> $(SIGNOFF_MISSES)
 	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 -include flow/chn_top/rules.mk

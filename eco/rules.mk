@@ -166,3 +166,40 @@ $(HANDOFF_TIMING_RUNS): handoff-timing-%:
 	  sta -no_init -no_splash -threads 4 -exit checks/handoff_timing.tcl > $(HANDOFF_TIMING)/$*.log 2>&1; \
 	  status=$$?; grep '^handoff' $(HANDOFF_TIMING)/$*.log || tail -20 $(HANDOFF_TIMING)/$*.log; exit $$status
 
+# CLOCK SKEW AFTER THE KIT UPDATE
+# Clock spread at the slow corner on the sign-off runs' layouts, frozen and
+# ECO, and with the ECO's tree resized three ways. Reads the four sign-off
+# runs and changes no database.
+ECO_SKEW := build/eco_skew
+SKEW_LIBS = $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS) $(TOP_SRAMS))
+SKEW_TOP_LIBS = $(SKEW_LIBS) $(TOP_VIEWS)/chn_slice_slow.lib
+SKEW_TOP_ECO_LIBS = $(SKEW_LIBS) $(TOP_ECO_VIEWS)/chn_slice_slow.lib
+# $(call skew_case,LEVEL,RUN,CASE,LIBS,RESIZE,GREEDY) starts one case in the background.
+skew_case = { SKEW_RUN=build/signoff/$(2) SKEW_SDC=constraints/$(1)_func.sdc SKEW_LIBS='$(4)' \
+  SKEW_RESIZE='$(5)' SKEW_GREEDY=$(6) SKEW_OUT=$(ECO_SKEW)/$(1)/$(3).tree \
+  openroad -no_splash -no_init -threads 1 -exit eco/clock_skew.tcl > $(ECO_SKEW)/$(1)/$(3).log 2>&1 \
+  || { tail -5 $(ECO_SKEW)/$(1)/$(3).log; exit 1; }; } & pids="$$pids $$!";
+skew_wait = failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
+
+.PHONY: eco-skew
+eco-skew:
+	rm -rf $(ECO_SKEW) && mkdir -p $(ECO_SKEW)/chn_slice $(ECO_SKEW)/chn_top
+	pids=""; \
+	$(call skew_case,chn_slice,chn_slice,frozen,$(SKEW_LIBS),,0) \
+	$(call skew_case,chn_slice,chn_slice_eco,eco,$(SKEW_LIBS),,0) \
+	$(call skew_case,chn_top,chn_top,frozen,$(SKEW_TOP_LIBS),,0) \
+	$(call skew_case,chn_top,chn_top_eco,eco,$(SKEW_TOP_ECO_LIBS),,0) \
+	$(skew_wait)
+	for level in chn_slice chn_top; do \
+	  $(PYTHON) eco/clock_skew.py policies --frozen $(ECO_SKEW)/$$level/frozen.tree \
+	    --eco $(ECO_SKEW)/$$level/eco.tree --out $(ECO_SKEW)/$$level || exit 1; \
+	done
+	pids=""; \
+	$(call skew_case,chn_slice,chn_slice_eco,siblings,$(SKEW_LIBS),$(ECO_SKEW)/chn_slice/siblings.resize,0) \
+	$(call skew_case,chn_slice,chn_slice_eco,same_level,$(SKEW_LIBS),$(ECO_SKEW)/chn_slice/same_level.resize,0) \
+	$(call skew_case,chn_slice,chn_slice_eco,greedy,$(SKEW_LIBS),,1) \
+	$(call skew_case,chn_top,chn_top_eco,siblings,$(SKEW_TOP_ECO_LIBS),$(ECO_SKEW)/chn_top/siblings.resize,0) \
+	$(call skew_case,chn_top,chn_top_eco,same_level,$(SKEW_TOP_ECO_LIBS),$(ECO_SKEW)/chn_top/same_level.resize,0) \
+	$(call skew_case,chn_top,chn_top_eco,greedy,$(SKEW_TOP_ECO_LIBS),,1) \
+	$(skew_wait)
+	$(PYTHON) eco/clock_skew.py summary --work $(ECO_SKEW) | tee $(ECO_SKEW)/summary.txt
