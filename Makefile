@@ -172,17 +172,24 @@ define slice_view_corners
 	for corner in fast typ slow; do \
 	  $(or $(4),$(SLICE_FLOW)) LOG_DIR=$(abspath $(3)) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_DB=$(abspath $(1)) VIEW_PARASITICS=$(2) \
+	    CORNERS=$$corner VIEW_DB=$(abspath $(1)) VIEW_RULES_DIR=$(abspath $(2)) \
 	    VIEW_SDC=$(abspath $(3))/chn_slice_views.sdc VIEW_OUT=$(abspath $(3)) \
 	    > $(3)/$$corner.log 2>&1 || { tail -20 $(3)/$$corner.log; exit 1; }; \
 	done
 endef
 
+# The kit's extraction rules at each sign-off corner's spread, for the views.
+CORNER_RULES := build/kit/corner_rules
+$(CORNER_RULES)/rcx_patterns.max.rules: $(call content,eco/kit_update.py)
+	$(PYTHON) eco/kit_update.py --platform $(PLATFORM_DIR) --out $(CORNER_RULES) --rules-only
+
 slice-views: $(SLICE_VIEWS)/chn_slice.lef
 $(TOP_SLICE_VIEW): $(SLICE_VIEWS)/chn_slice.lef ;
-$(SLICE_VIEWS)/chn_slice.lef: $(SLICE_FINAL)/chn_slice.def $(call content,flow/scripts/slice_views.tcl constraints/chn_slice_func.sdc)
+$(SLICE_VIEWS)/chn_slice.lef: $(SLICE_FINAL)/chn_slice.def $(CORNER_RULES)/rcx_patterns.max.rules \
+  $(call content,flow/scripts/slice_views.tcl flow/scripts/corner_parasitics.tcl constraints/chn_slice_func.sdc)
 	rm -f $@
-	$(call slice_view_corners,$(SLICE_FINAL)/chn_slice.odb,$(abspath $(SLICE_FINAL))/chn_slice.spef,$(SLICE_VIEWS))
+	$(call slice_view_corners,$(SLICE_FINAL)/chn_slice.odb,$(CORNER_RULES),$(SLICE_VIEWS))
+
 
 # The picture in runs/img is made here and reduced to a small palette.
 slice-image: $(SLICE_RESULTS)/3_place.odb

@@ -35,8 +35,8 @@ def scale(value, factor=CAPACITANCE_SCALE):
 # capacitance columns of every layer's tables take the corner's spread, and
 # those of Metal1 to Metal5 the update's rise too. RESOVER tables hold
 # resistance alone.
-def patch_rules(source, target, spread=1.0):
-    raised_numbers = {str(number) for number in range(1, len(SCALED_LAYERS) + 1)}
+def patch_rules(source, target, spread=1.0, raised=True):
+    raised_numbers = {str(number) for number in range(1, len(SCALED_LAYERS) + 1)} if raised else set()
     factor = None
     rows = 0
     with open(source) as rules, open(target, "w") as out:
@@ -95,6 +95,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rules-only", action="store_true",
+                        help="write only the kit's own rules at each corner's spread, without the update")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -102,6 +104,14 @@ def main():
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
+
+    # RULES OF THE KIT AS RELEASED
+    # The frozen design's views are extracted with these, as sign-off extracts it.
+    if args.rules_only:
+        for rc, spread in CORNER_SPREAD.items():
+            patch_rules(platform / "rcx_patterns.rules", out / f"rcx_patterns.{rc}.rules", spread, raised=False)
+        print(f"corner rules in {out}: the kit's rules at {CORNER_SPREAD}")
+        return
 
     # UNCHANGED FILES
     for entry in platform.iterdir():

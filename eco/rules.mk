@@ -60,9 +60,10 @@ $(SLICE_ECO_FINAL)/chn_slice.gds: $(SLICE_ECO_RESULTS)/5_route.odb $(call conten
 	$(KLAYOUT_PYTHON) flow/scripts/gds_fixed_dates.py $(SLICE_ECO_RESULTS)/6_final.gds $@
 
 eco-slice-views: $(SLICE_ECO_VIEWS)/chn_slice.lef
-$(SLICE_ECO_VIEWS)/chn_slice.lef: $(SLICE_ECO_FINAL)/chn_slice.gds $(call content,flow/scripts/slice_views.tcl constraints/chn_slice_func.sdc)
+$(SLICE_ECO_VIEWS)/chn_slice.lef: $(SLICE_ECO_FINAL)/chn_slice.gds $(KIT)/config.mk \
+  $(call content,flow/scripts/slice_views.tcl flow/scripts/corner_parasitics.tcl constraints/chn_slice_func.sdc)
 	rm -f $@
-	$(call slice_view_corners,$(SLICE_ECO_FINAL)/chn_slice.odb,$(abspath $(SLICE_ECO_FINAL))/chn_slice.spef,$(SLICE_ECO_VIEWS),$(SLICE_ECO_FLOW))
+	$(call slice_view_corners,$(SLICE_ECO_FINAL)/chn_slice.odb,$(KIT),$(SLICE_ECO_VIEWS),$(SLICE_ECO_FLOW))
 
 # TOP
 # The top reads the ECO slice's views and GDS. The diodes beside the slices'
@@ -115,7 +116,7 @@ HANDOFF := build/handoff
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,fast typ slow,$(HANDOFF)/chn_top_$(mode)_$(corner).sdc))
 .PHONY: handoff
 handoff: $(HANDOFF)/chn_top.lef
-$(HANDOFF)/chn_top.lef: $(TOP_ECO_FINAL)/chn_top.gds $(call content,flow/scripts/top_views.tcl \
+$(HANDOFF)/chn_top.lef: $(TOP_ECO_FINAL)/chn_top.gds $(call content,flow/scripts/top_views.tcl flow/scripts/corner_parasitics.tcl \
   constraints/chn_top_func.sdc constraints/chn_top_shift.sdc)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	grep -v set_driving_cell constraints/chn_top_func.sdc > $(HANDOFF)/chn_top_views.sdc

@@ -6,19 +6,19 @@ read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# PARASITICS
-# The slice's clock latency goes into the arcs, so its tree is propagated.
-# A routed slice reads the flow's extracted SPEF; a placed one is estimated.
-set_propagated_clock [all_clocks]
-if {$::env(VIEW_PARASITICS) eq "placement"} {
-  estimate_parasitics -placement
-} else {
-  read_spef $::env(VIEW_PARASITICS)
-}
-
 set corner $::env(CORNERS)
 set out $::env(VIEW_OUT)
 file mkdir $out
+
+# PARASITICS
+# The slice's clock latency goes into the arcs, so its tree is propagated.
+# Each corner is extracted with its own rules, which carry sign-off's spread.
+set_propagated_clock [all_clocks]
+set ::env(VIEW_RULES) $::env(VIEW_RULES_DIR)/rcx_patterns.[dict get {slow max typ nom fast min} $corner].rules
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+write_spef $out/chn_slice_$corner.spef
+read_spef $out/chn_slice_$corner.spef
+
 write_timing_model -corner $corner -library_name chn_slice_$corner $out/chn_slice_$corner.lib
 
 # ABSTRACT
