@@ -275,7 +275,9 @@ coef-broadcast     pass: 5 edges on all 37 pins of all four slices
 ir-split           pass: VDD 0.56 + 2.69 = 3.25 mV, VSS 0.64 + 0.92 = 1.56 mV
                    against 36 mV
 current-density    pass: worst 10.3% of the limit in the slice (Metal1 pins),
-                   the top's worst 3.7% (Via2 to Via4 beside a slice)
+                   the top's worst 18.2% (a Metal1 rail in the channel
+                   between the coefficient SRAMs; the 3.7% given here first
+                   was the row of Via2 to Via4)
 topmetal2          pass: no shape in the slice GDS nor in the merged top GDS
 clock-slew         not applicable: no SDC sets a clock-path limit
 flat-timing        pass: func setup +0.993 ns slow, hold +0.061 ns fast; shift

@@ -73,11 +73,13 @@ nets routed again                 n/a          10,655       n/a          7,574
 ================================= ============ ============ ============ ============
 
 The slice's setup margin fell by 0.28 ns, most of it from the capacitance
-(the flow's nominal timing fell from +1.133 to +0.875 ns). The clock skew
-rose because the 21 drive-1 buffers and 9 inverters of the slice's tree
-became drive-2 cells in place, with the tree left as it was built. Port
-registers stay within 0.086 ns (slice) and 0.214 ns (top) of their mean
-arrival, against 0.5 ns with macros.
+(the flow's nominal timing fell from +1.133 to +0.875 ns). The tree was left
+as it was built, and its 21 drive-1 buffers and 9 inverters in the slice
+became drive-2 cells in place. Port registers stay within 0.086 ns (slice)
+and 0.214 ns (top) of their mean arrival, against 0.5 ns with macros. A
+later study of these layouts (run ``2026-12-25-release``, Clock skew) found
+that the swaps explain only part of the skew's rise, and none of it at the
+top.
 
 Own checks
 ----------
@@ -99,6 +101,28 @@ Own checks
     build/signoff/chn_slice_eco/layout/final.v: 20682 instances, banned: none
     build/signoff/chn_top_eco/layout/final.v: 12065 instances, banned: none
     PASS banned_cells
+
+The top's worst current density of 20.0% is not new. The check reads
+18.2% on the frozen top's files, on a Metal1 rail at (2,350.56 to 2,353.44,
+1,111.32), and 18.0% on Metal1 pins at the same place. The 3.7% that
+``doc/checks.rst`` first gave for the frozen top was the row of Via2 to Via4,
+not the worst row. Both figures lie in the 30 um channel between the
+coefficient SRAMs ``u_coef_store.u_sram_set0`` and ``u_sram_set1`` (x =
+2,304.5 to 2,334.7 um). Its rows end at the SRAMs, so its cells (216 uW
+before and after the ECO) draw VDD from a TopMetal1 piece at x = 2,309.0 um
+that joins them only through the Metal1 rails at y = 1,239.84 um (103.1 uA
+frozen, 104.4 uA after the ECO) and y = 1,111.32 um (86.4 and 85.2 uA).
+The flagged segment lies on the upper rail 21 um east of that stack, where
+the drop solver passes the rail's current through the 0.26 um VDD finger of
+a cell pin: ``hold3298`` (``sg13g2_buf_1``) with 46.7 uA in the frozen top,
+``hold3283`` (``sg13g2_buf_1``, now ``sg13g2_buf_2``) with 52.0 uA after the
+ECO, 0.180 and 0.200 mA/um. The ECO resized, moved and added hold cells
+along that rail (``hold3298`` became a delay cell 1.92 um further east,
+``hold3408`` and ``hold3380`` are new), and the rail's feed shifted from its
+west half (56.7 to 52.6 uA) to its east half (46.7 to 52.0 uA), while the
+channel's total stayed at 190 uA. The same current on the 0.44 um rail
+itself is 0.118 mA/um, 11.8% of the Metal1 limit. Which single cell change
+moved the split was not isolated.
 
 Scan shift at both levels, the four-state run, the butterfly loop, the
 coefficient broadcast, the slice's current density and TopMetal2 passed as
