@@ -267,12 +267,12 @@ ci:
 # anything did. They stand on lines of their own, because make -n runs every
 # line that calls make and must not start a sign-off run.
 # The command exits 0 on SIGNOFF OPEN too, so a run counts as passed only
-# when its last line is SIGNOFF PASS. Each run's figures are recorded in
-# runs/signoff.csv after its record check. The hand-off views are timed against
-# the ECO's run, and the sparse-feed drop and the clock-skew study are taken
-# from the same runs.
+# when its last line is SIGNOFF PASS. A release run may not record its
+# figures, so runs/signoff.csv is written by runs of its own. The hand-off
+# views are timed against the ECO's run, and the sparse-feed drop and the
+# clock-skew study are taken from the same runs.
 SIGNOFF_MISSES := build/signoff/misses.txt
-SIGNOFF_FLAGS := --release --record -j 8
+SIGNOFF_FLAGS := --release -j 8
 define signoff_run
 	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$(1).out; \
 	  tail -n 1 build/signoff/$(1).out | grep -q '^SIGNOFF PASS ' || echo $(1) >> $(SIGNOFF_MISSES)

@@ -5,7 +5,7 @@
 CHECKS ?= build/checks
 SIGNOFF_SLICE ?= build/signoff/chn_slice
 SIGNOFF_TOP ?= build/signoff/chn_top
-SLICE_VIEWS ?= $(SLICE)/views
+CHECK_VIEWS ?= $(SLICE_VIEWS)
 SLICE_GDS ?= $(SLICE)/final/chn_slice.gds
 TOP_GDS ?= $(TOP)/final/chn_top.gds
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -38,7 +38,7 @@ own-checks:
 # KIT UPDATE
 # The same checks on the ECO's sign-off files, and no banned cell at either level.
 ECO_CHECK_VARIABLES := CHECKS=build/checks_eco SIGNOFF_SLICE=build/signoff/chn_slice_eco \
-  SIGNOFF_TOP=build/signoff/chn_top_eco SLICE_VIEWS=build/chn_slice_eco/views \
+  SIGNOFF_TOP=build/signoff/chn_top_eco CHECK_VIEWS=build/chn_slice_eco/views \
   SLICE_GDS=build/chn_slice_eco/final/chn_slice.gds TOP_GDS=build/chn_top_eco/final/chn_top.gds
 
 eco-checks:
@@ -124,7 +124,7 @@ current-density-slice:
 current-density-top:
 	$(PYTHON) checks/current_density.py --level chn_top --def $(SIGNOFF_TOP)/layout/final.def \
 	  --currents $(SIGNOFF_TOP)/ir --tech-lef $(TECH_LEF) \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(TOP_SRAMS)) $(SLICE_VIEWS)/chn_slice.lef \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(TOP_SRAMS)) $(CHECK_VIEWS)/chn_slice.lef \
 	  --shell '$(PNR_RUN)' --work $(CHECKS)/current_density/chn_top
 
 # TOPMETAL2
@@ -149,7 +149,7 @@ clock-slew-top:
 	$(PYTHON) checks/clock_slew.py --constraints constraints --level chn_top --top chn_top \
 	  --netlist $(SIGNOFF_TOP)/layout/final.v --parasitics $(SIGNOFF_TOP)/parasitics \
 	  --sdc func=constraints/chn_top_func.sdc shift=constraints/chn_top_shift.sdc \
-	  --views '$(SLICE_VIEWS)/chn_slice_{role}.lib' \
+	  --views '$(CHECK_VIEWS)/chn_slice_{role}.lib' \
 	  --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --shell '$(PNR_RUN)' --work $(CHECKS)/clock_slew/chn_top
 
 # FLAT TIMING
