@@ -257,6 +257,30 @@ slice, and 1,365, 1,332, 1,693 and 25 at the top.
 this one. The checks that read synthesized netlists or the RTL give the same
 result as before, because the ECO changes neither.
 
+Hand-off timing
+---------------
+
+Chip integration times the top from the hand-off views alone, so the views
+must time it as sign-off does. ``handoff_timing.tcl`` runs in a fresh session
+of the timer for each mode at the slow and fast corners (``make
+handoff-timing``). It reads the hand-off netlist, the corner's SPEF and the
+mode's SDC for that corner from ``build/handoff``, the slice's Liberty view of
+the corner, and the kit's and the SRAMs' Liberty, and nothing of the sign-off
+command. It sets on-chip variation and the recovery, removal and gating
+checks, which are settings of the timer and not of an SDC. The functional
+setup slack at the slow corner and the hold slack at the fast corner must lie
+within 2% of the clk period (0.174 ns) of the figures in the ECO's sign-off
+report. The check also fails on an ideal clock, on a derate missing from the
+SDC or under 5%, on a loaded net without parasitics, on a clk period that
+differs from sign-off's, and on a figure that cannot be read. The shift
+mode's figures are printed for information.
+
+Seen to fail, on copies of the hand-off files: an SDC with a period of 8 ns
+(setup 0.549 ns against 1.111, and the period fault), a missing fast-corner
+SPEF, an SDC without its derates, one with a late net derate of 1.02, one
+without ``set_propagated_clock`` (the clock is ideal), and a sign-off report
+without the slack figures.
+
 Results
 -------
 
