@@ -24,7 +24,7 @@ define eco_swap
 	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/eco/swap_banned.tcl RUN_LOG_NAME_STEM=4_eco_swap \
 	  ECO_START=$(abspath $(4)) ECO_OUT=$(abspath $(2))/orfs/results/4_cts.odb > $(2)/swap.log 2>&1 \
 	  || { tail -20 $(2)/swap.log; exit 1; }
-	grep -E '^swapped|^kit update' $(2)/swap.log
+	grep -E '^swapped|^resized|^kit update' $(2)/swap.log
 endef
 
 # SLICE
@@ -82,9 +82,17 @@ $(TOP_ECO_VIEWS)/chn_slice.lef: $(SLICE_ECO_VIEWS)/chn_slice.lef
 	cp $(SLICE_ECO_VIEWS)/chn_slice*.lib $(SLICE_ECO_VIEWS)/source.txt $(TOP_ECO_VIEWS)/
 	cp $(SLICE_ECO_VIEWS)/chn_slice.lef $@
 
+# TOP_ECO_RESIZE may name a list of clock-tree cells to resize with the swaps.
+# None is used: the trial of eco/chn_top_tree.resize lost setup slack (run
+# 2026-12-25-release, Clock skew). The name is kept in a file of its own, so
+# that a change of list redoes the ECO.
+TOP_ECO_RESIZE ?=
+$(TOP_ECO)/resize.txt: FORCE
+	$(call file_list,$(TOP_ECO_RESIZE))
+
 $(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_FINAL)/chn_top.gds $(TOP_ECO_VIEWS)/chn_slice.lef $(KIT)/config.mk \
-  $(call content,eco/swap_banned.tcl)
-	$(call eco_swap,$(TOP_ECO_FLOW),$(TOP_ECO),$(TOP_RESULTS),$(TOP_RESULTS)/6_final.odb)
+  $(TOP_ECO)/resize.txt $(call content,eco/swap_banned.tcl $(TOP_ECO_RESIZE))
+	$(call eco_swap,$(TOP_ECO_FLOW) ECO_RESIZE=$(if $(TOP_ECO_RESIZE),$(CURDIR)/$(TOP_ECO_RESIZE)),$(TOP_ECO),$(TOP_RESULTS),$(TOP_RESULTS)/6_final.odb)
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/4_cts.odb
 	$(TOP_ECO_FLOW) do-5_1_grt

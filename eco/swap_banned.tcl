@@ -57,6 +57,37 @@ dict for {name count} $counts {
   puts "swapped $count $name for [dict get $replacement $name]"
 }
 
+# CLOCK TREE RESIZES
+# A level may list clock-tree cells to take another size, so that the tree's
+# spread comes back after the swaps. They are legalised with the swapped cells.
+if {[info exists ::env(ECO_RESIZE)] && $::env(ECO_RESIZE) ne ""} {
+  set file [open $::env(ECO_RESIZE)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set resized 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name target
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 35 "resize list: no instance $name"
+    }
+    set master [$db findMaster $target]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+      utl::error FLW 36 "resize list: $name could not become $target"
+    }
+    if {![info exists is_swapped($name)]} {
+      lappend swapped $inst
+      set is_swapped($name) 1
+    }
+    incr resized
+  }
+  puts "resized $resized clock tree cells from [file tail $::env(ECO_RESIZE)]"
+}
+
 # LEGALISATION
 # Only the swapped cells may move: the others are locked while the wider
 # cells are legalised into the space that the fill cells leave.
