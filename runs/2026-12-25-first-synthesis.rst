@@ -2,8 +2,8 @@ First synthesis: cell counts and the choice of LANES
 ====================================================
 
 The specification sizes the slice by its MAC lanes and estimates 17,000
-instances per slice and 13,000 for the top of its own. We synthesized the
-slice with each value of ``LANES`` from the same RTL, with no constraint file
+instances per slice and 13,000 for the top of its own. The slice was
+synthesized with each value of ``LANES`` from the same RTL, with no constraint file
 and the same library set, so that only the lanes differ:
 
 =========== ============ ========== =================

@@ -77,9 +77,11 @@ The slice's setup margin fell by 0.28 ns, most of it from the capacitance
 as it was built, and its 21 drive-1 buffers and 9 inverters in the slice
 became drive-2 cells in place. Port registers stay within 0.086 ns (slice)
 and 0.214 ns (top) of their mean arrival, against 0.5 ns with macros. A
-later study of these layouts (run ``2026-12-25-release``, Clock skew) found
-that the swaps explain only part of the skew's rise, and none of it at the
-top.
+later study (run ``2026-12-25-release``, Clock skew) traces the rise on the
+release build, whose slice is this one and whose top was rebuilt on new
+slice views: in the slice the late end moved with the wire capacitance on a
+branch without swaps, and at the top the early end moved with a swapped
+delay chain of the tree.
 
 Own checks
 ----------
@@ -130,6 +132,6 @@ well; the clock-path slew check is not applicable. The ban check failed on
 the frozen netlists before the ECO, as ``doc/checks.rst`` records.
 
 Not checked: the clock tree was not rebuilt, so its skew is what the swaps
-left. The ECO's timing at the slow and fast corners rests on our own spread
+left. The ECO's timing at the slow and fast corners rests on the project's own spread
 of 1.12 and 0.88, read from the frozen run's wire capacitance, and not on
 rules from the kit's release.

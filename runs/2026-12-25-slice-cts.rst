@@ -8,7 +8,7 @@ most 81 ps of slew at a register.
 
 Sign-off wants the registers on port paths within 300 ps of the mean arrival
 (2% of the period is 174 ps), and the slice's setup slack of 1.1 ns at
-placement needs no skew at all. We bound the tree's skew to 0.2 ns. The
+placement needs no skew at all. The tree's skew is bound to 0.2 ns. The
 arguments replace the flow's own, so the cluster size of 8 that the kit's
 fanout limit needs is given again.
 

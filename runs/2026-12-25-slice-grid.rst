@@ -26,11 +26,12 @@ Rows between the SRAMs
 
 The 20 um gaps between the SRAMs of a pair held rows that no TopMetal1 stripe
 crossed, and the east end of the 256x32 pair left a 34 um strip whose
-TopMetal1 piece was cut off from the rest of VDD (PSM-9098). We now
+TopMetal1 piece was cut off from the rest of VDD (PSM-9098). The floorplan
+now does two things:
 
-* spread the 256x32 pair over the whole core width, so that no strip is left
+* it spreads the 256x32 pair over the whole core width, so that no strip is left
   at the east end,
-* cut the rows 27.36 um clear of the SRAMs' sides, which empties both gaps,
+* it cuts the rows 27.36 um clear of the SRAMs' sides, which empties both gaps,
   and 1.0 um above and below, which drops the row whose rail touched the
   512x32 SRAMs' Metal1 (PDN-9522).
 

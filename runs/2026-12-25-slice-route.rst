@@ -41,8 +41,8 @@ then met hold at both corners.
 Estimates against extraction
 ----------------------------
 
-With the wires read back, we compared the routed slice's estimates with its
-extraction, with and without the kit's extraction rules behind the
+With the wires read back, the routed slice's estimates were compared with
+its extraction, with and without the kit's extraction rules behind the
 estimates:
 
 ======================= ================= ============= =========== ===========

@@ -13,13 +13,12 @@ SRAMs sat among them::
 Latencies on the pins
 ---------------------
 
-We first set a clock latency 0.5 ns lower on the eight SRAM clock pins than
+A first try set a clock latency 0.5 ns lower on the eight SRAM clock pins than
 on the clock and let the tree builder turn it into skew. The builder refused
 to build skew on purpose once latencies were set on pins (its messages are
 among the tools' log excerpts), and built a deeper, slower tree instead, at
 1.71 to 2.23 ns with 511 ps of skew. The SRAMs then sat at 1.80 ns, inside
-the registers' spread, and the skew broke the 0.2 ns bound. We dropped the
-idea.
+the registers' spread, and the skew broke the 0.2 ns bound. The idea was dropped.
 
 SRAMs taken off the tree
 ------------------------

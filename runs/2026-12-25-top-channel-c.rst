@@ -22,7 +22,7 @@ the placer had put inside the channel (merger registers at x 1,503 to 1,527
 um). Global routing agreed: its tightest area was the top of channel C at
 105%.
 
-We held cells to 10% density in channels A, B and C and to 25% in the strips.
+Cells were held to 10% density in channels A, B and C and to 25% in the strips.
 That removed the hub logic from C and left 84 nets, still 62.7% of 32 um. A
 stand-in with a supply pitch of 76.0 um gave a 40 um channel C (166 tracks)
 and 50.6%.

@@ -25,8 +25,8 @@ the next::
 Each chain leaves a slice through a lockup latch on the falling edge, so the
 link has half a period for a millimetre or more of wire and a setup time of
 about 0.95 ns inside the next slice. repair_design had left weak buffers
-(``sg13g2_buf_1``, 1.5 ns) on the link from slice 0 to slice 1. We added a
-setup repair after the placement's resizing (``flow/chn_top/place_repair.tcl``).
+(``sg13g2_buf_1``, 1.5 ns) on the link from slice 0 to slice 1. A setup
+repair now runs after the placement's resizing (``flow/chn_top/place_repair.tcl``).
 
 Where cells may go
 ------------------
@@ -46,8 +46,8 @@ With only the south margin held, a route hot spot of 121% beside the south
 pins went away, but the AXI logic moved off its pins and the AXI inputs
 missed by 1.9 ns.
 
-We now put full placement blockages over channels A, B and C and leave the
-strips and margins open. The legalizer's average move fell to 8.5 um.
+Full placement blockages now cover channels A, B and C, and the strips and
+margins are left open. The legalizer's average move fell to 8.5 um.
 
 ==================================== ========= ========= ========== ========= ======== =============
 run                                  WNS place WNS grt   TNS grt    hold fast overflow top cells

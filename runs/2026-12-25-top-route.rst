@@ -37,7 +37,7 @@ and no insertion delay::
 
     [INFO CTS-0901]  Latency 4333.4 - 4473.1 ps, skew 139.7 ps, largest slew at a register 6106.0 ps
 
-We built the slice's clock tree on a copy of its placed database and wrote
+The slice's clock tree was built on a copy of its placed database and wrote
 the views from that (clock pin 34 fF, insertion delay 1.53 ns at the slow
 corner). The routed slice then gave 1.47 ns, the same as the views that the
 slice's flow writes.

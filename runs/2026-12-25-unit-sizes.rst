@@ -3,8 +3,8 @@ Unit sizes: cells by RTL instance at both levels
 
 The specification estimated 17,000 instances for the slice and 13,000 for
 the top of its own. The flat netlists give 17,166 and 9,153 cells, but their
-made-up cell names do not show which unit a cell belongs to. We synthesized
-each level again with the same script, libraries, constraints and register
+made-up cell names do not show which unit a cell belongs to. Each level was
+synthesized again with the same script, libraries, constraints and register
 settings, with every module kept and logic still optimised across the module
 borders (``make unit-sizes``, 4 threads). ``flow/scripts/unit_sizes.py``
 counts the cells, flops and cell area of each RTL instance, and compares each
