@@ -52,4 +52,14 @@ run                                stage          WNS       TNS      hold      o
   (slice, every module kept)
 2026-12-25-unit-sizes              synthesis      not timed not run  not run   not run   n/a   153,617 um2
   (top, every module kept)
+2026-12-25-release                 sign-off       +1.120 ns 0        +0.061 ns 0         0     311,117 um2
+  (slice, release bars)
+2026-12-25-release                 sign-off       +1.120 ns 0        +0.051 ns 0         0     201,964 um2
+  (top, release bars)
+2026-12-25-release                 sign-off       +0.839 ns 0        +0.060 ns 0         0     322,374 um2
+  (slice ECO, release bars)
+2026-12-25-release                 sign-off       +1.166 ns 0        +0.036 ns 0         0     211,127 um2
+  (top ECO, release bars)
+2026-12-25-release                 sign-off       +1.036 ns 0        +0.032 ns 0         0     211,100 um2
+  (top ECO, tree resize trial)
 ================================== ============== ========= ======== ========= ========= ===== ==============

@@ -29,31 +29,31 @@ chn_slice_eco,timed_endpoints,13940
 chn_slice_eco,wire_length_um,881645
 chn_top,bench_frame_cycles,384
 chn_top,bench_lost_samples,0
-chn_top,cell_area_um2,201150
+chn_top,cell_area_um2,201964
 chn_top,core_area_um2,1.0141e+07
 chn_top,die_area_um2,1.01801e+07
 chn_top,excepted_endpoints,14
 chn_top,exceptions,8
-chn_top,hold_slack_ns,0.0606
+chn_top,hold_slack_ns,0.051231
 chn_top,max_delays_ns,26.085
 chn_top,period_ns,8.695
-chn_top,power_mw,100.104
-chn_top,setup_slack_ns,1.18313
-chn_top,synth_cells,9153
+chn_top,power_mw,100.254
+chn_top,setup_slack_ns,1.12045
+chn_top,synth_cells,9151
 chn_top,timed_endpoints,11185
-chn_top,wire_length_um,1.08523e+06
+chn_top,wire_length_um,1.09292e+06
 chn_top_eco,bench_frame_cycles,384
 chn_top_eco,bench_lost_samples,0
-chn_top_eco,cell_area_um2,210352
+chn_top_eco,cell_area_um2,211127
 chn_top_eco,core_area_um2,1.0141e+07
 chn_top_eco,die_area_um2,1.01801e+07
 chn_top_eco,excepted_endpoints,14
 chn_top_eco,exceptions,8
-chn_top_eco,hold_slack_ns,0.083607
+chn_top_eco,hold_slack_ns,0.036486
 chn_top_eco,max_delays_ns,26.085
 chn_top_eco,period_ns,8.695
-chn_top_eco,power_mw,103.042
-chn_top_eco,setup_slack_ns,1.11135
-chn_top_eco,synth_cells,9153
+chn_top_eco,power_mw,103.202
+chn_top_eco,setup_slack_ns,1.16577
+chn_top_eco,synth_cells,9151
 chn_top_eco,timed_endpoints,11185
-chn_top_eco,wire_length_um,1.09707e+06
+chn_top_eco,wire_length_um,1.10166e+06
