@@ -284,8 +284,8 @@ without the slack figures.
 Results
 -------
 
-On the build of commit ``48d1f53``, after the whole sign-off runs of both
-levels on that build (run ``2026-12-25-levels-signoff``):
+On the build of the release (run ``2026-12-25-release``), after the whole
+sign-off runs of both levels on that build, frozen design:
 
 ================== ==================================================================
 check              result
@@ -296,17 +296,22 @@ scan-shift         pass. Slice chains of 558, 559, 559 and 559 flip-flops (2,235
 x-after-reset      pass: 10,280 edges checked, 1,792 words transferred
 butterfly-loop     pass: 5 register stages to all 64 write data pins, 7 edges
 coef-broadcast     pass: 5 edges on all 37 pins of all four slices
-ir-split           pass: VDD 0.56 + 2.69 = 3.25 mV, VSS 0.64 + 0.92 = 1.56 mV
+ir-split           pass: VDD 0.56 + 3.55 = 4.11 mV, VSS 0.64 + 1.05 = 1.69 mV
                    against 36 mV
 current-density    pass: worst 10.3% of the limit in the slice (Metal1 pins),
-                   the top's worst 18.2% (a Metal1 rail in the channel
-                   between the coefficient SRAMs; the 3.7% given here first
-                   was the row of Via2 to Via4)
+                   the top's worst 21.7% (a Metal1 rail by the channel
+                   between the coefficient SRAMs)
 topmetal2          pass: no shape in the slice GDS nor in the merged top GDS
 clock-slew         not applicable: no SDC sets a clock-path limit
-flat-timing        pass: func setup +0.993 ns slow, hold +0.061 ns fast; shift
-                   +8.353 ns and +0.061 ns
+flat-timing        pass: func setup +0.899 ns slow, hold +0.051 ns fast; shift
+                   +8.309 ns and +0.051 ns
 ================== ==================================================================
+
+The same checks on the ECO's files passed too, with IR split VDD 0.68 + 3.77
+mV and VSS 0.56 + 1.06 mV, current density 11.3% (slice) and 23.1% (top),
+and flat timing +0.838 and +0.036 ns; the ban check found no banned cell,
+and the hand-off timing came within 0.019 ns of sign-off in every mode and
+corner.
 
 The slice's current-density result replaces the trial run named above, which
 drew about three times the workload's current.

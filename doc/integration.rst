@@ -92,8 +92,8 @@ Our 3.0 um stripe holds a single column of TopVia2 cuts (0.9 um square,
 1.06 um apart, enclosed by 0.5 um of both metals), so the strap's width sets
 the number of cuts, and 10 um holds five. Five cuts of 2.2 ohm in parallel
 are 0.44 ohm. The busiest crossing in the sign-off after the kit update
-carries 0.85 mA (run 2026-12-25-kit-update-eco), so the array adds at most
-0.4 mV, which the analysis leaves out. Straps of 10 um leave 65.6 um between
+carries 0.85 mA (run 2026-12-25-release, read by ``runs/feed_currents.py``),
+so the array adds at most 0.4 mV, which the analysis leaves out. Straps of 10 um leave 65.6 um between
 the VDD and VSS straps, well clear of the kit's rule TM2.bR, and stay under
 the 30 um at which TopMetal2 needs slits.
 
@@ -102,26 +102,25 @@ block's levels, 2.0% for the slice and 1.0% (12 mV) for the top, measured
 from these crossings. The chip's own drop down to the crossings is outside
 this budget.
 
-The top's share leaves room for a sparser chip grid. We analysed the top
-after the kit update once more with every other strap of each net, and with
+The top's share leaves room for a sparser chip grid. The top after the kit
+update was analysed once more with every other strap of each net, and with
 a via array only on every other stripe of its net along each strap, which
 leaves 181 VDD and 190 VSS crossings, about a quarter
-(``make ir-sparse``, run 2026-12-25-sparse-feeds):
+(``make ir-sparse``, run 2026-12-25-release):
 
 ====== ======================= ======================= ==========
 rail   all crossings           a quarter of them       top share
 ====== ======================= ======================= ==========
-VDD    2.56 mV                 2.75 mV                 12 mV
-VSS    0.78 mV                 2.00 mV                 12 mV
+VDD    3.77 mV                 3.94 mV                 12 mV
+VSS    1.06 mV                 2.29 mV                 12 mV
 ====== ======================= ======================= ==========
 
-The full-grid figures are those of run 2026-12-25-kit-update-eco. In both
-runs the worst VDD drop lies in the channel between the two coefficient
-SRAMs, which the grid reaches only through Metal1 rails, and the worst VSS
-drop lies by the junction of channels B and C. At the slices' supply pins
-the drop rises from 0.25 to 0.87 mV (VDD) and from 0.19 to 0.88 mV (VSS).
-Each of the remaining crossings carries up to 1.86 mA, which the 1 x 5 array
-passes with 0.8 mV.
+So a chip grid with half the straps of each net and half the via arrays
+along each still leaves the top 8 mV of its 12 mV share. In both analyses
+the worst VDD drop lies in the channel between the two coefficient SRAMs,
+which the grid reaches only through Metal1 rails, and the worst VSS drop
+lies by the junction of channels B and C. Each of the remaining crossings
+carries up to 1.86 mA, which the 1 x 5 array passes with 0.8 mV.
 
 No decap cells are placed in the block, at either level, because the kit's
 decap cells break its Metal1 spacing rule M1.b. The rows are filled with
@@ -194,25 +193,32 @@ SPEF and SDC, the slice's Liberty view of the corner, and the kit's and SRAMs'
 Liberty. It fails when the functional setup slack at the slow corner or the
 hold slack at the fast corner lies more than 2% of the clk period (0.174 ns)
 from sign-off's, when a derate or a propagated clock is missing, or when a
-figure cannot be read. Run 2026-12-25-release measured these figures on the
-ECO top of the 2026-12-25 build, against the ECO's sign-off report of that
+figure cannot be read. The release run (run 2026-12-25-release) measured
+these figures on the ECO top, against the ECO's sign-off report of the same
 build:
 
 ============== ====== ============ ============ =============
 mode, corner   check  hand-off ns  sign-off ns  difference ns
 ============== ====== ============ ============ =============
-func, slow     setup  1.096        1.111        -0.016
-func, fast     hold   0.090        0.084        +0.006
-shift, slow    setup  8.396        8.406        -0.010
-shift, fast    hold   0.090        0.084        +0.006
+func, slow     setup  1.151        1.166        -0.015
+func, fast     hold   0.043        0.036        +0.007
+shift, slow    setup  8.228        8.246        -0.018
+shift, fast    hold   0.043        0.036        +0.007
 ============== ====== ============ ============ =============
 
-The SPEF was first extracted with the database's via resistances, which the
-flow's wire estimates set to a tenth of the kit's. The worst slacks agreed
-even so, but sign-off's worst hold path at the fast corner, into the data
-input of a coefficient SRAM, had 0.173 ns of slack against sign-off's
-0.084 ns. Each extraction now sets the cut layers to the resistances of the
-kit's technology LEF first, as sign-off does, and that path has 0.091 ns.
-What difference remains comes from the extraction. The hand-off SPEF holds
-2.3% more capacitance than sign-off's at both corners, and with sign-off's SPEF
-in its place the hand-off netlist and SDCs give sign-off's figures to 0.1 ps.
+The hand-off netlist lacks the 521 antenna diodes of the routed layout,
+since the flow writes the netlist without physical-only cells; the timer
+warns of each diode that the SPEF names, and their pin capacitance is
+missing from timing from these files. The routed DEF and the GDS hold them.
+
+On the build before the release (the ECO top of run
+2026-12-25-kit-update-eco), the SPEF was first extracted with the
+database's via resistances, which the flow's wire estimates set to a tenth
+of the kit's. The worst slacks agreed even so, but sign-off's worst hold
+path at the fast corner, into the data input of a coefficient SRAM, had
+0.173 ns of slack against sign-off's 0.084 ns. Each extraction now sets the
+cut layers to the resistances of the kit's technology LEF first, as
+sign-off does, and that path then had 0.091 ns. What difference remained
+came from the extraction: the hand-off SPEF held 2.3% more capacitance than
+sign-off's at both corners, and with sign-off's SPEF in its place the
+hand-off netlist and SDCs gave sign-off's figures to 0.1 ps.
