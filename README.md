@@ -98,9 +98,9 @@ Closed:
 - Integration notes (`doc/integration.rst`): the chip's feed points as a
   requirement, the drop with a quarter of them (VDD 3.94 mV, VSS 2.29 mV
   against the top's 12 mV share), and no decap inside the block.
-- Worst paths of each level, frozen and ECO, in
-  `runs/2026-12-25-release-paths.rst`, with what limits each in the release
-  record.
+- Worst paths of each level, frozen and ECO, in the run records ("Worst
+  paths of the release"), with what limits each in the release record
+  (run `2026-12-25-release`, Worst paths).
 - The build redoes a stage only when the content of its sources changes,
   and a rebuild of unchanged sources gives the same DEF and GDS hashes.
 
