@@ -141,7 +141,7 @@ $(HANDOFF)/chn_top.lef: $(TOP_ECO_FINAL)/chn_top.gds $(call content,flow/scripts
 	      > $(HANDOFF)/$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	cp $(TOP_ECO_FINAL)/chn_top.gds $(TOP_ECO_FINAL)/chn_top.v $(HANDOFF)/
+	cp $(TOP_ECO_FINAL)/chn_top.gds $(HANDOFF)/
 	rm $(HANDOFF)/chn_top_views.sdc
 	# Nothing of the sign-off helper may be left in a hand-off SDC.
 	grep -n -E '^[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival|/opt/signoff' $(HANDOFF_SDCS); \

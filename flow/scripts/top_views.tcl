@@ -40,6 +40,19 @@ write_timing_model -corner $corner -library_name chn_top_$corner $out/chn_top_$c
 # blockage is cut to the L, TopMetal2 is left free, and the L is stated on
 # the overlap layer for the chip's floorplan.
 if {$corner eq "slow"} {
+  # NETLIST
+  # The flow's netlist leaves out every physical-only cell. The hand-off keeps
+  # the antenna diodes, which are devices in the GDS and load their nets, and
+  # leaves out only the fill cells, which hold none.
+  set db [ord::get_db]
+  set remove {}
+  foreach name [find_physical_only_masters] {
+    if {[[$db findMaster $name] getType] ne "CORE_ANTENNACELL"} {
+      lappend remove $name
+    }
+  }
+  write_verilog -remove_cells $remove $out/chn_top.v
+
   source $::env(CHN_OUTLINE_TCL)
   lassign $::chn_notch notch_x notch_y
   set width $::chn_outline_width
