@@ -160,7 +160,7 @@ LEF                     bounding box 3,102.72 x 3,281.04 um, the L on     ``chn_
                         supply pins
 Liberty                 slow, typical and fast corners                    ``chn_top_CORNER.lib``
 netlist                 routed Verilog netlist with SRAM and slice        ``chn_top.v``
-                        instances
+                        instances and antenna diodes, without fill
 SPEF                    extracted parasitics of the top, per corner,      ``chn_top_CORNER.spef``
                         with the updated kit's rules
 SDC                     functional and shift modes, per corner, plain     ``chn_top_MODE_CORNER.sdc``
@@ -206,10 +206,11 @@ shift, slow    setup  8.228        8.246        -0.018
 shift, fast    hold   0.043        0.036        +0.007
 ============== ====== ============ ============ =============
 
-The hand-off netlist lacks the 521 antenna diodes of the routed layout,
-since the flow writes the netlist without physical-only cells; the timer
-warns of each diode that the SPEF names, and their pin capacitance is
-missing from timing from these files. The routed DEF and the GDS hold them.
+The hand-off netlist holds the routed top's 521 antenna diodes
+(``sg13g2_antennanp``), which the flow's own netlist leaves out with the
+other physical-only cells, so that it matches the GDS device for device and
+names every net of the SPEF. Fill cells, which hold no device, are left
+out.
 
 On the build before the release (the ECO top of run
 2026-12-25-kit-update-eco), the SPEF was first extracted with the

@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 is the frozen design and its kit-update ECO, built and signed
 off at the release bars by one ``make signoff`` on a clean clone of commit
-``5e617f9``. This record gives that run, the faults it closes from the
+``1f23bc7``. This record gives that run, the faults it closes from the
 read of the previous hand-off, and the studies that the target runs after
 sign-off.
 
@@ -25,7 +25,10 @@ What changed since the previous sign-off
   better at the fast corner, and its clock-to-output 54 to 100 ps early at
   the slow corner. The top was built again on the new views.
 * The hand-off SDCs stand alone, and ``make handoff-timing`` times the top
-  from the hand-off files alone.
+  from the hand-off files alone. The hand-off netlist holds the antenna
+  diodes.
+* The ECO script can resize listed clock-tree cells of the top; no list is
+  used (Clock skew, below).
 * The integration notes give the chip's feed points as a requirement, the
   drop with a quarter of them, and the absence of decap cells.
 * ``make signoff`` also runs the hand-off timing, the drop with a quarter of
@@ -35,9 +38,9 @@ What changed since the previous sign-off
 The release run
 ---------------
 
-``make signoff`` ran on a fresh clone of ``5e617f9`` beside the working
+``make signoff`` ran on a fresh clone of ``1f23bc7`` beside the working
 checkout, so that the lock check ran, with an empty HOME and an empty
-``build`` folder. It took 50 minutes 21 seconds and exited with 0. Its
+``build`` folder. It took 56 minutes 7 seconds and exited with 0. Its
 verdicts::
 
     SIGNOFF PASS chn_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -57,12 +60,13 @@ A release run may not record its figures, so ``runs/signoff.csv`` was
 brought up to date afterwards by a run of each configuration with
 ``--record`` on the first release build, whose figures are the same.
 
-A first release run on commit ``19d4791`` gave the same verdicts and the
-same figures; the commits between change the ECO script only by an option
-that the ECO leaves unset, and the GDS hashes of all four layouts, and the
-DEF hashes of both ECO levels, were equal in both builds. The pictures of
-the routed top, frozen and ECO (``img/chn_top_route.png`` and
-``img/chn_top_eco_route.png``), come from this build (``make
+Two earlier release runs, on commits ``19d4791`` and ``5e617f9``, gave the
+same verdicts and the same sign-off figures. The commits between change the
+ECO script only by an option that the ECO leaves unset, and the hand-off
+netlist, which sign-off does not read; the GDS hashes of all four layouts,
+and the DEF hashes of both ECO levels, were equal in all three builds. The
+pictures of the routed top, frozen and ECO (``img/chn_top_route.png`` and
+``img/chn_top_eco_route.png``), come from the build of ``5e617f9`` (``make
 top-route-image eco-top-route-image``).
 
 =================================== ============ ============ ============ ============
@@ -122,21 +126,25 @@ Liberty view and the kit's and SRAMs' Liberty, against the ECO's sign-off
 report. The limit is 2% of the clk period, 0.174 ns::
 
     handoff func  slow setup   1.1510 ns  sign-off   1.1658 ns  difference -0.0148 ns  limit 0.1739 ns  pass
-    handoff func  slow hold    0.3450 ns  sign-off   0.3356 ns  difference +0.0093 ns  limit 0.1739 ns  info
+    handoff func  slow hold    0.3493 ns  sign-off   0.3356 ns  difference +0.0136 ns  limit 0.1739 ns  info
     handoff func  fast setup   1.6603 ns  sign-off   1.6655 ns  difference -0.0052 ns  limit 0.1739 ns  info
     handoff func  fast hold    0.0430 ns  sign-off   0.0365 ns  difference +0.0066 ns  limit 0.1739 ns  pass
     handoff shift slow setup   8.2280 ns  sign-off   8.2464 ns  difference -0.0184 ns  limit 0.1739 ns  info
-    handoff shift slow hold    0.3450 ns  sign-off   0.3356 ns  difference +0.0093 ns  limit 0.1739 ns  info
+    handoff shift slow hold    0.3493 ns  sign-off   0.3356 ns  difference +0.0136 ns  limit 0.1739 ns  info
     handoff shift fast setup   9.1709 ns  sign-off   9.1770 ns  difference -0.0061 ns  limit 0.1739 ns  info
     handoff shift fast hold    0.0430 ns  sign-off   0.0365 ns  difference +0.0066 ns  limit 0.1739 ns  info
     hand-off timing passed
 
-The hand-off reads hold 6.6 ps better than sign-off at the fast corner. Its
-netlist lacks the 521 antenna diodes that the routed layout holds, since the
-flow writes the netlist without physical-only cells, so their pin
-capacitance is missing from the hand-off timing; the timer warns of each
-diode and net that the SPEF names and the netlist does not (2,581 warnings
-at the fast corner).
+The hand-off netlist holds the 521 antenna diodes of the routed top; the
+flow's own netlist leaves them out with the other physical-only cells, and
+the hand-off of the earlier release runs, which copied it, drew 2,581
+warnings at the fast corner for diodes and nets that the SPEF names. With
+the diodes in, the timer warns of none, and the figures are unchanged to
+0.1 ps but for hold at the slow corner (0.3450 to 0.3493 ns, for
+information). The hand-off reads hold 6.6 ps better than sign-off at the
+fast corner and setup 15 ps worse at the slow one; on the previous build
+such differences came from the extraction alone (integration notes,
+Hand-off views), which was not measured again here.
 
 Worst paths
 -----------

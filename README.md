@@ -16,7 +16,7 @@ switch.
 
 **Status: release 1.0, signed off at the release bars, frozen design and
 kit-update ECO.** One `make signoff` on a clean checkout of commit
-`5e617f9` rebuilt both levels and the ECO, ran the sign-off command with
+`1f23bc7` rebuilt both levels and the ECO, ran the sign-off command with
 `--release` and gave SIGNOFF PASS at every level (slice, top, slice ECO,
 top ECO) with nothing open; every own check and the hand-off timing passed
 (run `2026-12-25-release`). The kit's extra DRC rules are left out, as
@@ -24,7 +24,7 @@ below.
 
 ## Targets and results
 
-Figures come from the release run on the build of commit `5e617f9` (run
+Figures come from the release run on the build of commit `1f23bc7` (run
 `2026-12-25-release`), frozen design and its ECO under the kit update;
 coverage and mutants come from the same run. `runs/signoff.csv` holds the
 figures as recorded by runs of their own on the first release build, of
@@ -84,7 +84,7 @@ Closed:
 - Both levels routed to GDS, the slice's GDS merged into the top's, and the
   kit-update ECO on copies of their databases; all four sign-off runs give
   SIGNOFF PASS with `--release` from one `make signoff` on a clean checkout
-  (50 minutes), and `make signoff` fails unless every run ends in SIGNOFF
+  (56 minutes), and `make signoff` fails unless every run ends in SIGNOFF
   PASS (shown once on an OPEN verdict in the release record).
 - Own checks on both builds' files: scan shift through every chain of both
   levels, the four-state run after reset, butterfly loop, coefficient
@@ -121,9 +121,9 @@ Known weaknesses:
 - Fast-corner hold is +0.036 ns at the top after the ECO and +0.060 ns in
   the slice, with the 50 ps uncertainty already counted; the top's worst
   path runs from `axi_clk` into a coefficient SRAM's data input.
-- The hand-off netlist lacks the 521 antenna diodes of the routed layout,
-  so timing from the hand-off files misses their pin capacitance and warns
-  of them; hold there reads 7 ps better than sign-off's.
+- Timed from the hand-off files, the top reads fast-corner hold 7 ps
+  better and slow-corner setup 15 ps worse than sign-off, from the
+  differences between the two extractions.
 - The ECO's slow and fast corners extract with the kit's rules spread by
   1.12 and 0.88, the spread that sign-off applied to the frozen design, and
   raised by 10% on Metal1 to Metal5, not with rules from the kit's release.
