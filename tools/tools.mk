@@ -3,6 +3,7 @@ GATESYN ?= gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
 # Liberty and LEF of the standard cells first, macros last: the first library sets the units.
+# SYNTH_BANNED names the cells that a kit update bans, where a build reads that kit.
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_ALLOWED := sg13g2_slgcp_1
 
@@ -11,7 +12,7 @@ define synthesize
 	mkdir -p $(4)
 	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_OUT='$(4)' SYNTH_BLACKBOX='$(5)' SYNTH_LIBS='$(6)' SYNTH_LEFS='$(7)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_ALLOWED='$(SYNTH_ALLOWED)' SYNTH_RESETS='$(8)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE='$(strip $(SYNTH_DONT_USE) $(SYNTH_BANNED))' SYNTH_ALLOWED='$(SYNTH_ALLOWED)' SYNTH_RESETS='$(8)' SYNTH_THREADS=$(THREADS) \
 	$(GATESYN) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(4)/synth.log
 endef
