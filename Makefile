@@ -2,7 +2,23 @@ THREADS := 6
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+# SPEED GRADE
+# A grade is the same block built again from a patched copy of the RTL, on the
+# updated kit, with constraints, flow settings and sign-off configurations of
+# its own name and everything it builds under build/GRADE. Release 1.0 has no
+# grade: `make GRADE=130 TARGET` builds the grade of 130 MHz.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/$(GRADE))
+
+# The updated kit is a platform that eco/kit_update.py writes from the stock one.
+STOCK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := build/kit/ihp-sg13g2
+KIT_PLATFORM := $(abspath $(KIT))
+PLATFORM_DIR := $(if $(GRADE),$(KIT_PLATFORM),$(STOCK_PLATFORM))
+KIT_DEPENDENCY := $(if $(GRADE),$(KIT)/config.mk)
+# Synthesis of a grade leaves out the cells that the update bans.
+SYNTH_BANNED = $(if $(GRADE),$(file < $(KIT)/banned_cells.txt))
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 include tools/tools.mk
@@ -26,6 +42,30 @@ $(STAMPS)/%.sum: % FORCE
 	@sha256sum $< > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# GRADE RTL
+# A grade's RTL is release 1.0's with the grade's patches applied in name
+# order to a copy, so that release 1.0's files and netlists stay as they are.
+# Its design files name the copy.
+GRADE_PATCHES := $(sort $(wildcard grades/$(GRADE)/*.patch))
+GRADE_RTL := $(if $(GRADE),$(BUILD)/rtl/patched.txt)
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk flow/chn_slice/grade_$(GRADE).mk flow/chn_top/grade_$(GRADE).mk)
+
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+
+$(GRADE_RTL): $(call content,$(wildcard rtl/*.sv) $(GRADE_PATCHES))
+	rm -rf $(BUILD)/rtl && mkdir -p $(BUILD)/rtl
+	cp rtl/*.sv $(BUILD)/rtl/
+	rm -f $@.new && touch $@.new
+	for patch in $(GRADE_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -d $(BUILD) -p1 < $$patch || exit 1; \
+	  echo $$patch >> $@.new; \
+	done
+	mv $@.new $@
+$(BUILD)/rtl/%.sv: $(GRADE_RTL) ;
+.PRECIOUS: $(BUILD)/rtl/%.sv
+endif
+
 # KIT VIEWS
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -45,9 +85,13 @@ endef
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # SLICE SYNTHESIS
-SLICE := build/chn_slice
+SLICE := $(BUILD)/chn_slice
 SLICE_RESULTS := $(abspath $(SLICE))/orfs/results
-SLICE_FILES ?= $(call design_files,designs/chn_slice.json)
+SLICE_DESIGN := designs/chn_slice$(GRADE_SUFFIX).json
+SLICE_FILES ?= $(call design_files,$(SLICE_DESIGN))
+SLICE_SDC := constraints/chn_slice$(GRADE_SUFFIX)_func.sdc
+SLICE_SHIFT_SDC := constraints/chn_slice$(GRADE_SUFFIX)_shift.sdc
+SLICE_FLOW_SDC := constraints/chn_slice$(GRADE_SUFFIX)_flow.sdc
 SLICE_LIBS := $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS))
 SLICE_LEFS := $(CELL_LEFS) $(call sram_lefs,$(SLICE_SRAMS))
 SLICE_NETLIST := $(SLICE)/synth/chn_slice.v
@@ -56,13 +100,16 @@ SLICE_RESETS := rst_n
 synth-slice: $(SLICE_NETLIST)
 $(SLICE)/synth/files.txt: FORCE
 	$(call file_list,$(SLICE_FILES))
-$(SLICE_NETLIST): $(SLICE)/synth/files.txt $(call content,$(SLICE_FILES) constraints/chn_slice_func.sdc $(SYNTH_SCRIPT))
-	$(call synthesize,chn_slice,$(SLICE_FILES),constraints/chn_slice_func.sdc,$(SLICE)/synth,,$(SLICE_LIBS),$(SLICE_LEFS),$(SLICE_RESETS))
+$(SLICE_NETLIST): $(SLICE)/synth/files.txt $(KIT_DEPENDENCY) $(call content,$(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT))
+	$(call synthesize,chn_slice,$(SLICE_FILES),$(SLICE_SDC),$(SLICE)/synth,,$(SLICE_LIBS),$(SLICE_LEFS),$(SLICE_RESETS))
 
 # TOP SYNTHESIS
 # The slice is a black box with the timing view of its routed layout.
-TOP := build/chn_top
-TOP_FILES ?= $(call design_files,design.json)
+TOP := $(BUILD)/chn_top
+TOP_DESIGN := $(if $(GRADE),designs/chn_top$(GRADE_SUFFIX).json,design.json)
+TOP_FILES ?= $(call design_files,$(TOP_DESIGN))
+TOP_FUNC_SDC := constraints/chn_top$(GRADE_SUFFIX)_func.sdc
+TOP_SHIFT_SDC := constraints/chn_top$(GRADE_SUFFIX)_shift.sdc
 SLICE_VIEWS := $(SLICE)/views
 TOP_SLICE_VIEW := $(SLICE_VIEWS)/chn_slice_slow.lib
 TOP_LIBS := $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS) $(TOP_SRAMS)) $(TOP_SLICE_VIEW)
@@ -73,15 +120,15 @@ TOP_RESETS := rst_n axi_rst_n
 synth-top: $(TOP_NETLIST)
 $(TOP)/synth/files.txt: FORCE
 	$(call file_list,$(TOP_FILES) $(TOP_SLICE_VIEW))
-$(TOP_NETLIST): $(TOP)/synth/files.txt $(TOP_SLICE_VIEW) $(call content,$(TOP_FILES) constraints/chn_top_func.sdc $(SYNTH_SCRIPT))
-	$(call synthesize,chn_top,$(TOP_FILES),constraints/chn_top_func.sdc,$(TOP)/synth,chn_slice,$(TOP_LIBS),$(TOP_LEFS),$(TOP_RESETS))
+$(TOP_NETLIST): $(TOP)/synth/files.txt $(TOP_SLICE_VIEW) $(KIT_DEPENDENCY) $(call content,$(TOP_FILES) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT))
+	$(call synthesize,chn_top,$(TOP_FILES),$(TOP_FUNC_SDC),$(TOP)/synth,chn_slice,$(TOP_LIBS),$(TOP_LEFS),$(TOP_RESETS))
 
 # SLICE FLOORPLAN
 SLICE_FLOORPLAN := $(SLICE)/floorplan/floorplan.mk
 
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 $(SLICE_FLOORPLAN): $(SLICE_NETLIST) $(call content,flow/floorplan/slice_floorplan.py)
-	$(PYTHON) flow/floorplan/slice_floorplan.py --netlist $(SLICE_NETLIST) \
+	$(PYTHON) flow/floorplan/slice_floorplan.py --netlist $(SLICE_NETLIST) $(SLICE_FLOORPLAN_ARGS) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(SLICE_SRAMS)) --out $(SLICE)/floorplan
 
 # SLICE FLOW
@@ -94,12 +141,15 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(abspath $(SLICE))/orfs/logs \
   REPORTS_DIR=$(abspath $(SLICE))/orfs/reports \
   OBJECTS_DIR=$(abspath $(SLICE))/orfs/objects \
-  NUM_CORES=$(THREADS) $(ORFS_TOOLS)
+  NUM_CORES=$(THREADS) $(ORFS_TOOLS) $(GRADE_FLOW)
 slice_views = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
-  STAGE=$(1) STAGE_OUT=$(abspath $(SLICE))/$(2) STAGE_SDC=$(CURDIR)/constraints/chn_slice_func.sdc > /dev/null
+  STAGE=$(1) STAGE_OUT=$(abspath $(SLICE))/$(2) STAGE_SDC=$(CURDIR)/$(SLICE_SDC) > /dev/null
 
-SLICE_FLOORPLAN_SOURCES := flow/chn_slice/config.mk \
-  constraints/chn_slice_flow.sdc constraints/chn_slice_func.sdc \
+# A grade's flow reads the updated kit and its own settings and build folder.
+GRADE_FLOW = $(if $(GRADE),PLATFORM_DIR=$(KIT_PLATFORM) CHN_GRADE=$(GRADE) SLICE_BUILD=$(abspath $(SLICE)))
+
+SLICE_FLOORPLAN_SOURCES := flow/chn_slice/config.mk $(GRADE_SETTINGS) \
+  $(SLICE_FLOW_SDC) $(SLICE_SDC) \
   flow/chn_slice/floorplan.tcl flow/chn_slice/tracks.tcl flow/chn_slice/fastroute.tcl \
   flow/chn_slice/pdn.tcl flow/chn_slice/rows.tcl flow/chn_slice/post_floorplan.tcl \
   flow/chn_slice/sram_registers.tcl flow/scripts/scan_swap.tcl tools/parasitics.tcl
@@ -107,7 +157,7 @@ SLICE_FLOORPLAN_SOURCES := flow/chn_slice/config.mk \
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_FLOORPLAN) $(call content,$(SLICE_FLOORPLAN_SOURCES))
 	rm -rf $(SLICE)/orfs && mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
-	cp constraints/chn_slice_flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth do-floorplan
 	$(call slice_views,2_floorplan,2_floorplan)
 
@@ -167,7 +217,7 @@ $(SLICE_FINAL)/chn_slice.gds: $(SLICE_FINAL)/chn_slice.def $(call content,flow/s
 # counted into every arc.
 define slice_view_corners
 	mkdir -p $(3)
-	grep -v set_driving_cell constraints/chn_slice_func.sdc > $(3)/chn_slice_views.sdc
+	grep -v set_driving_cell $(SLICE_SDC) > $(3)/chn_slice_views.sdc
 	echo "$(1)" > $(3)/source.txt
 	for corner in fast typ slow; do \
 	  $(or $(4),$(SLICE_FLOW)) LOG_DIR=$(abspath $(3)) \
@@ -181,14 +231,17 @@ endef
 # The kit's extraction rules at each sign-off corner's spread, for the views.
 CORNER_RULES := build/kit/corner_rules
 $(CORNER_RULES)/rcx_patterns.max.rules: $(call content,eco/kit_update.py)
-	$(PYTHON) eco/kit_update.py --platform $(PLATFORM_DIR) --out $(CORNER_RULES) --rules-only
+	$(PYTHON) eco/kit_update.py --platform $(STOCK_PLATFORM) --out $(CORNER_RULES) --rules-only
+
+# A grade's views are extracted with the updated kit's rules at the same spread.
+VIEW_RULES := $(if $(GRADE),$(KIT),$(CORNER_RULES))
 
 slice-views: $(SLICE_VIEWS)/chn_slice.lef
 $(TOP_SLICE_VIEW): $(SLICE_VIEWS)/chn_slice.lef ;
-$(SLICE_VIEWS)/chn_slice.lef: $(SLICE_FINAL)/chn_slice.def $(CORNER_RULES)/rcx_patterns.max.rules \
-  $(call content,flow/scripts/slice_views.tcl flow/scripts/corner_parasitics.tcl constraints/chn_slice_func.sdc)
+$(SLICE_VIEWS)/chn_slice.lef: $(SLICE_FINAL)/chn_slice.def $(VIEW_RULES)/rcx_patterns.max.rules \
+  $(call content,flow/scripts/slice_views.tcl flow/scripts/corner_parasitics.tcl $(SLICE_SDC))
 	rm -f $@
-	$(call slice_view_corners,$(SLICE_FINAL)/chn_slice.odb,$(CORNER_RULES),$(SLICE_VIEWS))
+	$(call slice_view_corners,$(SLICE_FINAL)/chn_slice.odb,$(VIEW_RULES),$(SLICE_VIEWS))
 
 
 # The picture in runs/img is made here and reduced to a small palette.
@@ -196,13 +249,13 @@ slice-image: $(SLICE_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(SLICE_LEFS)' IMAGE_DEF=$(SLICE)/3_place/chn_slice.def \
 	  IMAGE_PNG=$(SLICE)/3_place/chn_slice.png IMAGE_WIDTH=640 \
 	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(SLICE)/3_place/image.log 2>&1
-	convert $(SLICE)/3_place/chn_slice.png -colors 32 PNG8:runs/img/chn_slice_place.png
+	convert $(SLICE)/3_place/chn_slice.png -colors 32 PNG8:runs/img/chn_slice$(GRADE_SUFFIX)_place.png
 
 slice-route-image: $(SLICE_FINAL)/chn_slice.def
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(SLICE_LEFS)' IMAGE_DEF=$(SLICE_FINAL)/chn_slice.def \
 	  IMAGE_PNG=$(SLICE_FINAL)/chn_slice.png IMAGE_WIDTH=640 \
 	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(SLICE_FINAL)/image.log 2>&1
-	convert $(SLICE_FINAL)/chn_slice.png -colors 32 PNG8:runs/img/chn_slice_route.png
+	convert $(SLICE_FINAL)/chn_slice.png -colors 32 PNG8:runs/img/chn_slice$(GRADE_SUFFIX)_route.png
 
 clean-slice:
 	rm -rf $(SLICE)/orfs $(SLICE)/floorplan $(SLICE)/2_floorplan $(SLICE)/3_3_place_gp $(SLICE)/3_place $(SLICE)/equivalence \
@@ -227,29 +280,38 @@ slice-equivalence: $(SLICE_RESULTS)/3_place.odb
 	$(call equivalence,$(SLICE_EQUIVALENCE),chn_slice,$(SLICE_LIBS),scan_en: 0)
 
 # EARLY SIGN-OFF
+SLICE_CONFIG := signoff/chn_slice$(GRADE_SUFFIX).toml
+TOP_CONFIG := signoff/chn_top$(GRADE_SUFFIX).toml
+
 early-slice: $(SLICE_RESULTS)/3_place.odb
-	signoff run signoff/chn_slice.toml --early $(SLICE)/3_place/chn_slice.def
+	signoff run $(SLICE_CONFIG) --early $(SLICE)/3_place/chn_slice.def
 
 # The top is judged on its placed DEF once its own flow has one.
 TOP_EARLY = $(firstword $(wildcard $(TOP)/place/chn_top.def) $(TOP_NETLIST))
 early-top: $(TOP_NETLIST)
-	signoff run signoff/chn_top.toml --early $(TOP_EARLY)
+	signoff run $(TOP_CONFIG) --early $(TOP_EARLY)
 
 # BENCH AND MODEL
-bench-slice:
-	signoff run signoff/chn_slice.toml --only lock,design,bench
+bench-slice: $(GRADE_RTL)
+	signoff run $(SLICE_CONFIG) --only lock,design,bench
 
 # Coverage and mutants are drawn from the top's bench, which tests every slice.
-bench-top:
-	signoff run signoff/chn_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+bench-top: $(GRADE_RTL)
+	signoff run $(TOP_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # pytest exits 5 when it collects nothing, which fails here as any other code.
 test:
 	$(PYTHON) -m pytest -q tests/
 
 # CI
-# Every step runs, and the target fails at the end if any of them failed.
-CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top
+# Every step runs, and the target fails at the end if any of them failed. The
+# grade's steps run the same targets with GRADE set, and its residue test.
+CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top \
+  grade-residue-test \
+  $(addprefix grade-130-,bench-slice bench-top slice-place slice-checks slice-equivalence early-slice early-top)
+grade-130-%:
+	$(MAKE) --no-print-directory GRADE=130 $*
+
 ci:
 	@failed=""; passed=0; count=0; for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
@@ -271,7 +333,7 @@ ci:
 # figures, so runs/signoff.csv is written by runs of its own. The hand-off
 # views are timed against the ECO's run, and the sparse-feed drop and the
 # clock-skew study are taken from the same runs.
-SIGNOFF_MISSES := build/signoff/misses.txt
+SIGNOFF_MISSES := build/signoff/misses$(GRADE_SUFFIX).txt
 SIGNOFF_FLAGS := --release -j 8
 define signoff_run
 	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$(1).out; \
@@ -290,7 +352,39 @@ signoff: slice-gds slice-views top-final eco handoff
 	$(MAKE) --no-print-directory ir-sparse eco-skew || echo studies >> $(SIGNOFF_MISSES)
 	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
+# SPEED GRADE OF 130 MHZ
+# The grade's two levels are rebuilt to GDS on the updated kit, signed off
+# with --release, and then checked by the own checks, the ban check and the
+# hand-off timing, as release 1.0 after its ECO.
+.PHONY: signoff-130 handoff-130 grade-signoff
+signoff-130:
+	$(MAKE) --no-print-directory GRADE=130 grade-signoff
+handoff-130:
+	$(MAKE) --no-print-directory GRADE=130 handoff
+
+grade-signoff: slice-gds slice-views top-final handoff
+	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
+	$(call signoff_run,chn_slice$(GRADE_SUFFIX))
+	$(call signoff_run,chn_top$(GRADE_SUFFIX))
+	$(MAKE) --no-print-directory -k own-checks banned-cells || echo own-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory handoff-timing || echo handoff-timing >> $(SIGNOFF_MISSES)
+	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
+
 -include flow/chn_top/rules.mk
 -include checks/rules.mk
 -include eco/rules.mk
 -include tools/unit_sizes.mk
+-include tests/grade_130/rules.mk
+
+# PATH CLASSES
+# Worst setup slack of each class of path at one saved stage of a level, as
+# `make path-classes LEVEL=chn_slice STAGE=3_place`.
+LEVEL ?= chn_slice
+STAGE ?= 3_place
+.PHONY: path-classes
+path-classes:
+	$(if $(filter chn_top,$(LEVEL)),$(TOP_FLOW),$(SLICE_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/endpoint_slacks.tcl \
+	  RUN_LOG_NAME_STEM=endpoints_$(STAGE) STAGE=$(STAGE) STAGE_OUT=$(abspath $(BUILD))/$(LEVEL)/$(STAGE) \
+	  STAGE_SDC=$(CURDIR)/$(if $(filter chn_top,$(LEVEL)),$(TOP_FUNC_SDC),$(SLICE_SDC)) > /dev/null
+	$(PYTHON) flow/scripts/path_classes.py $(BUILD)/$(LEVEL)/$(STAGE)/endpoints_slow.txt --level $(LEVEL) \
+	  --period $$(sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(if $(filter chn_top,$(LEVEL)),$(TOP_FUNC_SDC),$(SLICE_SDC)))

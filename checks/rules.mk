@@ -2,9 +2,9 @@
 # Included by the root Makefile, whose kit, netlist and tool variables they use.
 # They read what synthesis and the sign-off runs leave in build/ and rebuild
 # nothing, so a missing input fails the check that needs it.
-CHECKS ?= build/checks
-SIGNOFF_SLICE ?= build/signoff/chn_slice
-SIGNOFF_TOP ?= build/signoff/chn_top
+CHECKS ?= $(BUILD)/checks
+SIGNOFF_SLICE ?= build/signoff/chn_slice$(GRADE_SUFFIX)
+SIGNOFF_TOP ?= build/signoff/chn_top$(GRADE_SUFFIX)
 CHECK_VIEWS ?= $(SLICE_VIEWS)
 SLICE_GDS ?= $(SLICE)/final/chn_slice.gds
 TOP_GDS ?= $(TOP)/final/chn_top.gds
@@ -45,7 +45,7 @@ eco-checks:
 	$(MAKE) --no-print-directory -k own-checks banned-cells $(ECO_CHECK_VARIABLES)
 
 banned-cells:
-	$(PYTHON) checks/banned_cells.py --banned build/kit/ihp-sg13g2/banned_cells.txt \
+	$(PYTHON) checks/banned_cells.py --banned $(KIT)/banned_cells.txt \
 	  --netlist $(SIGNOFF_SLICE)/layout/final.v $(SIGNOFF_TOP)/layout/final.v
 
 # SCAN SHIFT
@@ -142,13 +142,13 @@ clock-slew:
 clock-slew-slice:
 	$(PYTHON) checks/clock_slew.py --constraints constraints --level chn_slice --top chn_slice \
 	  --netlist $(SIGNOFF_SLICE)/layout/final.v --parasitics $(SIGNOFF_SLICE)/parasitics \
-	  --sdc func=constraints/chn_slice_func.sdc shift=constraints/chn_slice_shift.sdc \
+	  --sdc func=$(SLICE_SDC) shift=$(SLICE_SHIFT_SDC) \
 	  --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --shell '$(PNR_RUN)' --work $(CHECKS)/clock_slew/chn_slice
 
 clock-slew-top:
 	$(PYTHON) checks/clock_slew.py --constraints constraints --level chn_top --top chn_top \
 	  --netlist $(SIGNOFF_TOP)/layout/final.v --parasitics $(SIGNOFF_TOP)/parasitics \
-	  --sdc func=constraints/chn_top_func.sdc shift=constraints/chn_top_shift.sdc \
+	  --sdc func=$(TOP_FUNC_SDC) shift=$(TOP_SHIFT_SDC) \
 	  --views '$(CHECK_VIEWS)/chn_slice_{role}.lib' \
 	  --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --shell '$(PNR_RUN)' --work $(CHECKS)/clock_slew/chn_top
 
@@ -157,5 +157,5 @@ flat-timing:
 	$(PYTHON) checks/flat_timing.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
 	  --slice-netlist $(SIGNOFF_SLICE)/layout/final.v \
 	  --top-parasitics $(SIGNOFF_TOP)/parasitics --slice-parasitics $(SIGNOFF_SLICE)/parasitics \
-	  --sdc func=constraints/chn_top_func.sdc shift=constraints/chn_top_shift.sdc \
+	  --sdc func=$(TOP_FUNC_SDC) shift=$(TOP_SHIFT_SDC) \
 	  --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --shell '$(PNR_RUN)' --work $(CHECKS)/flat_timing

@@ -2,14 +2,11 @@
 # Included by the root Makefile after the top's rules. The frozen databases
 # stay as make builds them; the ECO runs on copies under build/*_eco with the
 # updated kit, which a script writes as a platform of its own.
-KIT := build/kit/ihp-sg13g2
-KIT_PLATFORM := $(abspath $(KIT))
-
 .PHONY: kit eco eco-slice eco-top eco-slice-views
 
 kit: $(KIT)/config.mk
 $(KIT)/config.mk: $(call content,eco/kit_update.py)
-	$(PYTHON) eco/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT)
+	$(PYTHON) eco/kit_update.py --platform $(STOCK_PLATFORM) --out $(KIT)
 
 # $(call eco_flow,FLOW,DIR) points a level's flow at the kit and the ECO's folders.
 eco_flow = $(1) PLATFORM_DIR=$(KIT_PLATFORM) WORK_HOME=$(abspath $(2))/orfs \
@@ -120,28 +117,33 @@ eco-top-route-image: $(TOP_ECO_FINAL)/chn_top.gds
 # Liberty, SPEF and an SDC for each mode at each corner, one corner a session.
 # The Liberty comes from the functional SDC without its driving cells, and each
 # mode's SDC is written back from a session of its own on the corner's SPEF.
-HANDOFF := build/handoff
+# A grade, built on the updated kit, hands off its own top.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FLOW = $(if $(GRADE),$(TOP_FLOW),$(TOP_ECO_FLOW))
+HANDOFF_RESULTS := $(if $(GRADE),$(TOP_RESULTS),$(TOP_ECO_RESULTS))
+HANDOFF_FINAL := $(if $(GRADE),$(TOP_FINAL),$(TOP_ECO_FINAL))
+HANDOFF_VIEWS := $(if $(GRADE),$(TOP_VIEWS),$(TOP_ECO_VIEWS))
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,fast typ slow,$(HANDOFF)/chn_top_$(mode)_$(corner).sdc))
 .PHONY: handoff
 handoff: $(HANDOFF)/chn_top.lef
-$(HANDOFF)/chn_top.lef: $(TOP_ECO_FINAL)/chn_top.gds $(call content,flow/scripts/top_views.tcl flow/scripts/corner_parasitics.tcl \
-  constraints/chn_top_func.sdc constraints/chn_top_shift.sdc)
+$(HANDOFF)/chn_top.lef: $(HANDOFF_FINAL)/chn_top.gds $(call content,flow/scripts/top_views.tcl flow/scripts/corner_parasitics.tcl \
+  $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/chn_top_func.sdc > $(HANDOFF)/chn_top_views.sdc
+	grep -v set_driving_cell $(TOP_FUNC_SDC) > $(HANDOFF)/chn_top_views.sdc
 	for view in fast:min typ:nom slow:max; do \
 	  corner=$${view%%:*}; rules=$${view##*:}; \
-	  $(TOP_ECO_FLOW) LOG_DIR=$(abspath $(HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	  $(HANDOFF_FLOW) LOG_DIR=$(abspath $(HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DB=$(HANDOFF_RESULTS)/6_final.odb \
 	    VIEW_RULES=$(KIT_PLATFORM)/rcx_patterns.$$rules.rules VIEW_SDC=$(abspath $(HANDOFF))/chn_top_views.sdc \
 	    VIEW_OUT=$(abspath $(HANDOFF)) > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	  for mode in func shift; do \
-	    $(TOP_ECO_FLOW) LOG_DIR=$(abspath $(HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl \
-	      RUN_LOG_NAME_STEM=views_$${mode}_$$corner CORNERS=$$corner VIEW_DB=$(TOP_ECO_RESULTS)/6_final.odb \
-	      VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/chn_top_$$mode.sdc VIEW_OUT=$(abspath $(HANDOFF)) \
+	    $(HANDOFF_FLOW) LOG_DIR=$(abspath $(HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl \
+	      RUN_LOG_NAME_STEM=views_$${mode}_$$corner CORNERS=$$corner VIEW_DB=$(HANDOFF_RESULTS)/6_final.odb \
+	      VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/chn_top$(GRADE_SUFFIX)_$$mode.sdc VIEW_OUT=$(abspath $(HANDOFF)) \
 	      > $(HANDOFF)/$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	cp $(TOP_ECO_FINAL)/chn_top.gds $(HANDOFF)/
+	cp $(HANDOFF_FINAL)/chn_top.gds $(HANDOFF)/
 	rm $(HANDOFF)/chn_top_views.sdc
 	# Nothing of the sign-off helper may be left in a hand-off SDC.
 	grep -n -E '^[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival|/opt/signoff' $(HANDOFF_SDCS); \
@@ -153,8 +155,8 @@ $(HANDOFF)/chn_top.lef: $(TOP_ECO_FINAL)/chn_top.gds $(call content,flow/scripts
 # hand-off files, the slice's Liberty view and the kit's and SRAMs' Liberty
 # alone, and held to the ECO's sign-off figures. It rebuilds nothing, so a
 # missing file fails it.
-HANDOFF_TIMING := build/checks_eco/handoff_timing
-HANDOFF_REPORT := build/signoff/chn_top_eco/report.json
+HANDOFF_TIMING := $(if $(GRADE),$(BUILD)/checks,build/checks_eco)/handoff_timing
+HANDOFF_REPORT := build/signoff/chn_top$(if $(GRADE),$(GRADE_SUFFIX),_eco)/report.json
 HANDOFF_TIMING_RUNS := $(addprefix handoff-timing-,func-slow func-fast shift-slow shift-fast)
 
 .PHONY: handoff-timing $(HANDOFF_TIMING_RUNS)
@@ -166,7 +168,7 @@ $(HANDOFF_TIMING_RUNS): handoff_corner = $(word 2,$(subst -, ,$*))
 $(HANDOFF_TIMING_RUNS): cell_corner = $(if $(filter slow,$(handoff_corner)),slow_1p08V_125C,fast_1p32V_m40C)
 $(HANDOFF_TIMING_RUNS): sram_corner = $(if $(filter slow,$(handoff_corner)),slow_1p08V_125C,fast_1p32V_m55C)
 $(HANDOFF_TIMING_RUNS): handoff_libs = $(KIT)/lib/sg13g2_stdcell_$(cell_corner).lib \
-  $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(sram_corner).lib) $(TOP_ECO_VIEWS)/chn_slice_$(handoff_corner).lib
+  $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(sram_corner).lib) $(HANDOFF_VIEWS)/chn_slice_$(handoff_corner).lib
 $(HANDOFF_TIMING_RUNS): handoff-timing-%:
 	mkdir -p $(HANDOFF_TIMING)
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) \

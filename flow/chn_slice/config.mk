@@ -68,3 +68,9 @@ export SETUP_SLACK_MARGIN = 0.0
 # Plain fill cells alone, because the kit's decap cells break its Metal1 rule
 # M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# SPEED GRADE
+# A grade's settings follow the slice's own and may replace them.
+ifneq ($(CHN_GRADE),)
+include $(PROJECT_DIR)/flow/chn_slice/grade_$(CHN_GRADE).mk
+endif

@@ -81,3 +81,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The GDS takes in the slice's own GDS and the SRAMs'.
 CHN_SLICE_GDS ?= $(CHN_ROOT)/build/chn_slice/final/chn_slice.gds
 export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(CHN_SLICE_GDS)
+
+# SPEED GRADE
+# A grade's settings follow the top's own and may replace them.
+ifneq ($(CHN_GRADE),)
+include $(CHN_TOP_FLOW)/grade_$(CHN_GRADE).mk
+endif

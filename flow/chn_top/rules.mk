@@ -4,7 +4,7 @@ TOP_THREADS ?= 4
 TOP_ORFS := $(abspath $(TOP))/orfs
 TOP_RESULTS := $(TOP_ORFS)/results
 TOP_PLACE := $(TOP)/place
-TOP_SDC ?= $(firstword $(wildcard constraints/chn_top_flow.sdc) constraints/chn_top_func.sdc)
+TOP_SDC ?= $(firstword $(wildcard constraints/chn_top$(GRADE_SUFFIX)_flow.sdc) $(TOP_FUNC_SDC))
 
 # The top and its sign-off read the slice's views from TOP_VIEWS.
 TOP_VIEWS := $(TOP)/slice_views
@@ -18,7 +18,11 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(TOP_ORFS)/logs \
   REPORTS_DIR=$(TOP_ORFS)/reports \
   OBJECTS_DIR=$(TOP_ORFS)/objects \
-  NUM_CORES=$(TOP_THREADS) $(ORFS_TOOLS)
+  NUM_CORES=$(TOP_THREADS) $(ORFS_TOOLS) $(GRADE_TOP_FLOW)
+
+# A grade's top reads the updated kit, its own settings and its own slice.
+GRADE_TOP_FLOW = $(if $(GRADE),PLATFORM_DIR=$(KIT_PLATFORM) CHN_GRADE=$(GRADE) CHN_BUILD=$(abspath $(TOP)) \
+  CHN_SLICE_GDS=$(abspath $(SLICE))/final/chn_slice.gds)
 
 .PHONY: top-slice-views top-floorplan top-place top-cts top-grt top-route top-final top-channels top-route-image top-image
 
@@ -39,7 +43,7 @@ $(TOP)/floorplan/outline.mk: $(TOP_NETLIST) $(TOP_VIEWS)/chn_slice.lef $(call co
 	  --coef-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	  --netlist $(TOP_NETLIST) --out $(TOP)/floorplan | tee $(TOP)/floorplan/outline.txt
 
-TOP_FLOORPLAN_SOURCES := $(TOP_SDC) flow/chn_top/config.mk \
+TOP_FLOORPLAN_SOURCES := $(TOP_SDC) $(TOP_FUNC_SDC) flow/chn_top/config.mk $(GRADE_SETTINGS) \
   flow/chn_top/tracks.tcl flow/chn_top/fastroute.tcl flow/chn_top/macro_place.tcl flow/chn_top/pins.tcl \
   flow/chn_top/rows.tcl flow/chn_top/pdn.tcl flow/chn_top/slice_supply.tcl flow/scripts/scan_swap.tcl
 
@@ -105,7 +109,7 @@ top-channels: $(TOP_PLACE)/chn_top.def
 top-image: $(TOP_PLACE)/chn_top.def
 	mkdir -p runs/img
 	IMAGE_LEFS="$(CELL_LEFS) $(call sram_lefs,$(TOP_SRAMS)) $(abspath $(TOP_VIEWS))/chn_slice.lef" \
-	IMAGE_DEF=$(abspath $(TOP_PLACE))/chn_top.def IMAGE_WIDTH=1100 IMAGE_PNG=$(CURDIR)/runs/img/chn_top_place.png \
+	IMAGE_DEF=$(abspath $(TOP_PLACE))/chn_top.def IMAGE_WIDTH=1100 IMAGE_PNG=$(CURDIR)/runs/img/chn_top$(GRADE_SUFFIX)_place.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/chn_top/place_image.tcl > $(TOP_PLACE)/image.log 2>&1
 
 # The routed top is drawn from the final DEF and reduced to a small palette.
@@ -119,4 +123,4 @@ define top_route_image
 endef
 
 top-route-image: $(TOP_FINAL)/chn_top.gds
-	$(call top_route_image,$(TOP_VIEWS),$(TOP_FINAL),runs/img/chn_top_route.png)
+	$(call top_route_image,$(TOP_VIEWS),$(TOP_FINAL),runs/img/chn_top$(GRADE_SUFFIX)_route.png)

@@ -70,6 +70,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--out", required=True, help="folder for floorplan.mk, floorplan_values.tcl, floorplan.json")
+    parser.add_argument("--core-height", type=float,
+                        help="keep this core height, that of an outline already placed in the chip, "
+                             "and report the utilization that it gives")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -102,6 +105,10 @@ def main():
     fft_w, fft_h = sizes[FFT_SRAM]
     core_w = snap_up(max(2 * fft_w + PAIR_GAP, 2 * branch_w + PAIR_GAP + EAST_STRIP), SITE_WIDTH)
     core_h = snap_up((cell_area + macro_area) / UTILIZATION / core_w, ROW_HEIGHT)
+    if args.core_height:
+        core_h = snap_up(args.core_height, ROW_HEIGHT)
+        if abs(core_h - args.core_height) > MANUFACTURING_GRID:
+            raise SystemExit(f"core height {args.core_height} is not a whole number of rows")
     die_w = round(core_w + 2 * CORE_MARGIN_X, 3)
     die_h = round(core_h + 2 * CORE_MARGIN_Y, 3)
     x0 = round(CORE_MARGIN_X, 3)
