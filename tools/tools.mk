@@ -43,6 +43,9 @@ EQCHECK ?= eqcheck
 
 # $(call equivalence,DIR,TOP,LIBS,CONSTANTS)
 # The job runs in the real folder, because eqcheck refuses paths through links.
+# EQUIVALENCE_MODE strict pairs the registers one to one.
+EQUIVALENCE_MODE ?= replace
+EQUIVALENCE_BUDGET ?= 1200
 define equivalence
 	cd $$(realpath $(1)) && { \
 	  echo "input_paths:"; \
@@ -51,14 +54,14 @@ define equivalence
 	  echo "verilog_design1_top: '$(2)'"; \
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))]"; \
-	  echo "mode: replace"; \
+	  echo "mode: $(EQUIVALENCE_MODE)"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {$(4)}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1200"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	} > job.yaml && $(EQCHECK) --config job.yaml > result.txt 2>&1; status=$$?; \
