@@ -307,7 +307,7 @@ test:
 # Every step runs, and the target fails at the end if any of them failed. The
 # grade's steps run the same targets with GRADE set, and its residue test.
 CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top \
-  grade-residue-test \
+  grade-residue-test grade-unit-equivalence \
   $(addprefix grade-130-,bench-slice bench-top slice-place slice-checks slice-equivalence early-slice early-top)
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 $*
@@ -375,6 +375,7 @@ grade-signoff: slice-gds slice-views top-final handoff
 -include eco/rules.mk
 -include tools/unit_sizes.mk
 -include tests/grade_130/rules.mk
+-include checks/grade_units.mk
 
 # PATH CLASSES
 # Worst setup slack of each class of path at one saved stage of a level, as
@@ -382,9 +383,10 @@ grade-signoff: slice-gds slice-views top-final handoff
 LEVEL ?= chn_slice
 STAGE ?= 3_place
 .PHONY: path-classes
+CLASS_DIR = $(BUILD)/$(LEVEL)/$(if $(filter chn_top,$(LEVEL)),stages/)$(STAGE)
 path-classes:
 	$(if $(filter chn_top,$(LEVEL)),$(TOP_FLOW),$(SLICE_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/endpoint_slacks.tcl \
-	  RUN_LOG_NAME_STEM=endpoints_$(STAGE) STAGE=$(STAGE) STAGE_OUT=$(abspath $(BUILD))/$(LEVEL)/$(STAGE) \
+	  RUN_LOG_NAME_STEM=endpoints_$(STAGE) STAGE=$(STAGE) STAGE_OUT=$(abspath $(CLASS_DIR)) \
 	  STAGE_SDC=$(CURDIR)/$(if $(filter chn_top,$(LEVEL)),$(TOP_FUNC_SDC),$(SLICE_SDC)) > /dev/null
-	$(PYTHON) flow/scripts/path_classes.py $(BUILD)/$(LEVEL)/$(STAGE)/endpoints_slow.txt --level $(LEVEL) \
+	$(PYTHON) flow/scripts/path_classes.py $(CLASS_DIR)/endpoints_slow.txt --level $(LEVEL) \
 	  --period $$(sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(if $(filter chn_top,$(LEVEL)),$(TOP_FUNC_SDC),$(SLICE_SDC)))
