@@ -13,6 +13,20 @@ chn_slice,setup_slack_ns,1.11979
 chn_slice,synth_cells,17166
 chn_slice,timed_endpoints,13940
 chn_slice,wire_length_um,870910
+chn_slice_130,bench_frame_cycles,384
+chn_slice_130,bench_lost_samples,0
+chn_slice_130,cell_area_um2,317130
+chn_slice_130,core_area_um2,1.29197e+06
+chn_slice_130,die_area_um2,1.55049e+06
+chn_slice_130,excepted_endpoints,0
+chn_slice_130,exceptions,4
+chn_slice_130,hold_slack_ns,0.059534
+chn_slice_130,period_ns,7.692
+chn_slice_130,power_mw,24.4109
+chn_slice_130,setup_slack_ns,0.424904
+chn_slice_130,synth_cells,17388
+chn_slice_130,timed_endpoints,14036
+chn_slice_130,wire_length_um,867192
 chn_slice_eco,bench_frame_cycles,384
 chn_slice_eco,bench_lost_samples,0
 chn_slice_eco,cell_area_um2,322374
