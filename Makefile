@@ -48,7 +48,8 @@ $(STAMPS)/%.sum: % FORCE
 # Its design files name the copy.
 GRADE_PATCHES := $(sort $(wildcard grades/$(GRADE)/*.patch))
 GRADE_RTL := $(if $(GRADE),$(BUILD)/rtl/patched.txt)
-GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk flow/chn_slice/grade_$(GRADE).mk flow/chn_top/grade_$(GRADE).mk)
+SLICE_GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk flow/chn_slice/grade_$(GRADE).mk)
+TOP_GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk flow/chn_top/grade_$(GRADE).mk)
 
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
@@ -148,7 +149,7 @@ slice_views = $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_views.tc
 # A grade's flow reads the updated kit and its own settings and build folder.
 GRADE_FLOW = $(if $(GRADE),PLATFORM_DIR=$(KIT_PLATFORM) CHN_GRADE=$(GRADE) SLICE_BUILD=$(abspath $(SLICE)))
 
-SLICE_FLOORPLAN_SOURCES := flow/chn_slice/config.mk $(GRADE_SETTINGS) \
+SLICE_FLOORPLAN_SOURCES := flow/chn_slice/config.mk $(SLICE_GRADE_SETTINGS) \
   $(SLICE_FLOW_SDC) $(SLICE_SDC) \
   flow/chn_slice/floorplan.tcl flow/chn_slice/tracks.tcl flow/chn_slice/fastroute.tcl \
   flow/chn_slice/pdn.tcl flow/chn_slice/rows.tcl flow/chn_slice/post_floorplan.tcl \

@@ -43,7 +43,7 @@ $(TOP)/floorplan/outline.mk: $(TOP_NETLIST) $(TOP_VIEWS)/chn_slice.lef $(call co
 	  --coef-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	  --netlist $(TOP_NETLIST) --out $(TOP)/floorplan | tee $(TOP)/floorplan/outline.txt
 
-TOP_FLOORPLAN_SOURCES := $(TOP_SDC) $(TOP_FUNC_SDC) flow/chn_top/config.mk $(GRADE_SETTINGS) \
+TOP_FLOORPLAN_SOURCES := $(TOP_SDC) $(TOP_FUNC_SDC) flow/chn_top/config.mk $(TOP_GRADE_SETTINGS) \
   flow/chn_top/tracks.tcl flow/chn_top/fastroute.tcl flow/chn_top/macro_place.tcl flow/chn_top/pins.tcl \
   flow/chn_top/rows.tcl flow/chn_top/pdn.tcl flow/chn_top/slice_supply.tcl flow/scripts/scan_swap.tcl
 
@@ -57,7 +57,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan/outline.mk $(call content,$(TOP
 # Placement ends with a global route, whose congestion and guides the
 # channel count reads.
 top-place: $(TOP_PLACE)/chn_top.def
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content,flow/chn_top/scan_stitch.tcl flow/chn_top/place_repair.tcl)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content,flow/chn_top/scan_stitch.tcl flow/chn_top/place_repair.tcl \
+  $(if $(GRADE),flow/chn_top/slice_reset_place.tcl))
 	$(TOP_FLOW) do-place
 
 $(TOP_PLACE)/chn_top.def: $(TOP_RESULTS)/3_place.odb $(call content,flow/chn_top/place_report.tcl)

@@ -17,5 +17,6 @@ if {[regexp {^5_1} $::env(STAGE)]} {
 }
 
 # ENDPOINTS
+file mkdir $::env(STAGE_OUT)
 report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
   -format end -digits 3 > $::env(STAGE_OUT)/endpoints_slow.txt
