@@ -33,10 +33,12 @@ PNR_RUN = $(LAYPNR) -no_init -threads $(THREADS) -exit
 # The tree builder spends skew on timing unless -max_skew bounds it; the port
 # registers must stay within 300 ps of the mean. The arguments replace the
 # flow's own, so the cluster size that the kit's fanout limit needs is repeated.
+# $(call orfs_tools,MAX_SKEW) lets a level bound its tree's skew on its own.
 CTS_MAX_SKEW ?= 0.2
-ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) \
+orfs_tools = OPENROAD_EXE=$(LAYPNR) \
   LAYER_PARASITICS_FILE=$(CURDIR)/tools/parasitics.tcl \
-  CTS_ARGS='-sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets -max_skew $(CTS_MAX_SKEW)'
+  CTS_ARGS='-sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets -max_skew $(1)'
+ORFS_TOOLS = $(call orfs_tools,$(CTS_MAX_SKEW))
 
 # EQUIVALENCE
 EQCHECK ?= eqcheck
