@@ -1,6 +1,7 @@
 # TOP LEVEL
 # Included by the root Makefile, whose slice and synthesis variables it uses.
 TOP_THREADS ?= 4
+TOP_CTS_MAX_SKEW ?= $(CTS_MAX_SKEW)
 TOP_ORFS := $(abspath $(TOP))/orfs
 TOP_RESULTS := $(TOP_ORFS)/results
 TOP_PLACE := $(TOP)/place
@@ -18,7 +19,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(TOP_ORFS)/logs \
   REPORTS_DIR=$(TOP_ORFS)/reports \
   OBJECTS_DIR=$(TOP_ORFS)/objects \
-  NUM_CORES=$(TOP_THREADS) $(ORFS_TOOLS) $(GRADE_TOP_FLOW)
+  NUM_CORES=$(TOP_THREADS) $(call orfs_tools,$(TOP_CTS_MAX_SKEW)) $(GRADE_TOP_FLOW)
 
 # A grade's top reads the updated kit, its own settings and its own slice.
 GRADE_TOP_FLOW = $(if $(GRADE),PLATFORM_DIR=$(KIT_PLATFORM) CHN_GRADE=$(GRADE) CHN_BUILD=$(abspath $(TOP)) \
