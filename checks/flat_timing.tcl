@@ -56,6 +56,16 @@ foreach name [lrange $bare 0 9] {
 # RESULTS
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(FLAT_PATHS)
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $::env(FLAT_PATHS)
+
+# RESET RELEASE
+# The recovery endpoints of the resets are listed on their own, worst first,
+# because the release of the core reset crosses both levels.
+report_checks -path_group asynchronous -path_delay max -group_path_count 12 -endpoint_path_count 1 \
+  -format end -digits 3 >> $::env(FLAT_PATHS)
+foreach block $blocks {
+  report_checks -path_group asynchronous -path_delay max -through [get_pins [get_full_name $block]/rst_n] \
+    -format summary -digits 3 >> $::env(FLAT_PATHS)
+}
 puts "RESULT flat blocks [llength $blocks]"
 puts "RESULT flat bare [llength $bare]"
 puts "RESULT flat setup [format %.4f [worst_slack -max]]"
