@@ -284,20 +284,20 @@ slice-equivalence: $(SLICE_RESULTS)/3_place.odb
 SLICE_CONFIG := signoff/chn_slice$(GRADE_SUFFIX).toml
 TOP_CONFIG := signoff/chn_top$(GRADE_SUFFIX).toml
 
-early-slice: $(SLICE_RESULTS)/3_place.odb
+early-slice: $(SLICE_RESULTS)/3_place.odb $(KIT_DEPENDENCY)
 	signoff run $(SLICE_CONFIG) --early $(SLICE)/3_place/chn_slice.def
 
 # The top is judged on its placed DEF once its own flow has one.
 TOP_EARLY = $(firstword $(wildcard $(TOP)/place/chn_top.def) $(TOP_NETLIST))
-early-top: $(TOP_NETLIST)
+early-top: $(TOP_NETLIST) $(KIT_DEPENDENCY)
 	signoff run $(TOP_CONFIG) --early $(TOP_EARLY)
 
 # BENCH AND MODEL
-bench-slice: $(GRADE_RTL)
+bench-slice: $(GRADE_RTL) $(KIT_DEPENDENCY)
 	signoff run $(SLICE_CONFIG) --only lock,design,bench
 
 # Coverage and mutants are drawn from the top's bench, which tests every slice.
-bench-top: $(GRADE_RTL)
+bench-top: $(GRADE_RTL) $(KIT_DEPENDENCY)
 	signoff run $(TOP_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # pytest exits 5 when it collects nothing, which fails here as any other code.
