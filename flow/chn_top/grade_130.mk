@@ -2,6 +2,7 @@
 # Flow settings of the grade's top, read after the top's own.
 
 # PLACE
-# The grade's slice reset registers go beside their slices after global
-# placement, ahead of repair and legalisation.
-export POST_GLOBAL_PLACE_TCL = $(CHN_TOP_FLOW)/slice_reset_place.tcl
+# After global placement, ahead of repair and legalisation, the grade's slice
+# reset registers go beside their slices and the AXI reset synchroniser's
+# clears get their delay gates.
+export POST_GLOBAL_PLACE_TCL = $(CHN_TOP_FLOW)/grade_130_place.tcl
