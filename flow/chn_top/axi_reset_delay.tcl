@@ -19,10 +19,12 @@ if {[llength $clears] != 2} {
   error "the AXI reset synchroniser has [llength $clears] clear pins, not 2"
 }
 set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+# Repair removes buffers that no limit needs, so the gates are kept from it.
 foreach clear $clears {
   foreach gate {0 1} {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $clear] -location $location \
-      -buffer_name axi_reset_delay -net_name axi_reset_delayed
+    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $clear] -location $location \
+      -buffer_name axi_reset_delay -net_name axi_reset_delayed]
+    [$block findInst [get_full_name $delay]] setDoNotTouch 1
   }
 }
 puts "axi_rst_n reaches each clear of the AXI reset synchroniser through two delay gates"
