@@ -6,3 +6,8 @@
 # reset registers go beside their slices and the AXI reset synchroniser's
 # clears get their delay gates.
 export POST_GLOBAL_PLACE_TCL = $(CHN_TOP_FLOW)/grade_130_place.tcl
+
+# ROUTE
+# Diodes beside the slices' clock pins as well as their inputs, and less
+# Metal4 for through nets in channel C.
+export PRE_GLOBAL_ROUTE_TCL = $(CHN_TOP_FLOW)/grade_130_global_route.tcl

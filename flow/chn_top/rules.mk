@@ -81,7 +81,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content,flow/chn_top
 # any detailed routing: overflow, timing and the channels' track use.
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content,flow/chn_top/slice_antennas.tcl flow/chn_top/post_grt.tcl \
-  flow/chn_top/fastroute.tcl flow/chn_top/stage_report.tcl)
+  flow/chn_top/fastroute.tcl flow/chn_top/stage_report.tcl \
+  $(if $(GRADE),flow/chn_top/grade_$(GRADE)_global_route.tcl flow/chn_top/slice_clock_antennas.tcl))
 	$(TOP_FLOW) do-5_1_grt
 	cat $(TOP)/stages/5_1_grt/summary.txt
 	$(PYTHON) checks/channel_tracks.py --def $(TOP)/stages/5_1_grt/chn_top.def --guides $(TOP)/stages/5_1_grt/chn_top.guide \

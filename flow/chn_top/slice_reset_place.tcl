@@ -90,16 +90,35 @@ foreach slice [$block getInsts] {
     if {$direction eq "vertical"} {
       set height [expr {$ay1 - $ay0}]
       if {abs($source_y - $y1) < abs($source_y - $y0)} {
-        set area [list $x0 [expr {$y1 + $offset}] $x1 [expr {$y1 + $offset + $height}]]
+        set area [list $ax0 [expr {$y1 + $offset}] $ax1 [expr {$y1 + $offset + $height}]]
       } else {
-        set area [list $x0 [expr {$y0 - $offset - $height}] $x1 [expr {$y0 - $offset}]]
+        set area [list $ax0 [expr {$y0 - $offset - $height}] $ax1 [expr {$y0 - $offset}]]
       }
     } else {
       set width [expr {$ax1 - $ax0}]
       if {abs($source_x - $x1) < abs($source_x - $x0)} {
-        set area [list [expr {$x1 + $offset}] $y0 [expr {$x1 + $offset + $width}] $y1]
+        set area [list [expr {$x1 + $offset}] $ay0 [expr {$x1 + $offset + $width}] $ay1]
       } else {
-        set area [list [expr {$x0 - $offset - $width}] $y0 [expr {$x0 - $offset}] $y1]
+        set area [list [expr {$x0 - $offset - $width}] $ay0 [expr {$x0 - $offset}] $ay1]
+      }
+    }
+
+    # Clear of the channel's own width too, on the synchroniser's side, so
+    # that only the register's output runs along the channel.
+    lassign $area ax0 ay0 ax1 ay1
+    if {$direction eq "vertical"} {
+      set width [expr {$ax1 - $ax0}]
+      if {$source_x > $x1} {
+        set area [list [expr {$x1 + $offset}] $ay0 [expr {$x1 + $offset + $width}] $ay1]
+      } else {
+        set area [list [expr {$x0 - $offset - $width}] $ay0 [expr {$x0 - $offset}] $ay1]
+      }
+    } else {
+      set height [expr {$ay1 - $ay0}]
+      if {$source_y > $y1} {
+        set area [list $ax0 [expr {$y1 + $offset}] $ax1 [expr {$y1 + $offset + $height}]]
+      } else {
+        set area [list $ax0 [expr {$y0 - $offset - $height}] $ax1 [expr {$y0 - $offset}]]
       }
     }
     set side "mouth of channel $name"
