@@ -153,7 +153,8 @@ SLICE_FLOORPLAN_SOURCES := flow/chn_slice/config.mk $(SLICE_GRADE_SETTINGS) \
   $(SLICE_FLOW_SDC) $(SLICE_SDC) \
   flow/chn_slice/floorplan.tcl flow/chn_slice/tracks.tcl flow/chn_slice/fastroute.tcl \
   flow/chn_slice/pdn.tcl flow/chn_slice/rows.tcl flow/chn_slice/post_floorplan.tcl \
-  flow/chn_slice/sram_registers.tcl flow/scripts/scan_swap.tcl tools/parasitics.tcl
+  flow/chn_slice/sram_registers.tcl flow/scripts/scan_swap.tcl tools/parasitics.tcl \
+  $(if $(GRADE),flow/scripts/dont_use.tcl)
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_FLOORPLAN) $(call content,$(SLICE_FLOORPLAN_SOURCES))
 	rm -rf $(SLICE)/orfs && mkdir -p $(SLICE_RESULTS)

@@ -142,3 +142,107 @@ unless a run record is named.
        frame finishes, recomputes and output included. A new enable, and
        the frame count, take effect only when the slice is idle.
      - ``beams``
+
+Speed grade of 130 MHz
+----------------------
+
+The grade's plan was reviewed in one round before its design work, by one
+reviewer who had no part in it. The review was given the requirements, the
+design specification with the grade's section, the grade's locked limits and
+release 1.0's measured figures, and worked ordinary operation, limits, mode
+changes and the budgets through the grade by reading. Every fix is in the
+design specification, section Speed grade of 130 MHz, and the fix of G2 also
+in the interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The butterfly sum's residue was to be formed from the operands'
+       carry-save form, to save time in stage 5. That residue equals the
+       expected one whatever the adder gives. A = 1,000 and P = 2,000 give
+       S = 3,000 (residue 0). A late carry that flips bit 9 gives 2,488
+       (residue 1), yet the check compares 0 with 0 and passes, and stage 6
+       regenerates a matching residue, so a wrong channel leaves with no
+       flag.
+     - serious
+     - The residue comes from the adder's output bits only. The compare
+       moves into stage 6 beside the rounding, from the registered bits 31:14
+       and the residue of bits 13:0 taken in stage 5, with the expected
+       residues registered beside them (16 flip-flops). The frame's verdict
+       counts the last butterfly's mismatch at its write-back, and the loop
+       stays at 7 cycles.
+     - Unit residue test (``make grade-residue-test``), which sees 128 of
+       128 sum-bit flips in the butterfly and 60 of 60 in the MAC lane, and
+       fails as required on the copy with the residue formed from the
+       operands (0 of 128). The testbench's runs with recomputes at
+       7.692 ns. Mutants on the grade's RTL. The last butterfly's term in
+       the verdict is covered by reasoning only, because the testbench's
+       injection hits the first butterfly and all 12 runs still pass
+       without that term.
+   * - G2
+     - Only each level's own paths were listed. Release 1.0's worst flat
+       path, +0.899 ns at 8.695 ns, is the core reset's recovery check from
+       the top's synchroniser through about 3.6 ns of buffers across the L
+       and 2.7 ns inside slice 0. At 7.692 ns it is about -0.10 ns. The
+       slice's view reads its part of it 0.22 ns better than the flat
+       netlist.
+     - serious
+     - One reset register per slice in the top, placed beside its slice and
+       set one edge after the synchronised reset is released. ``scan_en``
+       holds the slices' resets inactive while scan shifts. The slices leave
+       reset one edge later, as the interface specification states. The
+       grade's slice budgets are held to flat timing.
+     - Flat timing of the grade at both corners and modes, with the reset's
+       recovery paths listed (run 2026-12-25-grade-130-signoff, worst
+       recovery +1.744 ns into slice 3, +2.328 ns into slice 0).
+       ``resets``, ``reset_sweep`` and ``test_mode`` at 7.692 ns, on the RTL
+       and on both netlists. The scan shift check on the grade's netlists
+       covers the hold by ``scan_en``.
+   * - G3
+     - A parameter whose default is release 1.0's logic cannot select the
+       grade's logic, because the hardened slice is instantiated with no
+       parameter override. The grade's top would get release 1.0's
+       butterfly.
+     - minor
+     - Every RTL change of the grade is a patch applied to a copy of the
+       RTL, a package constant included.
+     - The grade's sign-off proves each level's netlist equal to the
+       patched RTL. Release 1.0's rebuild gives the same GDS hashes
+       (release record of release 1.1).
+   * - G4
+     - The top's skew, 331 ps frozen and 383 ps after the kit update, was
+       put down to the slices' insertion delay. The figure counts only the
+       top's own registers. Its late end is the lockup latches and its early
+       end a core register (``u_core_regs.idle_seen``) behind drive-1
+       buffers and inverters. At 7.692 ns the spread is 5% of the period.
+     - minor
+     - The grade's top tree is built for a small spread among its own
+       registers first, on the updated kit, which has no drive-1 cells.
+       Balancing against the slices' insertion delay is a separate step for
+       the paths that cross a slice boundary.
+     - The top's skew before and after (run 2026-12-25-grade-130-signoff,
+       @@FIGURE: top clock skew of the grade among its own registers@@).
+   * - G5
+     - On the kept die the updated kit's larger cells, each drive-1 buffer
+       or inverter becoming a drive-2 cell, can push the starting
+       utilization past 52%.
+     - minor
+     - The start is measured at the grade's first synthesis and listed as
+       open with its figure if it is over 52%.
+     - Floorplan check of the grade with its measured start, 52.41%, which
+       is over the target and listed as open.
+   * - G6
+     - The plan's floorplan section still gave old outline figures (the
+       slice as 1,480 x 1,130 um, the top's box as 3,120 x 3,530 um). A
+       slice drawn to them fails the locked die goal by about 122,000 um2.
+     - minor
+     - The plan gives the built die, 1,480.8 x 1,047.06 um for the slice and
+       3,102.72 x 3,281.04 um for the top's box.
+     - The die_area_um2 goals in the grade's sign-off.

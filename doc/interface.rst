@@ -339,6 +339,39 @@ The AXI side also records a core reset at its assertion and keeps the record
 until it has seen the core out of reset between transactions, so even a
 minimum-length core reset ends an open access with SLVERR.
 
+Speed grade of 130 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the 130 MHz grade (release 1.1) each slice takes its core reset from a
+register of its own in the top. The register is cleared asynchronously with
+the rest of the core and set at the first ``clk`` edge after the
+synchronised reset is released. The table gives what differs from release
+1.0, and the rest of this section holds for the grade as written.
+
+================================================ ================ ================
+item                                             release 1.0      grade
+================================================ ================ ================
+assertion of ``rst_n`` reaches the slices        asynchronous     asynchronous
+core logic of the top leaves reset, rising edge  second           second
+of ``clk`` after ``rst_n`` rises
+slices leave reset, rising edge of ``clk`` after second           third
+``rst_n`` rises
+minimum low time of ``rst_n``                    4 cycles,        4 cycles,
+                                                 34.8 ns          30.8 ns
+minimum low time of ``axi_rst_n``                2 cycles,        2 cycles,
+                                                 34.8 ns          30.8 ns
+================================================ ================ ================
+
+The first sample strobe that a beam can count after a core reset comes one
+``clk`` edge later than in release 1.0. It still lies within the 4 cycles
+that Samples allows after the core leaves reset, so the rule given there
+holds for the grade. The minimum lengths stay the same in cycles, because
+the slices' registers are cleared at the assertion and need no clock edge
+during the reset. In test mode the synchroniser is bypassed and the slices
+still leave reset one ``clk`` edge after the top's core logic. While
+``scan_en`` is high the slices' resets are held inactive, so that the values
+shifted through the registers never reach the slices.
+
 Requests that meet
 ------------------
 

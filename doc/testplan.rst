@@ -256,3 +256,91 @@ its first samples late. Two checks catch it. After a core reset, an enabled
 beam must count every sample given to it more than four cycles after the core
 leaves reset, and the first access after both resets reads every beam idle in
 STATUS.
+
+Unit residue test of the 130 MHz grade
+--------------------------------------
+
+The 130 MHz grade forms the butterfly's residue in loop stage 6 from the
+adder's output bits (design specification, section Speed grade of 130 MHz).
+The testbench of ``chn_top`` injects an error only into bit 0 of the first
+checked sum of a computation, so it cannot show that the compare sees every
+bit of every sum. Two unit benches in ``tests/grade_130`` do that on the
+grade's RTL. ``make grade-residue-test`` applies the grade's patches to a copy
+of the RTL under ``build/130/residue_test`` and runs both benches and the
+failing case below. It runs in CI. Each bench ends in BENCH PASS or BENCH
+FAIL, and a bench that crashes, runs past 120 s or ends without its verdict
+fails the target.
+
+Both benches compare the design with a reference of the number formats of
+the design specification (products, sums, rounding, saturation and
+residues), written in the bench itself.
+
+================== ================================================ ================================================
+bench              cases                                            checked
+================== ================================================ ================================================
+``butterfly_tb``   17,552 butterflies in normal operation: 1,296    In normal operation, both words, the saturation
+on                 with every part at full scale at every fourth    flag and a low ``mismatch`` for every
+``chn_butterfly``  twiddle from W^0 to W^28, 16,000 random ones     butterfly. For each flip, the sum before the
+                   (three in ten with full-scale parts) and 256     flip equals the reference, and ``mismatch`` is
+                   random ones between the flips. 2,349 of them     high in the cycle of the butterfly's words.
+                   saturate. Then each of the 4 sums x 32 bits is
+                   flipped after the adder for one cycle, 128
+                   flips.
+``mac_lane_tb``    3,068 branches of four products: 8 at full       Both sums and both shadows after every
+on                 scale (up to 2^28 in the sum), 3,000 random      update. For each flip, the residue of the sum
+``chn_mac_lane``   ones (three in ten with full-scale parts, one    differs from the shadow right after the flip
+                   tap in five masked) and 60 clean branches after  and at the branch's last product, where the
+                   the flipped ones, with idle cycles between.      filter compares, and the next branch starts
+                   Then each of the 2 x 30 accumulator bits is      clean.
+                   flipped after its update in a branch of its
+                   own, 60 flips.
+================== ================================================ ================================================
+
+Every flip moves a sum by 2^k, and 2^k mod 3 is never 0, so a compare that
+reads every bit of the sum must see each of them.
+
+Seen to fail
+~~~~~~~~~~~~
+
+``tests/cases/grade_130/operand_residue.patch``, applied after the grade's
+patches, forms the compared residue from the operands, the scaled ``A`` and
+the twiddled product, in place of the adder's output bits. The butterfly
+bench must fail on that copy. The target requires its own verdict BENCH FAIL
+with failed cases and unseen flips, and it fails if that bench passes.
+
+Results on the grade's patches::
+
+    normal operation: 17552 butterflies, 2349 of them saturating, mismatch leads the words by 0
+    bit flips: 128 of 128 seen (4 sums x 32 bits)
+    17680 passed, 0 failed
+    BENCH PASS
+    normal operation: 3068 branches, 3844 full-scale and 2548 masked products, 1185 idle cycles, lane depth 4
+    bit flips: 60 of 60 seen at the flip and at the filter's compare (sum_i and sum_q x 30 bits)
+    3128 passed, 0 failed
+    BENCH PASS
+
+and on the copy with the operand residue::
+
+    normal operation: 17552 butterflies, 2349 of them saturating, mismatch leads the words by 0
+    bit flips: 0 of 128 seen (4 sums x 32 bits)
+    17552 passed, 128 failed
+    BENCH FAIL
+
+Limits of the unit test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* A flip forces the whole sum to its own value with one bit inverted. It is
+  not a force of the one bit, so the other bits are held at their correct
+  values for that cycle.
+* In the MAC lane the fault point is the sum register, after its update. The
+  filter's compare is the bench's own model of it on the lane's outputs,
+  because ``chn_filter`` is not in the bench.
+* ``inject`` and ``scan_en`` are held at 0 in both benches.
+* A mismatch of the last butterfly of a transform reaches the frame's verdict
+  only through the term of ``done_error`` that takes the mismatch of the
+  write-back cycle. The unit bench holds the butterfly alone, and the
+  testbench's injection hits the first butterfly of a transform, so this term
+  rests on reasoning. All 12 runs of the testbench still pass with it removed.
+* The testbench cannot tell whether ``test_mode`` bypasses the grade's slice
+  reset registers. A copy without the bypass passed all 12 runs. Only the
+  scan shift check on the grade's netlist would show it.

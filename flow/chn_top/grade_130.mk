@@ -11,3 +11,7 @@ export POST_GLOBAL_PLACE_TCL = $(CHN_TOP_FLOW)/grade_130_place.tcl
 # Diodes beside the slices' clock pins as well as their inputs, and less
 # Metal4 for through nets in channel C.
 export PRE_GLOBAL_ROUTE_TCL = $(CHN_TOP_FLOW)/grade_130_global_route.tcl
+
+# KIT
+# The updated kit's banned cells are barred from the floorplan's repair on.
+export PRE_FLOORPLAN_TCL = $(CHN_ROOT)/flow/scripts/dont_use.tcl

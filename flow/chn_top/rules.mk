@@ -46,7 +46,8 @@ $(TOP)/floorplan/outline.mk: $(TOP_NETLIST) $(TOP_VIEWS)/chn_slice.lef $(call co
 
 TOP_FLOORPLAN_SOURCES := $(TOP_SDC) $(TOP_FUNC_SDC) flow/chn_top/config.mk $(TOP_GRADE_SETTINGS) \
   flow/chn_top/tracks.tcl flow/chn_top/fastroute.tcl flow/chn_top/macro_place.tcl flow/chn_top/pins.tcl \
-  flow/chn_top/rows.tcl flow/chn_top/pdn.tcl flow/chn_top/slice_supply.tcl flow/scripts/scan_swap.tcl
+  flow/chn_top/rows.tcl flow/chn_top/pdn.tcl flow/chn_top/slice_supply.tcl flow/scripts/scan_swap.tcl \
+  $(if $(GRADE),flow/scripts/dont_use.tcl)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan/outline.mk $(call content,$(TOP_FLOORPLAN_SOURCES))
 	rm -rf $(TOP_ORFS) $(TOP_PLACE) && mkdir -p $(TOP_RESULTS)

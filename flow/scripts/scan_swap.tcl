@@ -7,6 +7,14 @@ set twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# A twin that the kit bars, as its update does the drive-1 scan flip-flops,
+# gives way to its drive-2 form.
+dict for {plain twin} $twins {
+  if {[info exists ::env(DONT_USE_CELLS)] && $twin in $::env(DONT_USE_CELLS)} {
+    dict set twins $plain [regsub {_1$} $twin _2]
+  }
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
   error "scan_en has no net"
