@@ -15,18 +15,18 @@ chn_slice,timed_endpoints,13940
 chn_slice,wire_length_um,870910
 chn_slice_130,bench_frame_cycles,384
 chn_slice_130,bench_lost_samples,0
-chn_slice_130,cell_area_um2,317130
+chn_slice_130,cell_area_um2,322437
 chn_slice_130,core_area_um2,1.29197e+06
 chn_slice_130,die_area_um2,1.55049e+06
 chn_slice_130,excepted_endpoints,0
 chn_slice_130,exceptions,4
-chn_slice_130,hold_slack_ns,0.059534
+chn_slice_130,hold_slack_ns,0.059451
 chn_slice_130,period_ns,7.692
-chn_slice_130,power_mw,24.4109
-chn_slice_130,setup_slack_ns,0.424904
+chn_slice_130,power_mw,24.9039
+chn_slice_130,setup_slack_ns,0.58325
 chn_slice_130,synth_cells,17388
 chn_slice_130,timed_endpoints,14036
-chn_slice_130,wire_length_um,867192
+chn_slice_130,wire_length_um,877443
 chn_slice_eco,bench_frame_cycles,384
 chn_slice_eco,bench_lost_samples,0
 chn_slice_eco,cell_area_um2,322374
@@ -56,6 +56,21 @@ chn_top,setup_slack_ns,1.12045
 chn_top,synth_cells,9151
 chn_top,timed_endpoints,11185
 chn_top,wire_length_um,1.09292e+06
+chn_top_130,bench_frame_cycles,384
+chn_top_130,bench_lost_samples,0
+chn_top_130,cell_area_um2,209843
+chn_top_130,core_area_um2,1.0141e+07
+chn_top_130,die_area_um2,1.01801e+07
+chn_top_130,excepted_endpoints,14
+chn_top_130,exceptions,8
+chn_top_130,hold_slack_ns,0.084521
+chn_top_130,max_delays_ns,23.076
+chn_top_130,period_ns,7.692
+chn_top_130,power_mw,116.321
+chn_top_130,setup_slack_ns,0.671665
+chn_top_130,synth_cells,9348
+chn_top_130,timed_endpoints,11197
+chn_top_130,wire_length_um,1.0835e+06
 chn_top_eco,bench_frame_cycles,384
 chn_top_eco,bench_lost_samples,0
 chn_top_eco,cell_area_um2,211127
