@@ -357,7 +357,8 @@ signoff: slice-gds slice-views top-final eco handoff
 # SPEED GRADE OF 130 MHZ
 # The grade's two levels are rebuilt to GDS on the updated kit, signed off
 # with --release, and then checked by the own checks, the ban check and the
-# hand-off timing, as release 1.0 after its ECO.
+# hand-off timing, as release 1.0 after its ECO; the clock spread of each
+# level is measured last.
 .PHONY: signoff-130 handoff-130 grade-signoff
 signoff-130:
 	$(MAKE) --no-print-directory GRADE=130 grade-signoff
@@ -370,6 +371,7 @@ grade-signoff: slice-gds slice-views top-final handoff
 	$(call signoff_run,chn_top$(GRADE_SUFFIX))
 	$(MAKE) --no-print-directory -k own-checks banned-cells || echo own-checks >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory handoff-timing || echo handoff-timing >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory grade-skew || echo grade-skew >> $(SIGNOFF_MISSES)
 	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 -include flow/chn_top/rules.mk

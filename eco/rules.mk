@@ -214,3 +214,20 @@ eco-skew:
 	$(call skew_case,chn_top,chn_top_eco,greedy,$(SKEW_TOP_ECO_LIBS),,1) \
 	$(skew_wait)
 	$(PYTHON) eco/clock_skew.py summary --work $(ECO_SKEW) | tee $(ECO_SKEW)/summary.txt
+
+# CLOCK SKEW OF A GRADE
+# The spread of each level's registers at the slow corner, from the grade's
+# sign-off runs, with its earliest and latest registers: `make GRADE=130 grade-skew`.
+GRADE_SKEW := $(BUILD)/skew
+.PHONY: grade-skew
+grade-skew:
+	rm -rf $(GRADE_SKEW) && mkdir -p $(GRADE_SKEW)
+	for level in chn_slice chn_top; do \
+	  SKEW_RUN=build/signoff/$${level}$(GRADE_SUFFIX) SKEW_SDC=constraints/$${level}$(GRADE_SUFFIX)_func.sdc \
+	    SKEW_LIBS='$(SKEW_LIBS) $(if $(GRADE),$(TOP_VIEWS)/chn_slice_slow.lib)' SKEW_RESIZE= SKEW_GREEDY=0 \
+	    SKEW_OUT=$(GRADE_SKEW)/$$level.tree \
+	    openroad -no_splash -no_init -threads 1 -exit eco/clock_skew.tcl > $(GRADE_SKEW)/$$level.log 2>&1 \
+	    || { tail -5 $(GRADE_SKEW)/$$level.log; exit 1; }; \
+	  grep '^clock_skew' $(GRADE_SKEW)/$$level.log; \
+	  sort -g -k3 $(GRADE_SKEW)/$$level.tree | awk 'NR == 1 {print "  earliest", $$3, $$1} END {print "  latest  ", $$3, $$1}'; \
+	done
