@@ -201,7 +201,8 @@ in the interface specification, section Resets.
        grade's slice budgets are held to flat timing.
      - Flat timing of the grade at both corners and modes, with the reset's
        recovery paths listed (run 2026-12-25-grade-130-signoff, worst
-       recovery +1.744 ns into slice 3, +2.328 ns into slice 0).
+       recovery +2.049 ns, into the slices at least +2.074 ns, against
+       +0.899 ns for release 1.0).
        ``resets``, ``reset_sweep`` and ``test_mode`` at 7.692 ns, on the RTL
        and on both netlists. The scan shift check on the grade's netlists
        covers the hold by ``scan_en``.
@@ -228,7 +229,7 @@ in the interface specification, section Resets.
        Balancing against the slices' insertion delay is a separate step for
        the paths that cross a slice boundary.
      - The top's skew before and after (run 2026-12-25-grade-130-signoff,
-       @@FIGURE: top clock skew of the grade among its own registers@@).
+       247 ps against 331 ps for release 1.0 frozen).
    * - G5
      - On the kept die the updated kit's larger cells, each drive-1 buffer
        or inverter becoming a drive-2 cell, can push the starting

@@ -6,8 +6,10 @@ setup and at the fast corner for hold, with the functional mode's sign-off
 SDC. Before the clock tree, clocks are ideal and hold is not yet repaired.
 Area is that of the standard cells. The pictures of the placed and the
 routed slice, ``img/chn_slice_place.png`` and ``img/chn_slice_route.png``,
-are made by ``make slice-image`` and ``make slice-route-image``. Sign-off
-rows give the command's own figures, at its RC corners.
+are made by ``make slice-image`` and ``make slice-route-image``, and that of
+the routed top of the 130 MHz grade, ``img/chn_top_130_route.png``, by
+``make GRADE=130 top-route-image``. Sign-off rows give the command's own
+figures, at its RC corners. Rows of the 130 MHz grade are timed at 7.692 ns.
 
 ================================== ============== ========= ======== ========= ========= ===== ==============
 run                                stage          WNS       TNS      hold      overflow  DRC   area
@@ -62,4 +64,18 @@ run                                stage          WNS       TNS      hold      o
   (top ECO, release bars)
 2026-12-25-release                 sign-off       +1.036 ns 0        +0.032 ns 0         0     211,100 um2
   (top ECO, tree resize trial)
+2026-12-25-grade-130-first-place   placement      +0.204 ns 0        -0.243 ns not run   n/a   306,296 um2
+  (130 MHz, release 1.0's RTL)
+2026-12-25-grade-130-first-place   placement      +0.186 ns 0        -0.249 ns not run   n/a   307,659 um2
+  (130 MHz, grade's RTL)
+2026-12-25-grade-130-signoff       sign-off       +0.425 ns 0        +0.060 ns 0         0     317,130 um2
+  (slice, first run)
+2026-12-25-grade-130-signoff       sign-off       +0.740 ns 0        +0.079 ns 0         0     207,230 um2
+  (top, first run, gatesim failed)
+2026-12-25-grade-130-signoff       sign-off       +0.858 ns 0        -0.125 ns 0         0     207,960 um2
+  (top, removal in shift failed)
+2026-12-25-grade-130-signoff       sign-off       +0.583 ns 0        +0.059 ns 0         0     322,437 um2
+  (slice, no banned cell)
+2026-12-25-grade-130-signoff       sign-off       +0.672 ns 0        +0.085 ns 0         0     209,843 um2
+  (top, no banned cell)
 ================================== ============== ========= ======== ========= ========= ===== ==============
