@@ -232,7 +232,9 @@ checks on. It runs both modes at the slow and fast corners and fails on a
 negative setup or hold slack (recovery and removal included), on a loaded net
 that has no parasitics and is not tied to a constant, on fewer than four
 slices, and on a run that does not finish. The worst paths of each run are
-kept in ``build/checks/flat_timing``.
+kept in ``build/checks/flat_timing``, followed by the resets' recovery
+endpoints, worst first, and the worst recovery path into each slice through
+its ``rst_n``, since the release of the core reset crosses both levels.
 
 Seen to fail: a copy of the slice's parasitics with twenty times the capacitance
 gave -67.6 ns of setup slack. The top's clock-tree netlist with estimated
@@ -315,3 +317,26 @@ corner.
 
 The slice's current-density result replaces the trial run named above, which
 drew about three times the workload's current.
+
+130 MHz grade
+-------------
+
+``make GRADE=130 own-checks banned-cells`` runs the same checks on the
+grade's synthesis and sign-off files (``build/signoff/chn_slice_130`` and
+``build/signoff/chn_top_130``), with the grade's constraints and the updated
+kit, into ``build/130/checks``. ``make signoff-130`` runs them after the
+grade's sign-off runs. Three targets of the grade's own stand beside them:
+
+========================== ====================================== ===============================================
+target                     what it holds                          seen to fail
+========================== ====================================== ===============================================
+``grade-residue-test``     every sum bit of the grade's butterfly on a copy whose compared residue is formed from
+                           and MAC lane flipped after the adder   the operands (``tests/cases/grade_130``), which
+                           is seen by the residue check           the target requires to fail
+``grade-unit-equivalence`` the grade's butterfly equals release   on a copy with one output bit inverted
+                           1.0's on every output but
+                           ``mismatch``, register by register
+``grade-skew``             the clock spread of each level's own   reports only; it fails when a run's files are
+                           registers at the slow corner, with     missing
+                           the earliest and latest register
+========================== ====================================== ===============================================

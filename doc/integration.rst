@@ -223,3 +223,35 @@ sign-off does, and that path then had 0.091 ns. What difference remained
 came from the extraction: the hand-off SPEF held 2.3% more capacitance than
 sign-off's at both corners, and with sign-off's SPEF in its place the
 hand-off netlist and SDCs gave sign-off's figures to 0.1 ps.
+
+Speed grade of 130 MHz
+----------------------
+
+Release 1.1 adds a grade of the block at a core clock of 130 MHz (7.692 ns,
+``axi_clk`` 15.384 ns), built on the updated kit. Its hand-off views come
+from ``make handoff-130`` into ``build/130/handoff``, with the same files as
+above. The outline, the L, the pins and their positions, the supply stripes
+and the chip's feed points are release 1.0's, so the grade takes release
+1.0's place in the chip with no other change there, and the boundary budgets
+at the pins are the same in nanoseconds.
+
+* The chip must run ``clk`` at up to 130 MHz and ``axi_clk`` as its
+  divide-by-two, as above.
+* After a core reset each slice leaves reset one ``clk`` edge after the
+  top's core logic, which the interface specification states. Nothing at
+  the pins other than the first sample strobe that a beam can count moves.
+* The grade draws 116.32 mW at the workload, against 103.20 mW for release
+  1.0 after the kit update, and its top drops 2.40 mV on VDD at the assumed
+  feed points, within its 12 mV share (run 2026-12-25-grade-130-signoff).
+
+Timed from the grade's hand-off files alone, the top gives the grade's
+sign-off figures within 0.018 ns (run 2026-12-25-grade-130-signoff):
+
+============== ====== ============ ============ =============
+mode, corner   check  hand-off ns  sign-off ns  difference ns
+============== ====== ============ ============ =============
+func, slow     setup  0.690        0.672        +0.018
+func, fast     hold   0.087        0.085        +0.002
+shift, slow    setup  8.108        8.126        -0.018
+shift, fast    hold   0.087        0.085        +0.002
+============== ====== ============ ============ =============

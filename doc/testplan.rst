@@ -257,6 +257,14 @@ beam must count every sample given to it more than four cycles after the core
 leaves reset, and the first access after both resets reads every beam idle in
 STATUS.
 
+The 130 MHz grade's draws, in the sign-off runs of ``chn_slice_130`` and
+``chn_top_130`` (run 2026-12-25-grade-130-signoff), drew four mutants in the
+grade's own logic and caught each: two in the stage-5 residue tree of the
+butterfly (``chn_butterfly.sv:48`` and ``:49``, by ``saturate``) and two in
+the slice reset registers (``chn_top.sv:89``, by ``saturate`` and
+``reset_sweep``). Their survivors lie at the same places as release 1.0's,
+listed above, with the same reasons.
+
 Unit residue test of the 130 MHz grade
 --------------------------------------
 

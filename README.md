@@ -12,15 +12,27 @@ per-channel gain, and holds the AXI4-Lite registers. The slice is hardened
 once and placed four times in an L-shaped outline around the chip's channel
 switch.
 
+A speed grade of the same block at 130 MHz (release 1.1) is built from a
+patched copy of the RTL on the updated kit, with the same die, L outline,
+pins and SRAMs, so that it takes release 1.0's place in the chip.
+
 ![Routed top level](runs/img/chn_top_route.png)
 
-**Status: release 1.0, signed off at the release bars, frozen design and
-kit-update ECO.** One `make signoff` on a clean checkout of commit
-`1f23bc7` rebuilt both levels and the ECO, ran the sign-off command with
-`--release` and gave SIGNOFF PASS at every level (slice, top, slice ECO,
-top ECO) with nothing open; every own check and the hand-off timing passed
-(run `2026-12-25-release`). The kit's extra DRC rules are left out, as
-below.
+**Status: release 1.0 and release 1.1 (the 130 MHz grade) signed off at
+the release bars.** One `make signoff` and one `make signoff-130` on a
+clean checkout of commit `8fb2ee6`, with an empty HOME and an empty build
+folder, gave SIGNOFF PASS with `--release` at all six levels (release 1.0's
+slice, top, slice ECO and top ECO, and the grade's slice and top) with
+nothing open, and every own check, both hand-off timings and the studies
+passed (run `2026-12-25-release-1.1`). Release 1.0's four layouts have the
+same GDS MD5 sums as at its release. The kit's extra DRC rules are left out,
+as below.
+
+| release | core clock | commit | run | GDS MD5 |
+|---|---|---|---|---|
+| 1.0 frozen | 115 MHz | `1f23bc7`, rebuilt at `8fb2ee6` | `2026-12-25-release`, `2026-12-25-release-1.1` | slice `@@MD5_SLICE@@`, top `@@MD5_TOP@@` |
+| 1.0 kit-update ECO | 115 MHz | as above | as above | slice `@@MD5_SLICE_ECO@@`, top `@@MD5_TOP_ECO@@` |
+| 1.1, grade of 130 MHz | 130 MHz | `8fb2ee6` | `2026-12-25-release-1.1` | slice `@@MD5_SLICE_130@@`, top `@@MD5_TOP_130@@` |
 
 ## Targets and results
 
@@ -61,10 +73,49 @@ slice's 7.7) and the size of each unit at both levels (run
 `2026-12-25-unit-sizes`). The locked `cells` limits are the ceilings to
 which synthesis settings may move the counts, not planned sizes.
 
+## Targets and results of the 130 MHz grade
+
+Figures come from the grade's sign-off runs and own checks on the build of
+commit `8fb2ee6`, which the release run rebuilt from a clean checkout (runs
+`2026-12-25-grade-130-signoff` and `2026-12-25-release-1.1`).
+
+| target | specification | grade |
+|---|---|---|
+| core clock, slow corner 1.08 V 125 C | 7.692 ns | setup slack: slice +0.583 ns, top +0.672 ns (func); slice +9.07 ns, top +8.13 ns (shift) |
+| hold, fast corner | 0 ns with 50 ps uncertainty | slice +0.059 ns, top +0.085 ns |
+| flat timing across the hierarchy | no negative slack | setup +0.583 ns, hold +0.059 ns; core reset's release +2.049 ns to the slice reset registers, at least +2.074 ns into a slice |
+| hand-off views time as sign-off does | within 2% of the period (0.154 ns) | func setup +0.018 ns, hold +0.002 ns from sign-off's |
+| throughput | 384 cycles per 256 output words | 384 (bench `workload` at 7.692 ns) |
+| lost samples, one recompute in eight frames | 0 | 0 |
+| slice and top size | as release 1.0 | slice 17,388 synthesized cells, 20,420 placed; top 9,348 and 11,854 |
+| starting utilization of the slice | 52% | 52.41% on the kept die (open, see below); 63.2% routed |
+| outline and pins | release 1.0's | slice die 1,480.8 x 1,047.06 um, top L, bounding box and pins as release 1.0 |
+| channels between slices | at most 40 um, at most 60% of tracks | A 20%, B 44%, C 52%, E 52%, E' 50% at global route |
+| static IR drop per rail, both levels together | 36 mV (3%) | VDD 3.06 mV, VSS 1.66 mV |
+| DC current density | the kit's limits | worst 13.6% (slice), 13.2% (top) |
+| power at the workload | none set | slice 24.90 mW, top with its slices 116.32 mW |
+| clock spread among a level's own registers | within the port limits | slice 137 ps, top 247 ps (release 1.0: 331 ps frozen, 383 ps after the ECO) |
+| butterfly read to write-back | at most 7 cycles | 7 |
+| coefficient address to slice register | at most 5 cycles, equal in all four | 5 in all four |
+| TopMetal2 | the chip's | no shape in either GDS |
+| banned cells | none | none at either level |
+| RTL coverage | 90% lines and branches | 100% lines, 100% branches |
+| mutants | 85% of 30, 70% of 20 in control | slice draw 90% and 90%, top draw 93% and 75% |
+| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; its extra rules not run |
+
+The grade changes two units by patches in `grades/130` (the butterfly's
+residue compare moves into loop stage 6, from the adder's own output bits,
+and each slice takes its reset from a register beside it, one core cycle
+after the top's logic), and adds three steps to the top's flow. The
+specification gives the grade in its section "Speed grade of 130 MHz", the
+design review its findings G1 to G6, and the interface specification the
+one cycle by which the slices' reset is released later.
+
 ## RTL freeze
 
 The RTL is frozen at commit `fded288`, the last change under `rtl/`; a later
 RTL change needs a reason from a report, a review or a failing test. The
+130 MHz grade leaves `rtl/` as it is and changes its copy by patches. The
 outlines that the 52% starting utilization of the slice gives:
 
 | outline | width x height | area |
@@ -104,12 +155,33 @@ Closed:
 - The build redoes a stage only when the content of its sources changes,
   and a rebuild of unchanged sources gives the same DEF and GDS hashes.
 
+- The 130 MHz grade (release 1.1): both levels built on the updated kit
+  from synthesis on and signed off with `--release` (`make signoff-130`),
+  the own checks and the ban check on its files, its hand-off views (`make
+  handoff-130`, into `build/130/handoff`) timed within 0.018 ns of
+  sign-off, and each level's clock spread from the project's skew script.
+  The design review's serious findings of the grade have their test and
+  run: G1 the unit residue test of the butterfly and the MAC lane (`make
+  grade-residue-test`, in CI, seen to fail on a residue formed from the
+  operands), G2 the flat timing with the reset's recovery paths listed (run
+  `2026-12-25-grade-130-signoff`). The grade's butterfly is proved equal to
+  release 1.0's on every output but `mismatch`, register by register (`make
+  grade-unit-equivalence`, in CI).
+- CI runs the grade's lock, design, bench, coverage and mutant checks, its
+  residue test and unit equivalence, its slice flow through placement with
+  the floorplan check and equivalence, and its early sign-off at both
+  levels: 17 steps in 13.5 minutes on a clean clone.
+
 Open:
 
 - Nothing in `signoff/pending`, which is empty.
-- The kit's extra DRC rules are not run at either level
+- The kit's extra DRC rules are not run at any level
   (`decks.extra_rules = false`, as a release of over 10,000 cells does);
   one of their decks had not ended after 90 minutes on the slice.
+- The grade's starting utilization is 52.41% on the kept die, over the
+  specification's 52%, from the updated kit's drive-2 cells in place of the
+  banned drive-1 ones. The floorplan check accepts 51% to 53%, so it passes
+  there; the figure stays listed here and in the specification.
 
 Known weaknesses:
 
@@ -129,8 +201,35 @@ Known weaknesses:
   raised by 10% on Metal1 to Metal5, not with rules from the kit's release.
 - The chip's dynamic drop analysis cannot count on decap inside the block:
   the kit's decap cells break its rule M1.b, so none are placed.
+- Grade: the sign-off command's gate-level simulation failed the
+  `test_mode` run on both netlists of a first grade top whose slice reset
+  registers had a `test_mode` bypass, while the RTL passed: the simulator
+  computed the term `rst_n & test_mode`, shared by five multiplexers, only
+  at the start. The registers are now held by `scan_en` instead and every
+  gate-level run passes, but another synthesis of the top could meet the
+  same fault (run `2026-12-25-grade-130-signoff`).
+- Grade: channel C carries 52% of its tracks only because a global-route
+  adjustment on its Metal4 sends through nets round it; without it a build
+  read 60.8%. The removal check of `axi_rst_n` in shift mode passes by
+  0.579 ns through two delay gates in front of the AXI synchroniser, whose
+  clock ends about 0.45 ns after the core clock's mean.
+- Grade: the top's spread among its own registers is 247 ps (3.2% of the
+  period). A tighter bound on the tree builder reached 125 ps but delayed
+  the top's registers by 2.2 ns and cost 0.48 ns of setup, so it is not
+  used.
+- Grade: the locked testbench injects a butterfly error only into a
+  transform's first butterfly, so a mismatch at the last write-back is
+  covered by reasoning and the unit test, not by a testbench run. The
+  grade's `chn_fft` and `chn_top` cannot be proved equal to release 1.0's
+  register by register (the compare moved a cycle, and the slices leave
+  reset a cycle later); the testbench and each level's sign-off
+  equivalence to its patched RTL cover them.
 
 Notes:
+
+- The grade's residue compare takes 16 more flip-flops per slice, not the
+  8 of the plan's first count, because stage 5 registers only bits 31:14 of
+  each sum and the residue of bits 13:0 is registered beside them.
 
 - `LANES` is 2: the slice synthesizes to 17,166 cells against the estimate
   of 17,000; one lane gives 14,581 (run `2026-12-25-first-synthesis`).
@@ -145,7 +244,8 @@ It runs the bench checks of both levels, the model tests, the slice flow
 through global placement with its floorplan check, equivalence of the placed
 slice against the RTL, and the early sign-off of both levels (the top's
 synthesis reads the routed slice's timing view, so the slice is built to its
-views first). `make signoff` rebuilds both levels to GDS, runs the kit-update
+views first), and then the same for the 130 MHz grade with its residue test
+and unit equivalence. `make signoff` rebuilds both levels to GDS, runs the kit-update
 ECO on copies of their databases, runs the sign-off command with
 `--release` and the own checks on the frozen design and on the ECO, times
 the hand-off views (`make handoff-timing`), and runs the drop with a
@@ -157,6 +257,17 @@ per mode and corner) from the top after the kit update, into
 `build/handoff`. `runs/signoff.csv` is written by separate runs of
 `signoff run signoff/NAME.toml --record`, since a release run may not
 record.
+
+`make GRADE=130 TARGET` runs any target of the flow for the 130 MHz grade,
+with everything under `build/130`: a copy of `rtl/` patched by
+`grades/130/*.patch`, the updated kit, `constraints/*_130_*.sdc`,
+`flow/grade_130.mk` and the levels' `grade_130.mk`, and the configurations
+`signoff/chn_slice_130.toml` and `signoff/chn_top_130.toml`. `make
+signoff-130` rebuilds the grade to GDS, signs both levels off with
+`--release`, runs the own checks and the ban check on them, times the
+hand-off views and measures each level's clock spread; `make handoff-130`
+writes the grade's hand-off views into `build/130/handoff`. Release 1.1 is
+`make signoff` and `make signoff-130` on one clean checkout.
 
 Required tools: the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation
@@ -173,6 +284,7 @@ names the four project tools is in `tools/`.
 | `flow/` | floorplan, grid, scan, clock tree and routing scripts of both levels |
 | `checks/` | the project's own checks (`doc/checks.rst`) |
 | `eco/` | kit update and the ECO on the frozen databases |
+| `grades/` | RTL patches of the speed grades |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, test plan, integration notes |
 | `runs/` | run table and run records |
