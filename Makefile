@@ -369,7 +369,7 @@ grade-signoff: slice-gds slice-views top-final handoff
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	$(call signoff_run,chn_slice$(GRADE_SUFFIX))
 	$(call signoff_run,chn_top$(GRADE_SUFFIX))
-	$(MAKE) --no-print-directory -k own-checks banned-cells || echo own-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory -k own-checks banned-cells gatesim-test-mode || echo own-checks >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory handoff-timing || echo handoff-timing >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory grade-skew || echo grade-skew >> $(SIGNOFF_MISSES)
 	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi

@@ -159,3 +159,25 @@ flat-timing:
 	  --top-parasitics $(SIGNOFF_TOP)/parasitics --slice-parasitics $(SIGNOFF_SLICE)/parasitics \
 	  --sdc func=$(TOP_FUNC_SDC) shift=$(TOP_SHIFT_SDC) \
 	  --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --shell '$(PNR_RUN)' --work $(CHECKS)/flat_timing
+
+# GATE-LEVEL TEST-MODE RUN
+# Stands in for the sign-off command's gate-level run of the testbench's
+# test_mode test on the 130 MHz grade, whose simulator keeps a term of the
+# netlists at its start value (signoff/pending). The same run goes through
+# the simulator on the top's synthesized and final netlists, the slices as
+# RTL and the cells from the typical Liberty, and must end in BENCH PASS.
+GATE_RUN := $(CHECKS)/gatesim_test_mode
+GATE_PERIOD = $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(TOP_FUNC_SDC))
+GATE_BENCH := tb/chn_ref_pkg.sv tb/chn_scoreboard_pkg.sv tb/chn_top_tb.sv
+.PHONY: gatesim-test-mode
+gatesim-test-mode: $(SCAN)/cells.v
+	$(call need,simulate)
+	mkdir -p $(GATE_RUN)
+	failed=""; for netlist in synth=$(TOP_NETLIST) final=$(SIGNOFF_TOP)/layout/final.v; do \
+	  name=$${netlist%%=*}; file=$${netlist#*=}; \
+	  test -f $$file || { echo "FAIL gatesim_test_mode: missing $$file"; exit 1; }; \
+	  $(call simulate,chn_top_tb,$(SCAN_MODELS) $(SRAM_MODELS) $$file $(SLICE_FILES) $(GATE_BENCH) \
+	    +test=test_mode +period_ns=$(GATE_PERIOD),,$(GATE_RUN)/$$name.log); \
+	  if tail -n 1 $(GATE_RUN)/$$name.log | grep -q '^BENCH PASS$$'; then echo "PASS test_mode on the $$name netlist"; \
+	  else echo "FAIL test_mode on the $$name netlist"; grep -v -i warning $(GATE_RUN)/$$name.log | tail -5; failed=1; fi; \
+	done; test -z "$$failed"
