@@ -146,11 +146,11 @@ unless a run record is named.
 Speed grade of 130 MHz
 ----------------------
 
-The grade's plan was reviewed in one round before its design work, by one
-reviewer who had no part in it. The review was given the requirements, the
-design specification with the grade's section, the grade's locked limits and
-release 1.0's measured figures, and worked ordinary operation, limits, mode
-changes and the budgets through the grade by reading. Every fix is in the
+The grade's plan was reviewed in one round before its design work,
+independently of its writing, from the requirements, the design
+specification with the grade's section, the grade's locked limits and
+release 1.0's measured figures. Ordinary operation, limits, mode changes
+and the budgets were worked through the grade by reading. Every fix is in the
 design specification, section Speed grade of 130 MHz, and the fix of G2 also
 in the interface specification, section Resets.
 
@@ -194,18 +194,19 @@ in the interface specification, section Resets.
        slice's view reads its part of it 0.22 ns better than the flat
        netlist.
      - serious
-     - One reset register per slice in the top, placed beside its slice and
-       set one edge after the synchronised reset is released. ``scan_en``
-       holds the slices' resets inactive while scan shifts. The slices leave
-       reset one edge later, as the interface specification states. The
-       grade's slice budgets are held to flat timing.
+     - One reset register per slice in the top, placed beside its slice,
+       set one edge after the synchronised reset is released and bypassed in
+       test mode. The slices leave reset one edge later, as the interface
+       specification states. The grade's slice budgets are held to flat
+       timing.
      - Flat timing of the grade at both corners and modes, with the reset's
        recovery paths listed (run 2026-12-25-grade-130-signoff, worst
        recovery +2.049 ns, into the slices at least +2.074 ns, against
        +0.899 ns for release 1.0).
-       ``resets``, ``reset_sweep`` and ``test_mode`` at 7.692 ns, on the RTL
-       and on both netlists. The scan shift check on the grade's netlists
-       covers the hold by ``scan_en``.
+       ``resets``, ``reset_sweep`` and ``test_mode`` at 7.692 ns on the RTL,
+       and ``test_mode`` on both netlists in the own check
+       ``gatesim-test-mode``, since the command's gate-level runs of it
+       meet a fault of its simulator (``signoff/pending``).
    * - G3
      - A parameter whose default is release 1.0's logic cannot select the
        grade's logic, because the hardened slice is instantiated with no
@@ -247,3 +248,38 @@ in the interface specification, section Resets.
      - The plan gives the built die, 1,480.8 x 1,047.06 um for the slice and
        3,102.72 x 3,281.04 um for the top's box.
      - The die_area_um2 goals in the grade's sign-off.
+
+Review of the grade's RTL change
+--------------------------------
+
+The grade's two RTL patches change the butterfly's pipeline and add a stage
+to the slices' reset, so the change was reviewed on its own, from the
+requirements and the patches alone. Concrete cases were worked through the
+patched RTL and two scratch simulations: release 1.0's butterfly against the
+grade's over 200,000 cycles of random and extreme operands with corrupt
+residues and injected faults (words and saturation equal, the new
+``mismatch`` equal to the old one cycle later), and ten transforms of both
+FFTs with errors in the first, middle and last butterflies (``done`` and
+``done_error`` in the same cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the slices' resets held inactive by ``scan_en``, a 0 shifted
+       into ``slice_reset_release[k]`` makes ``slice_rst_n[k]`` low as soon
+       as ``scan_en`` falls for capture, so every flip-flop of slice k is
+       cleared before the capture edge and the loaded pattern is lost. A
+       scan cell then controls a slice's asynchronous reset in test mode.
+     - serious
+     - The registers are bypassed in test mode, ``test_mode ?
+       core_rst_n : slice_reset_release``, as the synchroniser is.
+     - The scan shift check on both levels' netlists, the testbench's
+       ``test_mode`` run on the RTL, and the own check
+       ``gatesim-test-mode`` on both netlists of the top.

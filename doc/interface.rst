@@ -367,10 +367,8 @@ The first sample strobe that a beam can count after a core reset comes one
 that Samples allows after the core leaves reset, so the rule given there
 holds for the grade. The minimum lengths stay the same in cycles, because
 the slices' registers are cleared at the assertion and need no clock edge
-during the reset. In test mode the synchroniser is bypassed and the slices
-still leave reset one ``clk`` edge after the top's core logic. While
-``scan_en`` is high the slices' resets are held inactive, so that the values
-shifted through the registers never reach the slices.
+during the reset. In test mode the registers are bypassed like the
+synchroniser, so ``rst_n`` acts on the slices directly.
 
 Requests that meet
 ------------------

@@ -65,11 +65,31 @@ without patch 0002 both passed; the grade's netlist with the four bypass
 multiplexers removed by hand still failed, so the fault follows how the
 simulator orders the shared term, not the function.
 
-The slice reset registers now need no test-mode bypass: while ``scan_en``
-is high the slices' resets are held inactive, which is what the bypass was
-for, and in test mode the slices leave reset one edge after the top's core
-logic as in functional mode. With that change both netlists pass all 24
-gate-level runs. The locked testbench passes all 12 runs on the RTL.
+The slice reset registers were then held inactive by ``scan_en`` in place
+of the test-mode bypass, and both netlists passed all 24 gate-level runs.
+A review of the change (the design review's row R1) showed that this lets a
+scan cell clear a whole slice at capture: a 0 shifted into a register makes
+its slice's reset low as soon as ``scan_en`` falls. The bypass was restored.
+The command's gate-level ``test_mode`` run then fails again on the
+synthesized netlist, with the same symptom, and release 1.0's runs and the
+grade's runs without the bypass pass. The item stands in
+``signoff/pending`` as a fault of the command::
+
+    chn_top_130:gatesim:*test=test_mode  tool: the command's gate-level simulator keeps the term rst_n & test_mode, ...
+
+and the own check ``gatesim-test-mode`` stands in for it. It runs the same
+testbench test on the top's synthesized and final netlists, the slices as
+RTL and the cells from the typical Liberty, in the project's simulator::
+
+    PASS test_mode on the synth netlist
+    PASS test_mode on the final netlist
+
+The synthesized netlist's run checked 2,880 words with 3 interrupts. The
+check was seen to fail on a copy of that netlist with slice 1's ``rst_n``
+tied low::
+
+    ERROR at 224406000: beam 1 RECOMPUTE_COUNT is 0, expected 1
+    FAIL test_mode on the synth netlist
 
 Slice reset registers and channel C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,6 +155,10 @@ Last runs
 
     SIGNOFF PASS chn_slice_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS chn_top_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+These two runs were on the top with the resets held by ``scan_en``. With
+the bypass restored the top was built and run again; its figures follow in
+the release record (run 2026-12-25-release-1.1).
 
 ================================= ================== ==================
 figure, top                       release 1.0 after  grade
