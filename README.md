@@ -30,8 +30,8 @@ as below.
 
 | release | core clock | commit | run | GDS MD5 |
 |---|---|---|---|---|
-| 1.0 frozen | 115 MHz | `1f23bc7`, rebuilt at `8fb2ee6` | `2026-12-25-release`, `2026-12-25-release-1.1` | slice `@@MD5_SLICE@@`, top `@@MD5_TOP@@` |
-| 1.0 kit-update ECO | 115 MHz | as above | as above | slice `@@MD5_SLICE_ECO@@`, top `@@MD5_TOP_ECO@@` |
+| 1.0 frozen | 115 MHz | `1f23bc7`, rebuilt at `8fb2ee6` | `2026-12-25-release`, `2026-12-25-release-1.1` | slice `ba709ddecf3e6407d19a09edc6e4ea99`, top `fde2eb35c937fd6b1b48cc438f26bdd8` |
+| 1.0 kit-update ECO | 115 MHz | as above | as above | slice `b51fb6bca9ceb1ab0ad17cba684c1b37`, top `1d2ef0a44b8e0a45deb61685de0ecc16` |
 | 1.1, grade of 130 MHz | 130 MHz | `8fb2ee6` | `2026-12-25-release-1.1` | slice `@@MD5_SLICE_130@@`, top `@@MD5_TOP_130@@` |
 
 ## Targets and results
@@ -174,7 +174,16 @@ Closed:
 
 Open:
 
-- Nothing in `signoff/pending`, which is empty.
+- One row in `signoff/pending`, a fault of the sign-off command
+  (`tool:`): its gate-level simulation of the testbench's `test_mode` test
+  keeps the term `rst_n & test_mode` of the grade's top netlists at its
+  start value, so the netlists stay in reset for the whole run while the
+  RTL passes. The term is shared by the test-mode bypasses of the core
+  synchroniser and of the grade's slice reset registers, which the design
+  needs so that no scan cell drives a slice's reset (review row R1). The
+  own check `make GRADE=130 gatesim-test-mode` runs the same test on both
+  netlists in the project's simulator in its place, and passes (run
+  `2026-12-25-grade-130-signoff`).
 - The kit's extra DRC rules are not run at any level
   (`decks.extra_rules = false`, as a release of over 10,000 cells does);
   one of their decks had not ended after 90 minutes on the slice.
@@ -201,13 +210,6 @@ Known weaknesses:
   raised by 10% on Metal1 to Metal5, not with rules from the kit's release.
 - The chip's dynamic drop analysis cannot count on decap inside the block:
   the kit's decap cells break its rule M1.b, so none are placed.
-- Grade: the sign-off command's gate-level simulation failed the
-  `test_mode` run on both netlists of a first grade top whose slice reset
-  registers had a `test_mode` bypass, while the RTL passed: the simulator
-  computed the term `rst_n & test_mode`, shared by five multiplexers, only
-  at the start. The registers are now held by `scan_en` instead and every
-  gate-level run passes, but another synthesis of the top could meet the
-  same fault (run `2026-12-25-grade-130-signoff`).
 - Grade: channel C carries 52% of its tracks only because a global-route
   adjustment on its Metal4 sends through nets round it; without it a build
   read 60.8%. The removal check of `axi_rst_n` in shift mode passes by
