@@ -15,3 +15,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHN_TOP_FLOW)/grade_130_global_route.tcl
 # KIT
 # The updated kit's banned cells are barred from the floorplan's repair on.
 export PRE_FLOORPLAN_TCL = $(CHN_ROOT)/flow/scripts/dont_use.tcl
+
+# SCAN
+# The lockup latches hang on the clocks' root nets, where the tree balances
+# them with the top's registers; behind the merger's clock gate they were the
+# late end of the top's spread.
+export CHN_LOCKUP_ROOT_CLOCK = 1

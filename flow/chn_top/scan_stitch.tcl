@@ -172,7 +172,16 @@ foreach {chain net members} $chains {
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $net
-  [$latch findITerm GATE_N] connect [[$tail findITerm CLK] getNet]
+  # The latch takes the clock net of its chain's last flip-flop, which can lie
+  # behind a clock gate. A grade may hang it on its clock's root net instead
+  # (CHN_LOCKUP_ROOT_CLOCK), so that the tree balances it with the registers:
+  # shift opens every clock gate, and the latch serves the shift alone.
+  if {[info exists ::env(CHN_LOCKUP_ROOT_CLOCK)] && $::env(CHN_LOCKUP_ROOT_CLOCK)} {
+    set latch_clock [port_net [expr {$chain == 4 ? "axi_clk" : "clk"}]]
+  } else {
+    set latch_clock [[$tail findITerm CLK] getNet]
+  }
+  [$latch findITerm GATE_N] connect $latch_clock
   lassign [$tail getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
