@@ -58,19 +58,19 @@ chn_top,timed_endpoints,11185
 chn_top,wire_length_um,1.09292e+06
 chn_top_130,bench_frame_cycles,384
 chn_top_130,bench_lost_samples,0
-chn_top_130,cell_area_um2,211770
+chn_top_130,cell_area_um2,212056
 chn_top_130,core_area_um2,1.0141e+07
 chn_top_130,die_area_um2,1.01801e+07
 chn_top_130,excepted_endpoints,22
 chn_top_130,exceptions,8
-chn_top_130,hold_slack_ns,0.015612
+chn_top_130,hold_slack_ns,0.045578
 chn_top_130,max_delays_ns,23.076
 chn_top_130,period_ns,7.692
-chn_top_130,power_mw,116.786
-chn_top_130,setup_slack_ns,0.631214
+chn_top_130,power_mw,116.497
+chn_top_130,setup_slack_ns,0.450396
 chn_top_130,synth_cells,9240
 chn_top_130,timed_endpoints,11205
-chn_top_130,wire_length_um,1.11882e+06
+chn_top_130,wire_length_um,1.11111e+06
 chn_top_eco,bench_frame_cycles,384
 chn_top_eco,bench_lost_samples,0
 chn_top_eco,cell_area_um2,211127
