@@ -201,8 +201,8 @@ in the interface specification, section Resets.
        timing.
      - Flat timing of the grade at both corners and modes, with the reset's
        recovery paths listed (run 2026-12-25-grade-130-signoff, worst
-       recovery +2.049 ns, into the slices at least +2.074 ns, against
-       +0.899 ns for release 1.0).
+       recovery into the slices at least +1.201 ns, against +0.899 ns for
+       release 1.0 at 8.695 ns).
        ``resets``, ``reset_sweep`` and ``test_mode`` at 7.692 ns on the RTL,
        and ``test_mode`` on both netlists in the own check
        ``gatesim-test-mode``, since the command's gate-level runs of it
@@ -230,7 +230,8 @@ in the interface specification, section Resets.
        Balancing against the slices' insertion delay is a separate step for
        the paths that cross a slice boundary.
      - The top's skew before and after (run 2026-12-25-grade-130-signoff,
-       247 ps against 331 ps for release 1.0 frozen).
+       220 ps against 331 ps for release 1.0 frozen, with the lockup latches
+       moved off the merger's gated clock).
    * - G5
      - On the kept die the updated kit's larger cells, each drive-1 buffer
        or inverter becoming a drive-2 cell, can push the starting

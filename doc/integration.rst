@@ -240,18 +240,18 @@ at the pins are the same in nanoseconds.
 * After a core reset each slice leaves reset one ``clk`` edge after the
   top's core logic, which the interface specification states. Nothing at
   the pins other than the first sample strobe that a beam can count moves.
-* The grade draws 116.32 mW at the workload, against 103.20 mW for release
-  1.0 after the kit update, and its top drops 2.40 mV on VDD at the assumed
-  feed points, within its 12 mV share (run 2026-12-25-grade-130-signoff).
+* The grade draws 116.50 mW at the workload, against 103.20 mW for release
+  1.0 after the kit update, and its top drops 3.71 mV on VDD at the assumed
+  feed points, within its 12 mV share (run 2026-12-25-release-1.1).
 
 Timed from the grade's hand-off files alone, the top gives the grade's
-sign-off figures within 0.018 ns (run 2026-12-25-grade-130-signoff):
+sign-off figures within 0.014 ns (run 2026-12-25-release-1.1):
 
 ============== ====== ============ ============ =============
 mode, corner   check  hand-off ns  sign-off ns  difference ns
 ============== ====== ============ ============ =============
-func, slow     setup  0.690        0.672        +0.018
-func, fast     hold   0.087        0.085        +0.002
-shift, slow    setup  8.108        8.126        -0.018
-shift, fast    hold   0.087        0.085        +0.002
+func, slow     setup  0.464        0.450        +0.014
+func, fast     hold   0.055        0.046        +0.010
+shift, slow    setup  8.404        8.409        -0.005
+shift, fast    hold   0.055        0.046        +0.010
 ============== ====== ============ ============ =============

@@ -7,7 +7,7 @@ command, the slice first, then the top on the slice's views, and then
 through the own checks (``make GRADE=130 own-checks banned-cells``). Each
 fault that a run or a check showed was fixed at its cause and the level
 built and run again. The figures below are those of the last runs, on the
-build of commit ``8fb2ee6``, which the release run rebuilt from a clean
+build of commit ``e10cacc``, which the release run rebuilt from a clean
 checkout (run 2026-12-25-release-1.1).
 
 Slice
@@ -148,53 +148,64 @@ drive-1 one (release 1.0's kit bars none, so its swap is unchanged), and a
 hook ahead of the grade's floorplan sets the kit's dont-use list. Both
 levels were built and signed off again with no banned cell.
 
+Lockup latches and the top's spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the bypass restored the top's spread among its own registers read
+338 ps, 3.35 to 3.69 ns, with the four core chains' lockup latches as its
+late end: the stitch had hung each on the clock net of its chain's last
+flip-flop, behind the merger's clock gate. They now hang on their clock's
+root net, where the tree builder balances them with the registers, and the
+spread is 220 ps. Setup lost 0.18 ns on the scan hop from slice 2 to slice
+3 (+0.631 to +0.450 ns), which has half a cycle of the shorter period.
+
 Last runs
 ~~~~~~~~~
 
 ::
 
-    SIGNOFF PASS chn_slice_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS chn_top_130: 30 passed; not applicable: frozen, rebuilt, faults, record
-
-These two runs were on the top with the resets held by ``scan_en``. With
-the bypass restored the top was built and run again; its figures follow in
-the release record (run 2026-12-25-release-1.1).
+    SIGNOFF PASS chn_slice_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN chn_top_130 (not signed off): 29 passed; open: gatesim; not applicable: frozen, rebuilt, faults, record
 
 ================================= ================== ==================
 figure, top                       release 1.0 after  grade
                                   the kit update
 ================================= ================== ==================
-setup, func, slow corner          +1.166 ns          +0.672 ns
-hold, func, fast corner           +0.036 ns          +0.085 ns
-setup, shift, slow corner         +8.25 ns           +8.13 ns
-removal, shift, slow corner       not listed         +0.579 ns
+setup, func, slow corner          +1.166 ns          +0.450 ns
+hold, func, fast corner           +0.036 ns          +0.046 ns
+setup, shift, slow corner         +8.25 ns           +8.41 ns
+removal, shift, slow corner       not listed         +0.729 ns
 worst setup path                  not listed         scan hop from slice
                                                      2 to slice 3
-clock skew among the top's        383 ps             247 ps
+worst hold path                   AXI register into  AXI register into
+                                  a coefficient SRAM a coefficient SRAM
+clock spread among the top's      383 ps             220 ps
 registers
-port register skew                196 ps             143 ps
-synthesized cells                 9,151              9,348
-placed cells                      12,177             11,854
-power with the slices, workload   103.20 mW          116.32 mW
-static drop, worst rail           3.77 mV            2.40 mV
+port register skew                196 ps             131 ps
+synthesized cells                 9,151              9,240
+placed cells                      12,177             12,011
+power with the slices, workload   103.20 mW          116.50 mW
+static drop, worst rail           3.77 mV            3.71 mV
 mutants, all and control          93% and 75%        93% and 75%
-channel C at global route         50%, frozen        52.3%
+channel C at global route         50%, frozen        57.7%
 ================================= ================== ==================
 
-The top's skew comes from the project's skew script (``make GRADE=130
+The top's spread comes from the project's skew script (``make GRADE=130
 grade-skew``), at the slow corner on the sign-off run's layout and
 extraction::
 
-    clock_skew: sinks 1707 resized 0 greedy_moves 0 spread_start 0.2467 spread 0.2467 setup 0.6717 hold_slow 0.3326
-      earliest 3.0782 u_coef_store.read_set1[20]$_DFF_PP0_/CLK
-      latest   3.3249 scan_lockup_0/GATE_N
+    clock_skew: sinks 1707 resized 0 greedy_moves 0 spread_start 0.2203 spread 0.2203 setup 0.4504 hold_slow 0.3185
+      earliest 3.2967 slice_reset_release[1]$_DFF_PP0_/CLK
+      latest   3.5355 scan_lockup_4/GATE_N
 
-The first grade top, before these fixes, read 295 ps, from the coefficient
+Before the latches moved, the top read 338 ps; the first grade top, with
+the slice reset registers left in the hub, 295 ps, from the coefficient
 flight registers of slice 0 (3.17 ns) to the lockup latches (3.47 ns). The
 drive-1 chain that set release 1.0's early end is gone with the updated
 kit. A tighter bound on the tree builder, 0.1 and 0.15 ns in place of 0.2,
-gave 125 ps on that top but delayed all of its registers by 2.2 ns and took
-setup from +0.74 to +0.26 ns, so it is not used (``TOP_CTS_MAX_SKEW``).
+gave 125 ps on that first top but delayed all of its registers by 2.2 ns
+and took setup from +0.74 to +0.26 ns, so it is not used
+(``TOP_CTS_MAX_SKEW``).
 
 Own checks and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,14 +213,15 @@ Own checks and hand-off
 Every own check passed on the last runs: scan shift through every chain of
 both levels, the four-state run after reset, the butterfly loop, the
 coefficient broadcast (5 edges in every slice), the IR split (VDD 0.66 mV
-in the slice and 2.40 mV at the top, 3.06 mV of 36 mV), current density
-(worst 13.6% of the kit's limit in the slice, 13.2% at the top), TopMetal2,
-the clock-path slew (no SDC sets a limit), flat timing and the ban check.
-The hand-off views of the grade, timed from the hand-off files alone, read
-sign-off's figures within 0.018 ns::
+in the slice and 3.71 mV at the top, 4.37 mV of 36 mV), current density
+(worst 13.6% of the kit's limit in the slice, 32.7% at the top, on Metal1
+pins beside the hub's clock buffers), TopMetal2, the clock-path slew (no
+SDC sets a limit), flat timing, the ban check and the gate-level
+``test_mode`` run on both netlists. The hand-off views of the grade, timed
+from the hand-off files alone, read sign-off's figures within 0.014 ns::
 
-    handoff func  slow setup   0.6896 ns  sign-off   0.6717 ns  difference +0.0180 ns  limit 0.1538 ns  pass
-    handoff func  fast hold    0.0869 ns  sign-off   0.0845 ns  difference +0.0024 ns  limit 0.1538 ns  pass
+    handoff func  slow setup   0.4644 ns  sign-off   0.4504 ns  difference +0.0140 ns  limit 0.1538 ns  pass
+    handoff func  fast hold    0.0551 ns  sign-off   0.0456 ns  difference +0.0095 ns  limit 0.1538 ns  pass
 
 Flat timing and the reset's release
 -----------------------------------
@@ -222,28 +234,33 @@ recovery endpoints and the worst path into each slice through its
 ====== ==================== ========= ========
 mode   corner               setup     hold
 ====== ==================== ========= ========
-func   slow 1.08 V 125 C    +0.583 ns +0.248 ns
-shift  slow 1.08 V 125 C    +8.119 ns +0.248 ns
-func   fast 1.32 V -40 C    +1.294 ns +0.059 ns
-shift  fast 1.32 V -40 C    +9.116 ns +0.059 ns
+func   slow 1.08 V 125 C    +0.457 ns +0.248 ns
+shift  slow 1.08 V 125 C    +8.356 ns +0.248 ns
+func   fast 1.32 V -40 C    +1.399 ns +0.043 ns
+shift  fast 1.32 V -40 C    +9.208 ns +0.043 ns
 ====== ==================== ========= ========
 
-Recovery of the core reset at the slow corner, functional mode:
+Recovery of the core reset at the slow corner, functional mode, on the last
+build:
 
 ================================================ ========= ========================
 path                                             slack     release 1.0, 8.695 ns
 ================================================ ========= ========================
-synchroniser to slice 0's reset register         +2.049 ns none
-slice 0's reset register into slice 0            +2.287 ns +0.899 ns from the
+synchroniser to the slice reset registers        over      none
+                                                 +2.41 ns
+slice 0's reset register into slice 0            +1.201 ns +0.899 ns from the
                                                            synchroniser
-slice 1's reset register into slice 1            +3.048 ns
-slice 2's reset register into slice 2            +2.218 ns
-slice 3's reset register into slice 3            +2.074 ns
+slice 1's reset register into slice 1            +2.754 ns
+slice 2's reset register into slice 2            +2.500 ns
+slice 3's reset register into slice 3            +1.978 ns
 ================================================ ========= ========================
 
-The release now crosses the L in two cycles, each with over 2 ns to spare,
-where release 1.0's single path would have missed by about 0.10 ns at
-7.692 ns. The worst flat setup path is a slice's own, as its view gives it.
+The release now crosses the L in two cycles, each with over 1.2 ns to
+spare, where release 1.0's single path would have missed by about 0.10 ns
+at 7.692 ns. On the build with the resets held by ``scan_en`` the same
+paths read +2.049 ns and +2.074 to +3.048 ns. The worst flat setup path,
++0.458 ns, is the scan hop from slice 2 into slice 3
+(``u_slice3/u_sequencer.out_pointer[1]``), as the top's own run gives it.
 
 Not run here
 ------------

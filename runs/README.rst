@@ -78,4 +78,8 @@ run                                stage          WNS       TNS      hold      o
   (slice, no banned cell)
 2026-12-25-grade-130-signoff       sign-off       +0.672 ns 0        +0.085 ns 0         0     209,843 um2
   (top, no banned cell)
+2026-12-25-grade-130-signoff       sign-off       +0.631 ns 0        +0.016 ns 0         0     211,769 um2
+  (top, test-mode bypass, open)
+2026-12-25-grade-130-signoff       sign-off       +0.450 ns 0        +0.046 ns 0         0     212,056 um2
+  (top, latches on root, open)
 ================================== ============== ========= ======== ========= ========= ===== ==============

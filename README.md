@@ -18,21 +18,22 @@ pins and SRAMs, so that it takes release 1.0's place in the chip.
 
 ![Routed top level](runs/img/chn_top_route.png)
 
-**Status: release 1.0 and release 1.1 (the 130 MHz grade) signed off at
-the release bars.** One `make signoff` and one `make signoff-130` on a
-clean checkout of commit `8fb2ee6`, with an empty HOME and an empty build
-folder, gave SIGNOFF PASS with `--release` at all six levels (release 1.0's
-slice, top, slice ECO and top ECO, and the grade's slice and top) with
-nothing open, and every own check, both hand-off timings and the studies
-passed (run `2026-12-25-release-1.1`). Release 1.0's four layouts have the
-same GDS MD5 sums as at its release. The kit's extra DRC rules are left out,
-as below.
+**Status: release 1.0 signed off at the release bars; release 1.1 (the
+130 MHz grade) signed off at five of its six levels, with one item open on
+a fault of the sign-off command.** One `make signoff` and one `make
+signoff-130` on a clean checkout of commit `e10cacc`, with an empty HOME and
+an empty build folder, gave @@STATUS@@ (run `2026-12-25-release-1.1`).
+Release 1.0's four layouts have the same GDS MD5 sums as at its release.
+The grade's top ends SIGNOFF OPEN: every check passes but the command's
+gate-level simulation of the testbench's `test_mode` test, which its
+simulator gets wrong on the grade's netlists and which an own check runs in
+its place (Open, below). The kit's extra DRC rules are left out, as below.
 
 | release | core clock | commit | run | GDS MD5 |
 |---|---|---|---|---|
-| 1.0 frozen | 115 MHz | `1f23bc7`, rebuilt at `8fb2ee6` | `2026-12-25-release`, `2026-12-25-release-1.1` | slice `ba709ddecf3e6407d19a09edc6e4ea99`, top `fde2eb35c937fd6b1b48cc438f26bdd8` |
+| 1.0 frozen | 115 MHz | `1f23bc7`, rebuilt at `e10cacc` | `2026-12-25-release`, `2026-12-25-release-1.1` | slice `ba709ddecf3e6407d19a09edc6e4ea99`, top `fde2eb35c937fd6b1b48cc438f26bdd8` |
 | 1.0 kit-update ECO | 115 MHz | as above | as above | slice `b51fb6bca9ceb1ab0ad17cba684c1b37`, top `1d2ef0a44b8e0a45deb61685de0ecc16` |
-| 1.1, grade of 130 MHz | 130 MHz | `8fb2ee6` | `2026-12-25-release-1.1` | slice `@@MD5_SLICE_130@@`, top `@@MD5_TOP_130@@` |
+| 1.1, grade of 130 MHz | 130 MHz | `e10cacc` | `2026-12-25-release-1.1` | slice `@@MD5_SLICE_130@@`, top `@@MD5_TOP_130@@` |
 
 ## Targets and results
 
@@ -76,25 +77,26 @@ which synthesis settings may move the counts, not planned sizes.
 ## Targets and results of the 130 MHz grade
 
 Figures come from the grade's sign-off runs and own checks on the build of
-commit `8fb2ee6`, which the release run rebuilt from a clean checkout (runs
-`2026-12-25-grade-130-signoff` and `2026-12-25-release-1.1`).
+commit `e10cacc`, which the release run rebuilt from a clean checkout with
+the same layouts (runs `2026-12-25-grade-130-signoff` and
+`2026-12-25-release-1.1`).
 
 | target | specification | grade |
 |---|---|---|
-| core clock, slow corner 1.08 V 125 C | 7.692 ns | setup slack: slice +0.583 ns, top +0.672 ns (func); slice +9.07 ns, top +8.13 ns (shift) |
-| hold, fast corner | 0 ns with 50 ps uncertainty | slice +0.059 ns, top +0.085 ns |
-| flat timing across the hierarchy | no negative slack | setup +0.583 ns, hold +0.059 ns; core reset's release +2.049 ns to the slice reset registers, at least +2.074 ns into a slice |
-| hand-off views time as sign-off does | within 2% of the period (0.154 ns) | func setup +0.018 ns, hold +0.002 ns from sign-off's |
+| core clock, slow corner 1.08 V 125 C | 7.692 ns | setup slack: slice +0.583 ns, top +0.450 ns (func); slice +9.07 ns, top +8.41 ns (shift) |
+| hold, fast corner | 0 ns with 50 ps uncertainty | slice +0.059 ns, top +0.046 ns |
+| flat timing across the hierarchy | no negative slack | setup +0.457 ns, hold +0.043 ns; core reset's release at least +1.201 ns into a slice from its reset register (release 1.0: +0.899 ns at 8.695 ns) |
+| hand-off views time as sign-off does | within 2% of the period (0.154 ns) | func setup +0.014 ns, hold +0.010 ns from sign-off's |
 | throughput | 384 cycles per 256 output words | 384 (bench `workload` at 7.692 ns) |
 | lost samples, one recompute in eight frames | 0 | 0 |
-| slice and top size | as release 1.0 | slice 17,388 synthesized cells, 20,420 placed; top 9,348 and 11,854 |
+| slice and top size | as release 1.0 | slice 17,388 synthesized cells, 20,420 placed; top 9,240 and 12,011 |
 | starting utilization of the slice | 52% | 52.41% on the kept die (open, see below); 63.2% routed |
 | outline and pins | release 1.0's | slice die 1,480.8 x 1,047.06 um, top L, bounding box and pins as release 1.0 |
-| channels between slices | at most 40 um, at most 60% of tracks | A 20%, B 44%, C 52%, E 52%, E' 50% at global route |
-| static IR drop per rail, both levels together | 36 mV (3%) | VDD 3.06 mV, VSS 1.66 mV |
-| DC current density | the kit's limits | worst 13.6% (slice), 13.2% (top) |
-| power at the workload | none set | slice 24.90 mW, top with its slices 116.32 mW |
-| clock spread among a level's own registers | within the port limits | slice 137 ps, top 247 ps (release 1.0: 331 ps frozen, 383 ps after the ECO) |
+| channels between slices | at most 40 um, at most 60% of tracks | A 20%, B 46%, C 58%, E 57%, E' 47% at global route |
+| static IR drop per rail, both levels together | 36 mV (3%) | VDD 4.37 mV, VSS 1.79 mV |
+| DC current density | the kit's limits | worst 13.6% (slice), 32.7% (top) |
+| power at the workload | none set | slice 24.90 mW, top with its slices 116.50 mW |
+| clock spread among a level's own registers | within the port limits | slice 137 ps, top 220 ps (release 1.0: 331 ps frozen, 383 ps after the ECO) |
 | butterfly read to write-back | at most 7 cycles | 7 |
 | coefficient address to slice register | at most 5 cycles, equal in all four | 5 in all four |
 | TopMetal2 | the chip's | no shape in either GDS |
@@ -158,7 +160,7 @@ Closed:
 - The 130 MHz grade (release 1.1): both levels built on the updated kit
   from synthesis on and signed off with `--release` (`make signoff-130`),
   the own checks and the ban check on its files, its hand-off views (`make
-  handoff-130`, into `build/130/handoff`) timed within 0.018 ns of
+  handoff-130`, into `build/130/handoff`) timed within 0.014 ns of
   sign-off, and each level's clock spread from the project's skew script.
   The design review's serious findings of the grade have their test and
   run: G1 the unit residue test of the butterfly and the MAC lane (`make
@@ -210,13 +212,14 @@ Known weaknesses:
   raised by 10% on Metal1 to Metal5, not with rules from the kit's release.
 - The chip's dynamic drop analysis cannot count on decap inside the block:
   the kit's decap cells break its rule M1.b, so none are placed.
-- Grade: channel C carries 52% of its tracks only because a global-route
-  adjustment on its Metal4 sends through nets round it; without it a build
-  read 60.8%. The removal check of `axi_rst_n` in shift mode passes by
+- Grade: channel C carries 58% of its tracks, near the 60% limit, and
+  that only because a global-route adjustment on its Metal4 sends through
+  nets round it; without it a build read 60.8%. The removal check of `axi_rst_n` in shift mode passes by
   0.579 ns through two delay gates in front of the AXI synchroniser, whose
   clock ends about 0.45 ns after the core clock's mean.
-- Grade: the top's spread among its own registers is 247 ps (3.2% of the
-  period). A tighter bound on the tree builder reached 125 ps but delayed
+- Grade: the top's spread among its own registers is 220 ps (2.9% of the
+  period), and its fast-corner hold +0.046 ns, into a coefficient SRAM's
+  address from an AXI register, as in release 1.0. A tighter bound on the tree builder reached 125 ps but delayed
   the top's registers by 2.2 ns and cost 0.48 ns of setup, so it is not
   used.
 - Grade: the locked testbench injects a butterfly error only into a
