@@ -82,4 +82,8 @@ run                                stage          WNS       TNS      hold      o
   (top, test-mode bypass, open)
 2026-12-25-grade-130-signoff       sign-off       +0.450 ns 0        +0.046 ns 0         0     212,056 um2
   (top, latches on root, open)
+2026-12-25-release-1.1             sign-off       +0.583 ns 0        +0.059 ns 0         0     322,437 um2
+  (grade slice, release bars)
+2026-12-25-release-1.1             sign-off       +0.450 ns 0        +0.046 ns 0         0     212,056 um2
+  (grade top, gatesim failed)
 ================================== ============== ========= ======== ========= ========= ===== ==============

@@ -19,21 +19,25 @@ pins and SRAMs, so that it takes release 1.0's place in the chip.
 ![Routed top level](runs/img/chn_top_route.png)
 
 **Status: release 1.0 signed off at the release bars; release 1.1 (the
-130 MHz grade) signed off at five of its six levels, with one item open on
-a fault of the sign-off command.** One `make signoff` and one `make
-signoff-130` on a clean checkout of commit `e10cacc`, with an empty HOME and
-an empty build folder, gave @@STATUS@@ (run `2026-12-25-release-1.1`).
-Release 1.0's four layouts have the same GDS MD5 sums as at its release.
-The grade's top ends SIGNOFF OPEN: every check passes but the command's
-gate-level simulation of the testbench's `test_mode` test, which its
-simulator gets wrong on the grade's netlists and which an own check runs in
-its place (Open, below). The kit's extra DRC rules are left out, as below.
+130 MHz grade) signed off at its slice, and at its top in every check but
+one, which the sign-off command's own simulator gets wrong.** One `make
+signoff` and one `make signoff-130` on a clean checkout of commit
+`e10cacc`, with an empty HOME and an empty build folder, gave SIGNOFF PASS
+with `--release` at five levels (release 1.0's slice, top, slice ECO and
+top ECO, and the grade's slice). The grade's top passed 30 checks and
+failed `gatesim` alone: the command's gate-level simulation of the
+testbench's `test_mode` test on the grade's netlists, which stands in
+`signoff/pending` as a fault of the command (`tool:`), and which the own
+check `gatesim-test-mode` runs in its place and passes (run
+`2026-12-25-release-1.1`). Every own check and both hand-off timings
+passed. Release 1.0's four layouts have the same GDS MD5 sums as at its
+release. The kit's extra DRC rules are left out, as below.
 
 | release | core clock | commit | run | GDS MD5 |
 |---|---|---|---|---|
 | 1.0 frozen | 115 MHz | `1f23bc7`, rebuilt at `e10cacc` | `2026-12-25-release`, `2026-12-25-release-1.1` | slice `ba709ddecf3e6407d19a09edc6e4ea99`, top `fde2eb35c937fd6b1b48cc438f26bdd8` |
 | 1.0 kit-update ECO | 115 MHz | as above | as above | slice `b51fb6bca9ceb1ab0ad17cba684c1b37`, top `1d2ef0a44b8e0a45deb61685de0ecc16` |
-| 1.1, grade of 130 MHz | 130 MHz | `e10cacc` | `2026-12-25-release-1.1` | slice `@@MD5_SLICE_130@@`, top `@@MD5_TOP_130@@` |
+| 1.1, grade of 130 MHz | 130 MHz | `e10cacc` | `2026-12-25-release-1.1` | slice `fcb3062ff61634ce16c7be8b8f43cd31`, top `90ac261dc5f68066f0081d05129891d1` |
 
 ## Targets and results
 
@@ -153,7 +157,9 @@ Closed:
   against the top's 12 mV share), and no decap inside the block.
 - Worst paths of each level, frozen and ECO, in the run records ("Worst
   paths of the release"), with what limits each in the release record
-  (run `2026-12-25-release`, Worst paths).
+  (run `2026-12-25-release`, Worst paths); those of the grade's two levels
+  in "Worst paths of the grade" (run `2026-12-25-release-1.1`). The routed
+  grade top is `runs/img/chn_top_130_route.png`.
 - The build redoes a stage only when the content of its sources changes,
   and a rebuild of unchanged sources gives the same DEF and GDS hashes.
 
@@ -172,7 +178,8 @@ Closed:
 - CI runs the grade's lock, design, bench, coverage and mutant checks, its
   residue test and unit equivalence, its slice flow through placement with
   the floorplan check and equivalence, and its early sign-off at both
-  levels: 17 steps in 13.5 minutes on a clean clone.
+  levels: 17 steps, all passing, in 15 minutes on a clean clone of
+  `e10cacc` with an empty HOME.
 
 Open:
 
