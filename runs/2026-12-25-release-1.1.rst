@@ -92,6 +92,11 @@ hand-off timing, func, against      not handed off     setup +0.014 ns,
 sign-off                                               hold +0.010 ns
 =================================== ================== ==================
 
+The grade's hand-off LEF of the top has release 1.0's size, 3,102.72 x
+3,281.04 um, and the same 267 pins with the same directions, layers and
+shapes as release 1.0's hand-off LEF of this run; only the pins' antenna
+figures differ, since they follow the routing behind each pin.
+
 Flat timing gave setup +0.457 ns and hold +0.043 ns, with the core reset's
 release at least +1.201 ns into a slice from its reset register. The own
 checks, the ban check and the gate-level ``test_mode`` run on both netlists

@@ -95,7 +95,7 @@ the same layouts (runs `2026-12-25-grade-130-signoff` and
 | lost samples, one recompute in eight frames | 0 | 0 |
 | slice and top size | as release 1.0 | slice 17,388 synthesized cells, 20,420 placed; top 9,240 and 12,011 |
 | starting utilization of the slice | 52% | 52.41% on the kept die (open, see below); 63.2% routed |
-| outline and pins | release 1.0's | slice die 1,480.8 x 1,047.06 um, top L, bounding box and pins as release 1.0 |
+| outline and pins | release 1.0's | slice die 1,480.8 x 1,047.06 um; the top's hand-off LEF has release 1.0's size and its 267 pins with the same shapes |
 | channels between slices | at most 40 um, at most 60% of tracks | A 20%, B 46%, C 58%, E 57%, E' 47% at global route |
 | static IR drop per rail, both levels together | 36 mV (3%) | VDD 4.37 mV, VSS 1.79 mV |
 | DC current density | the kit's limits | worst 13.6% (slice), 32.7% (top) |
