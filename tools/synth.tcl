@@ -16,6 +16,13 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {*}$::env(SYNTH_RESETS)
 
+# CLOCK GATING
+# Registers behind the RTL's own gates get no second gate.
+set gating [info exists ::env(SYNTH_CLOCK_GATE)]
+if {$gating} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_GATE_MIN_BITS) -not_behind_gates
+}
+
 # SOURCES
 set boxes {}
 foreach module $::env(SYNTH_BLACKBOX) {
@@ -38,3 +45,6 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 
 write_netlist $out/$::env(SYNTH_TOP).v
+if {$gating} {
+  write_hints $out/hints
+}

@@ -7,12 +7,17 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_ALLOWED := sg13g2_slgcp_1
 
+# A level that sets SYNTH_CLOCK_GATE gets clock gates on that cell from the
+# RTL's own enables, for groups of at least SYNTH_GATE_MIN_BITS flip-flops,
+# and hints for the proof of the gated netlist under OUT/hints.
+SYNTH_GATING_ENV = $(if $(SYNTH_CLOCK_GATE), SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_GATE_MIN_BITS='$(SYNTH_GATE_MIN_BITS)')
+
 # $(call synthesize,TOP,FILES,SDC,OUT,BLACKBOXES,LIBS,LEFS,RESETS)
 define synthesize
 	mkdir -p $(4)
 	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_OUT='$(4)' SYNTH_BLACKBOX='$(5)' SYNTH_LIBS='$(6)' SYNTH_LEFS='$(7)' \
-	SYNTH_DONT_USE='$(strip $(SYNTH_DONT_USE) $(SYNTH_BANNED))' SYNTH_ALLOWED='$(SYNTH_ALLOWED)' SYNTH_RESETS='$(8)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE='$(strip $(SYNTH_DONT_USE) $(SYNTH_BANNED))' SYNTH_ALLOWED='$(SYNTH_ALLOWED)' SYNTH_RESETS='$(8)' SYNTH_THREADS=$(THREADS)$(SYNTH_GATING_ENV) \
 	$(GATESYN) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(4)/synth.log
 endef
@@ -48,6 +53,11 @@ EQCHECK ?= eqcheck
 # EQUIVALENCE_MODE strict pairs the registers one to one.
 EQUIVALENCE_MODE ?= replace
 EQUIVALENCE_BUDGET ?= 1200
+# A gated netlist is proved with the hints that its synthesis wrote.
+EQUIVALENCE_HINTS = $(if $(SYNTH_CLOCK_GATE),hints,stages)
+# The hints of a gated netlist ask that its gates be taken as the registers'
+# enables (clock_gates: as_enables); the job says so.
+EQUIVALENCE_GATES = $(if $(SYNTH_CLOCK_GATE), echo "clock_gates: as_enables";)
 define equivalence
 	cd $$(realpath $(1)) && { \
 	  echo "input_paths:"; \
@@ -61,7 +71,7 @@ define equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {$(4)}"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: ['in/$(EQUIVALENCE_HINTS)']";$(EQUIVALENCE_GATES) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
