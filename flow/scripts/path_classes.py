@@ -9,6 +9,7 @@ import sys
 # The first pattern that matches an endpoint names its class.
 CLASSES = {
     "chn_slice": [
+        ("clock gate enables", r"/GATE$"),
         ("butterfly residue check", r"u_butterfly\.(mismatch|residue|check)"),
         ("butterfly multiply", r"u_butterfly\.(product|twiddled)_"),
         ("butterfly sum and rounding", r"u_butterfly\.(sum_|upper_word|lower_word|saturated)"),
@@ -20,6 +21,7 @@ CLASSES = {
         ("output ports", r"^(chan_|sts_|scan_out)"),
     ],
     "chn_top": [
+        ("clock gate enables", r"/GATE$"),
         ("slice inputs", r"^u_slice\d/"),
         ("coefficient broadcast", r"u_coef"),
         ("merger", r"u_merger"),
@@ -36,9 +38,12 @@ def main():
     parser.add_argument("report", help="report_checks -format end at the slow corner")
     parser.add_argument("--level", choices=sorted(CLASSES), required=True)
     parser.add_argument("--period", type=float, required=True)
+    parser.add_argument("--gates", type=int, default=0, metavar="N",
+                        help="also list the N worst clock gate enables, gate by gate")
     args = parser.parse_args()
 
     worst = {}
+    gates = {}
     rows = 0
     group = None
     for line in open(args.report):
@@ -51,6 +56,8 @@ def main():
             continue
         endpoint, slack = row.group(1), float(row.group(4))
         rows += 1
+        if endpoint.endswith("/GATE"):
+            gates[endpoint[:-5]] = min(slack, gates.get(endpoint[:-5], slack))
         if group == "asynchronous":
             name = "reset recovery"
         else:
@@ -63,6 +70,15 @@ def main():
     print(f"{'class':30} {'slack ns':>9} {'% of period':>11}  endpoint")
     for name, (slack, endpoint) in sorted(worst.items(), key=lambda item: item[1][0]):
         print(f"{name:30} {slack:9.3f} {100 * slack / args.period:10.1f}%  {endpoint}")
+
+    # GATES
+    # An enable with less than 5% of the period is to be fixed at its cause.
+    if args.gates:
+        short = sum(slack < 0.05 * args.period for slack in gates.values())
+        print(f"\n{len(gates)} clock gates, {short} with an enable slack under 5% of the period")
+        print(f"{'gate':40} {'slack ns':>9} {'% of period':>11}")
+        for gate, slack in sorted(gates.items(), key=lambda item: item[1])[:args.gates]:
+            print(f"{gate:40} {slack:9.3f} {100 * slack / args.period:10.1f}%")
 
 
 if __name__ == "__main__":

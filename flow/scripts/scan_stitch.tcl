@@ -106,7 +106,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $net
-  [$latch findITerm GATE_N] connect [[$tail findITerm CLK] getNet]
+  # A revision with clock gates hangs the latch on the root clock net
+  # (CHN_LOCKUP_ROOT_CLOCK), so that no latch sits behind a gate.
+  if {[info exists ::env(CHN_LOCKUP_ROOT_CLOCK)] && $::env(CHN_LOCKUP_ROOT_CLOCK)} {
+    set latch_clock [[$block findBTerm clk] getNet]
+  } else {
+    set latch_clock [[$tail findITerm CLK] getNet]
+  }
+  [$latch findITerm GATE_N] connect $latch_clock
   lassign [$tail getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED

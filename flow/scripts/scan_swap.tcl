@@ -49,6 +49,38 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low. Every gate
+# takes scan_en, so that shift clocks every flip-flop, and a tie cell left
+# without loads goes.
+set gates 0
+set freed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  $enable disconnect
+  $enable connect $scan_enable
+  incr gates
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    lappend freed $net
+  }
+}
+foreach net $freed {
+  set tie [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+    error "a clock gate's test enable was driven by [$tie getName]"
+  }
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
+}
+puts "Clock gates put on scan_en: $gates"
+
 set remaining 0
 foreach inst [$block getInsts] {
   if {[dict exists $twins [[$inst getMaster] getName]]} {
