@@ -67,6 +67,10 @@ $(BUILD)/rtl/%.sv: $(GRADE_RTL) ;
 .PRECIOUS: $(BUILD)/rtl/%.sv
 endif
 
+# A revision of a grade keeps that grade's constraints and top scripts.
+FLOW_GRADE := $(or $(BASE_GRADE),$(GRADE))
+SDC_SUFFIX := $(if $(GRADE),_$(FLOW_GRADE))
+
 # KIT VIEWS
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -90,9 +94,9 @@ SLICE := $(BUILD)/chn_slice
 SLICE_RESULTS := $(abspath $(SLICE))/orfs/results
 SLICE_DESIGN := designs/chn_slice$(GRADE_SUFFIX).json
 SLICE_FILES ?= $(call design_files,$(SLICE_DESIGN))
-SLICE_SDC := constraints/chn_slice$(GRADE_SUFFIX)_func.sdc
-SLICE_SHIFT_SDC := constraints/chn_slice$(GRADE_SUFFIX)_shift.sdc
-SLICE_FLOW_SDC := constraints/chn_slice$(GRADE_SUFFIX)_flow.sdc
+SLICE_SDC := constraints/chn_slice$(SDC_SUFFIX)_func.sdc
+SLICE_SHIFT_SDC := constraints/chn_slice$(SDC_SUFFIX)_shift.sdc
+SLICE_FLOW_SDC := constraints/chn_slice$(SDC_SUFFIX)_flow.sdc
 SLICE_LIBS := $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS))
 SLICE_LEFS := $(CELL_LEFS) $(call sram_lefs,$(SLICE_SRAMS))
 SLICE_NETLIST := $(SLICE)/synth/chn_slice.v
@@ -109,8 +113,8 @@ $(SLICE_NETLIST): $(SLICE)/synth/files.txt $(KIT_DEPENDENCY) $(call content,$(SL
 TOP := $(BUILD)/chn_top
 TOP_DESIGN := $(if $(GRADE),designs/chn_top$(GRADE_SUFFIX).json,design.json)
 TOP_FILES ?= $(call design_files,$(TOP_DESIGN))
-TOP_FUNC_SDC := constraints/chn_top$(GRADE_SUFFIX)_func.sdc
-TOP_SHIFT_SDC := constraints/chn_top$(GRADE_SUFFIX)_shift.sdc
+TOP_FUNC_SDC := constraints/chn_top$(SDC_SUFFIX)_func.sdc
+TOP_SHIFT_SDC := constraints/chn_top$(SDC_SUFFIX)_shift.sdc
 SLICE_VIEWS := $(SLICE)/views
 TOP_SLICE_VIEW := $(SLICE_VIEWS)/chn_slice_slow.lib
 TOP_LIBS := $(CELL_SLOW) $(call sram_slow,$(SLICE_SRAMS) $(TOP_SRAMS)) $(TOP_SLICE_VIEW)
@@ -278,7 +282,7 @@ slice-equivalence: $(SLICE_RESULTS)/3_place.odb
 	$(call reference,chn_slice,$(SLICE_FILES),$(SLICE_EQUIVALENCE)/in,$(SLICE_LIBS),scan_out)
 	$(PYTHON) flow/scripts/remove_ports.py $(SLICE)/3_place/chn_slice.v $(SLICE_EQUIVALENCE)/in/net.v \
 	  --ports scan_out
-	cp -r $(SLICE)/synth/stages $(SLICE_EQUIVALENCE)/in/stages
+	cp -r $(SLICE)/synth/$(EQUIVALENCE_HINTS) $(SLICE_EQUIVALENCE)/in/$(EQUIVALENCE_HINTS)
 	$(call equivalence,$(SLICE_EQUIVALENCE),chn_slice,$(SLICE_LIBS),scan_en: 0)
 
 # EARLY SIGN-OFF
@@ -374,6 +378,17 @@ grade-signoff: slice-gds slice-views top-final handoff
 	$(MAKE) --no-print-directory grade-skew || echo grade-skew >> $(SIGNOFF_MISSES)
 	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
+# POWER REVISION OF THE 130 MHZ GRADE
+# Release 1.2 is the grade with clock gates, built and signed off as the
+# grade is, in build/130lp.
+.PHONY: signoff-130lp handoff-130lp
+signoff-130lp:
+	$(MAKE) --no-print-directory GRADE=130lp grade-signoff
+handoff-130lp:
+	$(MAKE) --no-print-directory GRADE=130lp handoff
+grade-130lp-%:
+	$(MAKE) --no-print-directory GRADE=130lp $*
+
 -include flow/chn_top/rules.mk
 -include checks/rules.mk
 -include eco/rules.mk
@@ -393,4 +408,4 @@ path-classes:
 	  RUN_LOG_NAME_STEM=endpoints_$(STAGE) STAGE=$(STAGE) STAGE_OUT=$(abspath $(CLASS_DIR)) \
 	  STAGE_SDC=$(CURDIR)/$(if $(filter chn_top,$(LEVEL)),$(TOP_FUNC_SDC),$(SLICE_SDC)) > /dev/null
 	$(PYTHON) flow/scripts/path_classes.py $(CLASS_DIR)/endpoints_slow.txt --level $(LEVEL) \
-	  --period $$(sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(if $(filter chn_top,$(LEVEL)),$(TOP_FUNC_SDC),$(SLICE_SDC)))
+	  $(if $(GATES),--gates $(GATES)) --period $$(sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' $(if $(filter chn_top,$(LEVEL)),$(TOP_FUNC_SDC),$(SLICE_SDC)))

@@ -139,7 +139,7 @@ $(HANDOFF)/chn_top.lef: $(HANDOFF_FINAL)/chn_top.gds $(call content,flow/scripts
 	  for mode in func shift; do \
 	    $(HANDOFF_FLOW) LOG_DIR=$(abspath $(HANDOFF)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl \
 	      RUN_LOG_NAME_STEM=views_$${mode}_$$corner CORNERS=$$corner VIEW_DB=$(HANDOFF_RESULTS)/6_final.odb \
-	      VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/chn_top$(GRADE_SUFFIX)_$$mode.sdc VIEW_OUT=$(abspath $(HANDOFF)) \
+	      VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/chn_top$(SDC_SUFFIX)_$$mode.sdc VIEW_OUT=$(abspath $(HANDOFF)) \
 	      > $(HANDOFF)/$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
@@ -223,7 +223,7 @@ GRADE_SKEW := $(BUILD)/skew
 grade-skew:
 	rm -rf $(GRADE_SKEW) && mkdir -p $(GRADE_SKEW)
 	for level in chn_slice chn_top; do \
-	  SKEW_RUN=build/signoff/$${level}$(GRADE_SUFFIX) SKEW_SDC=constraints/$${level}$(GRADE_SUFFIX)_func.sdc \
+	  SKEW_RUN=build/signoff/$${level}$(GRADE_SUFFIX) SKEW_SDC=constraints/$${level}$(SDC_SUFFIX)_func.sdc \
 	    SKEW_LIBS='$(SKEW_LIBS) $(if $(GRADE),$(TOP_VIEWS)/chn_slice_slow.lib)' SKEW_RESIZE= SKEW_GREEDY=0 \
 	    SKEW_OUT=$(GRADE_SKEW)/$$level.tree \
 	    openroad -no_splash -no_init -threads 1 -exit eco/clock_skew.tcl > $(GRADE_SKEW)/$$level.log 2>&1 \

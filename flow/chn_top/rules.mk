@@ -5,7 +5,7 @@ TOP_CTS_MAX_SKEW ?= $(CTS_MAX_SKEW)
 TOP_ORFS := $(abspath $(TOP))/orfs
 TOP_RESULTS := $(TOP_ORFS)/results
 TOP_PLACE := $(TOP)/place
-TOP_SDC ?= $(firstword $(wildcard constraints/chn_top$(GRADE_SUFFIX)_flow.sdc) $(TOP_FUNC_SDC))
+TOP_SDC ?= $(firstword $(wildcard constraints/chn_top$(SDC_SUFFIX)_flow.sdc) $(TOP_FUNC_SDC))
 
 # The top and its sign-off read the slice's views from TOP_VIEWS.
 TOP_VIEWS := $(TOP)/slice_views
@@ -60,7 +60,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan/outline.mk $(call content,$(TOP
 # channel count reads.
 top-place: $(TOP_PLACE)/chn_top.def
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content,flow/chn_top/scan_stitch.tcl flow/chn_top/place_repair.tcl \
-  $(if $(GRADE),flow/chn_top/grade_$(GRADE)_place.tcl flow/chn_top/slice_reset_place.tcl \
+  $(if $(GRADE),flow/chn_top/grade_$(FLOW_GRADE)_place.tcl flow/chn_top/slice_reset_place.tcl \
   flow/chn_top/axi_reset_delay.tcl))
 	$(TOP_FLOW) do-place
 
@@ -83,7 +83,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content,flow/chn_top
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content,flow/chn_top/slice_antennas.tcl flow/chn_top/post_grt.tcl \
   flow/chn_top/fastroute.tcl flow/chn_top/stage_report.tcl \
-  $(if $(GRADE),flow/chn_top/grade_$(GRADE)_global_route.tcl flow/chn_top/slice_clock_antennas.tcl))
+  $(if $(GRADE),flow/chn_top/grade_$(FLOW_GRADE)_global_route.tcl flow/chn_top/slice_clock_antennas.tcl))
 	$(TOP_FLOW) do-5_1_grt
 	cat $(TOP)/stages/5_1_grt/summary.txt
 	$(PYTHON) checks/channel_tracks.py --def $(TOP)/stages/5_1_grt/chn_top.def --guides $(TOP)/stages/5_1_grt/chn_top.guide \
