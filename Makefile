@@ -395,6 +395,7 @@ grade-130lp-%:
 -include tools/unit_sizes.mk
 -include tests/grade_130/rules.mk
 -include checks/grade_units.mk
+-include power/rules.mk
 
 # PATH CLASSES
 # Worst setup slack of each class of path at one saved stage of a level, as
