@@ -396,6 +396,9 @@ grade-130lp-%:
 -include tests/grade_130/rules.mk
 -include checks/grade_units.mk
 -include power/rules.mk
+-include tools/activity.mk
+-include power/duty.mk
+-include tests/lp_gates/rules.mk
 
 # PATH CLASSES
 # Worst setup slack of each class of path at one saved stage of a level, as
