@@ -399,6 +399,7 @@ grade-130lp-%:
 -include tools/activity.mk
 -include power/duty.mk
 -include tests/lp_gates/rules.mk
+-include flow/decks.mk
 
 # PATH CLASSES
 # Worst setup slack of each class of path at one saved stage of a level, as

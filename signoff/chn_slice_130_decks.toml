@@ -1,7 +1,7 @@
 # Study configuration: the kit's extra DRC rules, latch-up included, on
 # release 1.1's slice layout. Release 1.1's own configuration is unchanged and
 # leaves the extra rules out, as a release of over 10,000 cells does. Run with
-# --only drc (make decks-130, see flow/decks.mk).
+# --only drc (make decks-130).
 include = ["signoff/chn_slice_130.limits.toml", "signoff/eco_corners.toml"]
 name = "chn_slice_130_decks"
 design = "designs/chn_slice_130.json"

@@ -2,7 +2,7 @@
 # release 1.1's top layout, with the slices as black boxes. Their insides are
 # covered by the slice's own run (chn_slice_130_decks); the command keeps each
 # black box's metal and well shapes near the rest of the layout, so spacing to
-# them is checked. Run with --only drc (make decks-130, see flow/decks.mk).
+# them is checked. Run with --only drc (make decks-130).
 include = ["signoff/chn_top_130.limits.toml", "signoff/eco_corners.toml"]
 name = "chn_top_130_decks"
 design = "designs/chn_top_130.json"

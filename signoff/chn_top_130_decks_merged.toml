@@ -1,0 +1,40 @@
+# Study configuration: the kit's extra DRC rules on release 1.1's merged top,
+# the slices' insides included. The slice macro names no earlier run, so the
+# command checks the slices as drawn. Run with --only drc (make decks-130-merged).
+include = ["signoff/chn_top_130.limits.toml", "signoff/eco_corners.toml"]
+name = "chn_top_130_decks_merged"
+design = "designs/chn_top_130.json"
+patience = 3
+
+[vars]
+views = "build/130/chn_top/slice_views"
+
+[files]
+synth = "build/130/chn_top/synth/chn_top.v"
+def = "build/130/chn_top/final/chn_top.def"
+gds = "build/130/chn_top/final/chn_top.gds"
+
+[[macro]]
+name = "chn_slice"
+lef = "$views/chn_slice.lef"
+gds = "build/130/chn_slice/final/chn_slice.gds"
+lib = { slow = "$views/chn_slice_slow.lib", typical = "$views/chn_slice_typ.lib", fast = "$views/chn_slice_fast.lib" }
+
+[decks]
+extra_rules = true
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chn_top_130_func.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
