@@ -22,6 +22,7 @@ SYNTH_BANNED = $(if $(GRADE),$(file < $(KIT)/banned_cells.txt))
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 include tools/tools.mk
+include tools/port_proofs.mk
 
 .PHONY: all ci signoff test synth-slice synth-top slice-floorplan slice-global-place slice-place \
         slice-checks slice-equivalence early-slice early-top bench-slice bench-top clean-slice slice-image slice-cts \
@@ -400,6 +401,7 @@ grade-130lp-%:
 -include power/duty.mk
 -include tests/lp_gates/rules.mk
 -include flow/decks.mk
+-include checks/port_proofs.mk
 
 # PATH CLASSES
 # Worst setup slack of each class of path at one saved stage of a level, as
