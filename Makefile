@@ -312,10 +312,13 @@ test:
 
 # CI
 # Every step runs, and the target fails at the end if any of them failed. The
-# grade's steps run the same targets with GRADE set, and its residue test.
+# grade's steps run the same targets with GRADE set, and its residue test;
+# release 1.2 adds its slice flow, port proofs, duties and gate openings.
 CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top \
   grade-residue-test grade-unit-equivalence \
   $(addprefix grade-130-,bench-slice bench-top slice-place slice-checks slice-equivalence early-slice early-top)
+CI_STEPS += $(addprefix grade-130lp-,bench-slice slice-place slice-checks slice-equivalence) \
+  lp-port-proofs lp-port-proofs-bad duty-130 duty-130-bad lp-gate-openings lp-gate-openings-bad
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 $*
 
