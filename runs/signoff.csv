@@ -27,6 +27,20 @@ chn_slice_130,setup_slack_ns,0.58325
 chn_slice_130,synth_cells,17388
 chn_slice_130,timed_endpoints,14036
 chn_slice_130,wire_length_um,877443
+chn_slice_130lp,bench_frame_cycles,384
+chn_slice_130lp,bench_lost_samples,0
+chn_slice_130lp,cell_area_um2,312536
+chn_slice_130lp,core_area_um2,1.29197e+06
+chn_slice_130lp,die_area_um2,1.55049e+06
+chn_slice_130lp,excepted_endpoints,0
+chn_slice_130lp,exceptions,4
+chn_slice_130lp,hold_slack_ns,0.03177
+chn_slice_130lp,period_ns,7.692
+chn_slice_130lp,power_mw,34.0169
+chn_slice_130lp,setup_slack_ns,0.589274
+chn_slice_130lp,synth_cells,15944
+chn_slice_130lp,timed_endpoints,14278
+chn_slice_130lp,wire_length_um,837936
 chn_slice_eco,bench_frame_cycles,384
 chn_slice_eco,bench_lost_samples,0
 chn_slice_eco,cell_area_um2,322374
@@ -71,6 +85,21 @@ chn_top_130,setup_slack_ns,0.450396
 chn_top_130,synth_cells,9240
 chn_top_130,timed_endpoints,11205
 chn_top_130,wire_length_um,1.11111e+06
+chn_top_130lp,bench_frame_cycles,384
+chn_top_130lp,bench_lost_samples,0
+chn_top_130lp,cell_area_um2,202168
+chn_top_130lp,core_area_um2,1.0141e+07
+chn_top_130lp,die_area_um2,1.01801e+07
+chn_top_130lp,excepted_endpoints,22
+chn_top_130lp,exceptions,8
+chn_top_130lp,hold_slack_ns,0.07298
+chn_top_130lp,max_delays_ns,23.076
+chn_top_130lp,period_ns,7.692
+chn_top_130lp,power_mw,156.272
+chn_top_130lp,setup_slack_ns,0.771808
+chn_top_130lp,synth_cells,8399
+chn_top_130lp,timed_endpoints,11225
+chn_top_130lp,wire_length_um,1.05723e+06
 chn_top_eco,bench_frame_cycles,384
 chn_top_eco,bench_lost_samples,0
 chn_top_eco,cell_area_um2,211127
