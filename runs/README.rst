@@ -8,7 +8,8 @@ Area is that of the standard cells. The pictures of the placed and the
 routed slice, ``img/chn_slice_place.png`` and ``img/chn_slice_route.png``,
 are made by ``make slice-image`` and ``make slice-route-image``, and that of
 the routed top of the 130 MHz grade, ``img/chn_top_130_route.png``, by
-``make GRADE=130 top-route-image``. Sign-off rows give the command's own
+``make GRADE=130 top-route-image``; release 1.2's, ``img/chn_top_130lp_route.png``,
+by ``make GRADE=130lp top-route-image``. Sign-off rows give the command's own
 figures, at its RC corners. Rows of the 130 MHz grade are timed at 7.692 ns.
 
 ================================== ============== ========= ======== ========= ========= ===== ==============
@@ -86,4 +87,16 @@ run                                stage          WNS       TNS      hold      o
   (grade slice, release bars)
 2026-12-25-release-1.1             sign-off       +0.450 ns 0        +0.046 ns 0         0     212,056 um2
   (grade top, gatesim failed)
+2026-12-26-power-window-130        power study    n/a       n/a      n/a       n/a       n/a   release 1.1
+  (38.291 and 174.844 mW)
+2026-12-26-extra-drc-130           extra DRC      n/a       n/a      n/a       n/a       0     release 1.1
+  (slice and black-box top)
+2026-12-26-release-1.2-first       placement      +0.188 ns 0        not run   not run   n/a   302,499 um2
+  (slice, 124 gates, ideal)
+2026-12-26-release-1.2-first       global route   +0.829 ns 0        +0.101 ns 0         n/a   202,108 um2
+  (top, channel C 49.2%)
+2026-12-26-release-1.2-first       sign-off       +0.589 ns 0        +0.032 ns 0         0     312,536 um2
+  (slice, 34.017 mW)
+2026-12-26-release-1.2-first       sign-off       +0.772 ns 0        +0.073 ns 0         0     202,168 um2
+  (top, 156.272 mW, open)
 ================================== ============== ========= ======== ========= ========= ===== ==============
