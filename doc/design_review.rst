@@ -284,3 +284,100 @@ FFTs with errors in the first, middle and last butterflies (``done`` and
      - The scan shift check on both levels' netlists, the testbench's
        ``test_mode`` run on the RTL, and the own check
        ``gatesim-test-mode`` on both netlists of the top.
+
+Power revision of the 130 MHz grade
+-----------------------------------
+
+The plan's sections on release 1.2 and on the kit's extra DRC rules were
+reviewed before their design work, by working ordinary streaming, limits and
+mode changes, and the budgets through them. Each row gives the test or run
+that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Power over the whole workload credits the gates with the AXI set-up
+       and the idle frames, cycles that a streaming payload never has, and
+       the duties would come from the same run.
+     - serious
+     - Power and duties are taken over frames 12 to 28, the testbench's
+       throughput window, in release 1.2's configurations and in study runs
+       of release 1.1; the whole run is reported beside it.
+     - Release 1.1 over the window, 38.291 and 174.844 mW against 24.904 and
+       116.497 mW (run 2026-12-26-power-window-130); release 1.2, 34.017
+       and 156.272 mW (run 2026-12-26-release-1.2-first); duties from
+       ``make duty-130`` over the same window.
+   * - P2
+     - An ``axi_clk`` gate with an enable from the core domain has one core
+       period, not two.
+     - serious
+     - Such an enable is timed as the single period that the clocks give,
+       with no exception, and is held to 5% of the period.
+     - Release 1.2 has no gate on ``axi_clk``: every gate of both levels
+       takes ``clk`` (gate list in run 2026-12-26-release-1.2-first). The
+       enable paths of all 124 slice gates and 12 top gates are listed by
+       ``make path-classes GATES=N``, worst +2.443 ns in the routed slice
+       and +2.427 ns at the top.
+   * - P3
+     - Groups without an RTL enable need new enables, after which their
+       registers hold values that release 1.1 overwrote, so a proof against
+       the patched RTL says nothing about release 1.1's ports.
+     - serious
+     - Each patched module is proved equal to release 1.1's at its ports
+       from reset with its registers free; an undecided proof is a gap.
+     - ``make lp-port-proofs`` (5 of 5 modules, in CI) and
+       ``lp-port-proofs-bad`` (each proof fails on a wrong enable). The FFT
+       bank word registers were left ungated, since their proof did not end
+       in 30 minutes. The gated netlist is proved against the patched RTL
+       with ``clock_gates: as_enables``, ``mode: replace`` and ``scan_en``
+       held at 0 (``make GRADE=130lp slice-equivalence``, in CI).
+   * - P4
+     - The locked goals of 20.0 and 96.0 mW had no margin and rested on
+       estimates of whole-run power.
+     - serious
+     - The goals join the lock only after release 1.1 is measured over the
+       window and gating is tried at both levels.
+     - Measured split, duties and release 1.2's figures; proposed goals of
+       35.0 and 161.0 mW over the window with their margins (run
+       2026-12-26-release-1.2-first).
+   * - P5
+     - The latch-up deck had no time-out that would let it end, so no
+       layout had its latch-up rules checked.
+     - serious
+     - The latch-up deck runs first on release 1.1's slice with a time-out
+       well past 100 minutes, and its time sizes the top's run.
+     - Release 1.1's slice clean in 48 minutes (latch-up 46), its top with
+       black-box slices clean in 78 (run 2026-12-26-extra-drc-130); the
+       merged top is run as well. Release 1.2's layouts are not yet run.
+   * - P6
+     - ``req_seen``, ``ack_seen`` and ``set_in_use`` must load while the
+       other domain is in reset, which a gate closed by reset would stop.
+     - minor
+     - They stay ungated.
+     - The gate list of release 1.2 (no gate on those registers) and the
+       testbench's ``resets`` and ``reset_sweep`` runs on both netlists in
+       the sign-off's gate-level check. No unit test of the handshake with
+       one domain held in reset was written.
+   * - P7
+     - The slice's lockup latches hung on their chain's last clock net, which
+       a gate can sit on.
+     - minor
+     - Lockup latches hang on the root clock net in the slice too.
+     - The slice's spread among its own registers, 115 ps against 137 ps in
+       release 1.1 (``make GRADE=130lp grade-skew``).
+   * - P8
+     - A gate held open changes no output, so a stuck-open enable survives
+       the testbench.
+     - minor
+     - A unit test counts each gate's openings over a frame against its
+       group's duty.
+     - ``make lp-gate-openings`` and ``lp-gate-openings-bad`` (in CI). The
+       five gates of the filter's coefficient word stay blind to it, since
+       release 1.1 loads that word on every edge.
