@@ -14,7 +14,9 @@ switch.
 
 A speed grade of the same block at 130 MHz (release 1.1) is built from a
 patched copy of the RTL on the updated kit, with the same die, L outline,
-pins and SRAMs, so that it takes release 1.0's place in the chip.
+pins and SRAMs, so that it takes release 1.0's place in the chip. Release
+1.2 is that grade with clock gates for less power (`make GRADE=130lp`); its
+first build is signed off below, and its closure and release follow.
 
 ![Routed top level](runs/img/chn_top_route.png)
 
@@ -31,7 +33,18 @@ testbench's `test_mode` test on the grade's netlists, which stands in
 check `gatesim-test-mode` runs in its place and passes (run
 `2026-12-25-release-1.1`). Every own check and both hand-off timings
 passed. Release 1.0's four layouts have the same GDS MD5 sums as at its
-release. The kit's extra DRC rules are left out, as below.
+release. The kit's extra DRC rules, latch-up included, ran clean on the
+grade's slice and on its top with the slices as black boxes, in study runs of
+their own (run `2026-12-26-extra-drc-130`), so release 1.1's layouts and sums
+stand.
+
+**Release 1.2, first build (commit `fe38a92`, run
+`2026-12-26-release-1.2-first`):** the slice gives SIGNOFF PASS and draws
+34.017 mW over the workload's steady-state window (release 1.1: 38.291 mW);
+the top passes 29 checks and fails `gatesim` alone on the same fault of the
+command, now listed for release 1.2 too, and draws 156.272 mW with its
+slices (174.844 mW). Not yet released: GDS MD5 slice
+`57d011dbb3b8ece56bef1f27e07106c8`, top `50cd5d517a3e562e6982de971bfdc321`.
 
 | release | core clock | commit | run | GDS MD5 |
 |---|---|---|---|---|
@@ -107,7 +120,7 @@ the same layouts (runs `2026-12-25-grade-130-signoff` and
 | banned cells | none | none at either level |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches |
 | mutants | 85% of 30, 70% of 20 in control | slice draw 90% and 90%, top draw 93% and 75% |
-| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; its extra rules not run |
+| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; the extra rules clean on the slice (48 minutes, latch-up 46) and on the top with the slices as black boxes (78 minutes, latch-up 74), run `2026-12-26-extra-drc-130`; the merged top's run is in that record |
 
 The grade changes two units by patches in `grades/130` (the butterfly's
 residue compare moves into loop stage 6, from the adder's own output bits,
@@ -116,6 +129,35 @@ after the top's logic), and adds three steps to the top's flow. The
 specification gives the grade in its section "Speed grade of 130 MHz", the
 design review its findings G1 to G6, and the interface specification the
 one cycle by which the slices' reset is released later.
+
+## Targets and results of release 1.2, first build
+
+Figures come from the first build and sign-off of both levels of release 1.2
+from commit `fe38a92` (run `2026-12-26-release-1.2-first`), and release
+1.1's window figures from run `2026-12-26-power-window-130`. Power is taken
+over the workload's frames 12 to 28, from 95,253.882 to 142,513.530 ns.
+
+| target | specification | release 1.1 | release 1.2 |
+|---|---|---|---|
+| power over the window | goals to be set from these figures | slice 38.291 mW, top with slices 174.844 mW | slice 34.017 mW, top with slices 156.272 mW |
+| power over the whole workload | reported | slice 24.904 mW, top 116.497 mW | slice 20.383 mW, top 97.34 mW (sum of the studies) |
+| core clock, slow corner | 7.692 ns | setup +0.583 ns slice, +0.450 ns top | +0.589 ns slice, +0.772 ns top |
+| hold, fast corner | 0 ns with 50 ps uncertainty | +0.059 ns slice, +0.046 ns top | +0.032 ns slice, +0.073 ns top |
+| flat timing | no negative slack | +0.457 / +0.043 ns | +0.590 / +0.032 ns; reset release into a slice +1.935 ns |
+| clock gate enables | at least 5% of the period | n/a | worst +2.443 ns in the slice, +2.427 ns at the top |
+| spread among a level's own registers | near release 1.1's | 137 ps slice, 220 ps top | 115 ps slice, 128 ps top |
+| clock gates | from the RTL's enables, scan_en as test enable | 3 slice, 2 top | 124 slice (121 inferred), 12 top |
+| starting utilization of the slice | 52% | 52.41% (open) | 51.7% |
+| channel C at global route | at most 60% | 57.7% | 49.2% |
+| static drop VDD, both levels | 36 mV | 4.37 mV | 3.27 mV (at the window's power) |
+| hand-off timing | within 2% of the period | +0.014 ns | +0.032 ns |
+| own checks, ban check | pass | pass | pass |
+| sign-off | SIGNOFF PASS | slice PASS, top open on the tool row | slice PASS, top open on the tool row |
+
+The proposed goals over the window are 35.0 mW for the slice and 161.0 mW for
+the top with its slices, with their margins in the run record. The gating
+plan is in the specification's section "Power revision of the 130 MHz
+grade", and the register enables of release 1.2 in `doc/lp_enables.rst`.
 
 ## RTL freeze
 
@@ -178,13 +220,25 @@ Closed:
 - CI runs the grade's lock, design, bench, coverage and mutant checks, its
   residue test and unit equivalence, its slice flow through placement with
   the floorplan check and equivalence, and its early sign-off at both
-  levels: 17 steps, all passing, in 15 minutes on a clean clone of
-  `e10cacc` with an empty HOME.
+  levels, and for release 1.2 its bench, slice flow through placement with
+  the floorplan check and equivalence, the port-level proofs of its patched
+  modules, the duty measurement and the gate-opening test, each with its
+  bad-input run (27 steps).
+- Release 1.1's power over the steady-state window, split by class, unit and
+  register group (`make power-window-130`), and each group's load duty
+  (`make duty-130`).
+- The kit's extra DRC rules on release 1.1's slice and on its top with the
+  slices as black boxes, clean (`make decks-130`, run
+  `2026-12-26-extra-drc-130`).
+- Release 1.2's first build: both levels routed to GDS and signed off, the
+  own checks, ban check, hand-off timing and skew script on its files
+  (run `2026-12-26-release-1.2-first`).
 
 Open:
 
-- One row in `signoff/pending`, a fault of the sign-off command
-  (`tool:`): its gate-level simulation of the testbench's `test_mode` test
+- Two rows in `signoff/pending`, one fault of the sign-off command
+  (`tool:`), seen on release 1.1's and on release 1.2's tops and tried again
+  on release 1.1's with the current command: its gate-level simulation of the testbench's `test_mode` test
   keeps the term `rst_n & test_mode` of the grade's top netlists at its
   start value, so the netlists stay in reset for the whole run while the
   RTL passes. The term is shared by the test-mode bypasses of the core
@@ -193,10 +247,13 @@ Open:
   own check `make GRADE=130 gatesim-test-mode` runs the same test on both
   netlists in the project's simulator in its place, and passes (run
   `2026-12-25-grade-130-signoff`).
-- The kit's extra DRC rules are not run at any level
-  (`decks.extra_rules = false`, as a release of over 10,000 cells does);
-  one of their decks had not ended after 90 minutes on the slice.
-- The grade's starting utilization is 52.41% on the kept die, over the
+- The kit's extra DRC rules were not run on release 1.0's layouts nor on
+  release 1.2's; release 1.1's were run in study runs (the release
+  configurations leave them out, as a release of over 10,000 cells does).
+- Release 1.2 is not released: its goals are proposed, not locked, and
+  `make signoff-130lp` with `--release` has not been run.
+- Release 1.1's starting utilization is 52.41% on the kept die (51.7% in
+  release 1.2), over the
   specification's 52%, from the updated kit's drive-2 cells in place of the
   banned drive-1 ones. The floorplan check accepts 51% to 53%, so it passes
   there; the figure stays listed here and in the specification.
@@ -236,6 +293,13 @@ Known weaknesses:
   register by register (the compare moved a cycle, and the slices leave
   reset a cycle later); the testbench and each level's sign-off
   equivalence to its patched RTL cover them.
+
+- Release 1.2: the FFT bank word registers, the coefficient store and the
+  AXI registers stay ungated (no port proof ended, outputs every cycle, and
+  no gate inferred at the top); the five gates of the filter's coefficient
+  word are blind to the gate-opening test; the slice's fast hold is
+  +0.032 ns; the top's drop and current density fell further than its
+  power, which is not traced.
 
 Notes:
 
@@ -281,6 +345,18 @@ hand-off views and measures each level's clock spread; `make handoff-130`
 writes the grade's hand-off views into `build/130/handoff`. Release 1.1 is
 `make signoff` and `make signoff-130` on one clean checkout.
 
+`make GRADE=130lp TARGET` does the same for release 1.2 in `build/130lp`,
+with the grade's constraints and top hooks, `grades/130lp` (the grade's two
+patches and the register enables), clock gating in synthesis and
+`signoff/chn_*_130lp.toml`, whose power window is the workload's frames 12
+to 28; `make signoff-130lp` and `make handoff-130lp` are its sign-off and
+hand-off. `make power-window-130` and `make duty-130` measure release 1.1's
+power and register duties over that window, `make lp-port-proofs` proves
+each module that release 1.2's enables change against release 1.1's at its
+ports, and `make lp-gate-openings` counts each gate's openings. `make
+decks-130` and `make decks-130-merged` run the kit's extra DRC rules on
+release 1.1's layouts (hours each, after `make signoff-130`).
+
 Required tools: the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation
 and equivalence tools listed in `tools/README.rst`, OpenROAD-flow-scripts,
@@ -296,7 +372,8 @@ names the four project tools is in `tools/`.
 | `flow/` | floorplan, grid, scan, clock tree and routing scripts of both levels |
 | `checks/` | the project's own checks (`doc/checks.rst`) |
 | `eco/` | kit update and the ECO on the frozen databases |
-| `grades/` | RTL patches of the speed grades |
+| `grades/` | RTL patches of the speed grade and of its power revision |
+| `power/` | register groups, power split and load duty scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, test plan, integration notes |
 | `runs/` | run table and run records |
