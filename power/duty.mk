@@ -3,7 +3,10 @@
 # prints, and then once for each dump: the flip-flops of u_slice0 and the
 # top's own, each listed from the grade's synthesized netlist. Neither
 # netlist is rebuilt here (make GRADE=130 synth-slice synth-top).
+# duty-130lp measures release 1.2's RTL the same way, for the gate-opening
+# test: its enables load some groups less often than release 1.1 did.
 DUTY := build/130lp/duty
+DUTY_GRADE := 130
 DUTY_THREADS := 2
 DUTY_PERIOD = $(shell sed -n 's/^create_clock .*-period \([0-9.]*\).*/\1/p' constraints/chn_slice_130_func.sdc)
 DUTY_GROUPS := power/groups_130.toml
@@ -14,7 +17,7 @@ DUTY_MODELS := $(foreach sram,$(SLICE_SRAMS) $(TOP_SRAMS),$(SRAM_DIR)/verilog/$(
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v checks/clock_gate.v
 DUTY_BENCH := tb/chn_ref_pkg.sv tb/chn_scoreboard_pkg.sv tb/chn_top_tb.sv
-duty_files = $(DUTY_MODELS) $(call design_files,designs/chn_top_130.json) $(DUTY_BENCH) +test=workload +period_ns=$(DUTY_PERIOD)
+duty_files = $(DUTY_MODELS) $(call design_files,designs/chn_top_$(DUTY_GRADE).json) $(DUTY_BENCH) +test=workload +period_ns=$(DUTY_PERIOD)
 DUTY_WINDOW = --from $$(cut -d' ' -f1 $(DUTY)/window.txt) --to $$(cut -d' ' -f2 $(DUTY)/window.txt) \
   --unit cycle --period $(DUTY_PERIOD)
 
@@ -33,13 +36,19 @@ define duty_dump
 	grep -qxF "$$(grep '^steady state' $(DUTY)/workload.log)" $(DUTY)/$(1).log
 endef
 
-.PHONY: duty-130 duty-130-bad
+.PHONY: duty-130 duty-130lp duty-130-bad
 
-duty-130:
+duty-130lp: DUTY := build/130lp/duty_130lp
+duty-130lp: DUTY_GRADE := 130lp
+duty-130lp: DUTY_TSV := power/duties_130lp.tsv
+duty-130lp: DUTY_SLICE_NETLIST := build/130lp/chn_slice/synth/chn_slice.v
+duty-130lp: DUTY_TOP_NETLIST := build/130lp/chn_top/synth/chn_top.v
+
+duty-130 duty-130lp:
 	$(call need,simulate_threads)
-	$(MAKE) --no-print-directory GRADE=130 build/130/rtl/patched.txt
+	$(MAKE) --no-print-directory GRADE=$(DUTY_GRADE) build/$(DUTY_GRADE)/rtl/patched.txt
 	for netlist in $(DUTY_SLICE_NETLIST) $(DUTY_TOP_NETLIST); do \
-	  test -f $$netlist || { echo "duty-130: $$netlist is missing"; exit 1; }; \
+	  test -f $$netlist || { echo "$@: $$netlist is missing"; exit 1; }; \
 	done
 	mkdir -p $(DUTY)
 

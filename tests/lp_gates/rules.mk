@@ -13,7 +13,7 @@ LP_GATE_MODELS := $(foreach sram,$(SLICE_SRAMS) $(TOP_SRAMS),$(SRAM_DIR)/verilog
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(LP_GATES)/cells.v checks/clock_gate.v
 LP_GATE_BENCH := tb/chn_ref_pkg.sv tb/chn_scoreboard_pkg.sv tb/chn_top_tb.sv tests/lp_gates/gate_openings.sv
-LP_GATE_JUDGE = $(PYTHON) tests/lp_gates/gate_openings.py --groups power/groups_130.toml --duties power/duties_130.tsv \
+LP_GATE_JUDGE = $(PYTHON) tests/lp_gates/gate_openings.py --groups power/groups_130.toml --duties power/duties_130lp.tsv \
   --tolerance $(LP_GATE_TOLERANCE)
 
 # $(call lp_gate_run,NETLIST,LOG) runs the workload with NETLIST as every slice.
