@@ -340,3 +340,30 @@ target                     what it holds                          seen to fail
                            registers at the slow corner, with     missing
                            the earliest and latest register
 ========================== ====================================== ===============================================
+
+Release 1.2
+-----------
+
+``make GRADE=130lp own-checks banned-cells gatesim-test-mode`` runs the same
+checks on release 1.2's files into ``build/130lp/checks``, and scan shift
+passes through every chain of the gated netlists, since every gate takes
+``scan_en``. The power revision adds these targets:
+
+=========================== ====================================== ===============================================
+target                      what it holds                          seen to fail
+=========================== ====================================== ===============================================
+``lp-port-proofs``          each module that release 1.2's enables ``lp-port-proofs-bad``: a copy of each module
+                            change equals release 1.1's at its     with one enable wrong, and every proof must
+                            ports, from reset, registers free      fail
+``duty-130``,               each register group's load duty over   ``duty-130-bad``: a group that matches nothing,
+``duty-130lp``              the window, on release 1.1's and       a flip-flop in two groups, a window past the
+                            release 1.2's RTL                      dump and a clock that never toggles
+``lp-gate-openings``        no gate opens more often than its      ``lp-gate-openings-bad``: a MAC lane gate held
+                            group's duty plus 0.2 over a frame     open, which the count must fail alone
+``lp-gate-openings-all``    every gate held open in turn is caught reports; fails when a gate is missed
+                            by the count or the testbench
+``power-window-130``        release 1.1's power over the window by the split refuses a run whose classes do not
+                            class, unit and group                  add up to the report's power within 0.5%
+``decks-130``,              the kit's extra DRC rules on release   a run passes only with its drc line passed
+``decks-130-merged``        1.1's slice and top
+=========================== ====================================== ===============================================

@@ -378,6 +378,7 @@ that now covers it.
      - minor
      - A unit test counts each gate's openings over a frame against its
        group's duty.
-     - ``make lp-gate-openings`` and ``lp-gate-openings-bad`` (in CI). The
-       five gates of the filter's coefficient word stay blind to it, since
-       release 1.1 loads that word on every edge.
+     - ``make lp-gate-openings`` and ``lp-gate-openings-bad`` (in CI), against
+       the duties of release 1.2's RTL. Each of the 124 gates held open in
+       turn is caught, 82 by the testbench and 42 by the count (``make
+       lp-gate-openings-all``).

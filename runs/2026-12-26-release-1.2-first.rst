@@ -124,6 +124,24 @@ The first build, on the RTL without the enable patch, met two faults:
   A hook after global placement puts the 25 buffers under slice 2 beside
   the south mouth: 64 nets, 49.2%.
 
+Gates held open
+---------------
+
+The gate-opening test first took its duties from release 1.1's RTL, in
+which the filter's coefficient word loads on every edge, so the five gates of
+that word had a limit of every edge and could not be caught held open. It now
+takes the duties of release 1.2's own RTL (``make duty-130lp``), where the
+word loads on 0.753 of the edges. Every gate was then held open in turn
+(``make lp-gate-openings-all``, 6 minutes 39 seconds)::
+
+         42 count
+         82 testbench
+
+The 82 inferred gates whose registers lost a hold multiplexer make the
+testbench fail; the other 42, the RTL's own three among them, fail the count.
+``make lp-gate-openings-all-bad`` shows the run failing on a gate that it
+cannot catch (the coefficient word's with a tolerance of 0.9).
+
 Proposed power goals
 --------------------
 
@@ -149,8 +167,5 @@ Not done
 * The kit's extra DRC rules were not run on release 1.2's layouts.
 * The FFT bank word registers stay ungated, since their port proof did not
   end in 30 minutes.
-* The five gates of the filter's coefficient word cannot be caught held open
-  by the gate-opening test (its duty is measured on release 1.1's RTL, where
-  the word loads on every edge).
 * ``make signoff-130lp`` with ``--release`` was not run; the two runs above
   are without it.

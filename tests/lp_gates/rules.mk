@@ -57,3 +57,22 @@ lp-gate-openings-bad: lp-gate-inputs
 	test "$$(grep -c '^FAIL: ' $(LP_GATE_HELD)/judge.txt)" -eq 1
 	grep -qF 'FAIL: $(LP_GATE_HELD_GATE) (' $(LP_GATE_HELD)/judge.txt
 	@echo "lp-gate-openings-bad: the count fails on the held gate $(LP_GATE_HELD_GATE) alone"
+
+# EVERY GATE HELD
+# Each gate of the slice is held open in turn, about eight minutes on six
+# cores, so it is run by hand and not in CI. The testbench or the count must
+# catch every one.
+.PHONY: lp-gate-openings-all
+lp-gate-openings-all: lp-gate-inputs
+	tests/lp_gates/hold_every_gate.sh $(LP_GATE_NETLIST) $(LP_GATES)/held_all
+
+# A tolerance of 0.9 makes the limit of the filter's coefficient word every
+# edge of the frame, so its gate held open is missed and the run must fail.
+LP_GATE_MISSED := $(LP_GATES)/held_missed
+.PHONY: lp-gate-openings-all-bad
+lp-gate-openings-all-bad: lp-gate-inputs
+	mkdir -p $(LP_GATE_MISSED)
+	grep -F 'sg13g2_slgcp_1 clockgate$$_111 ' $(LP_GATE_NETLIST) > $(LP_GATE_MISSED)/one_gate.v
+	if LP_GATE_TOLERANCE=0.9 tests/lp_gates/hold_every_gate.sh $(LP_GATE_MISSED)/one_gate.v $(LP_GATE_MISSED)/run; then \
+	  echo "lp-gate-openings-all-bad: a gate held open past every limit was not reported"; exit 1; fi
+	grep -x 'clockgate$$_111 missed' $(LP_GATE_MISSED)/run/summary.txt

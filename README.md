@@ -296,8 +296,7 @@ Known weaknesses:
 
 - Release 1.2: the FFT bank word registers, the coefficient store and the
   AXI registers stay ungated (no port proof ended, outputs every cycle, and
-  no gate inferred at the top); the five gates of the filter's coefficient
-  word are blind to the gate-opening test; the slice's fast hold is
+  no gate inferred at the top); the slice's fast hold is
   +0.032 ns; the top's drop and current density fell further than its
   power, which is not traced.
 
