@@ -28,8 +28,13 @@ the command that release 1.1's top meets: its simulator keeps the term
 grade's test-mode bypass of the slice reset registers. We ran the check again
 on release 1.1's top with the current command (``--only gatesim``), and it
 fails there as before. The fault is seen on release 1.2's netlists, so it
-has its own row in ``signoff/pending``, and a run now gives SIGNOFF OPEN on
-it. The own check ``make GRADE=130lp gatesim-test-mode`` runs the same test
+has its own row in ``signoff/pending``. A second run of the top, with the
+row in place and the recorded figures, gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN chn_top_130lp (not signed off): 30 passed; open: gatesim; not applicable: frozen, rebuilt, faults
+
+The own check ``make GRADE=130lp gatesim-test-mode`` runs the same test
 on both netlists of the top in the project's simulator and passes::
 
     PASS test_mode on the synth netlist

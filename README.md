@@ -41,8 +41,8 @@ stand.
 **Release 1.2, first build (commit `fe38a92`, run
 `2026-12-26-release-1.2-first`):** the slice gives SIGNOFF PASS and draws
 34.017 mW over the workload's steady-state window (release 1.1: 38.291 mW);
-the top passes 29 checks and fails `gatesim` alone on the same fault of the
-command, now listed for release 1.2 too, and draws 156.272 mW with its
+the top gives SIGNOFF OPEN (30 passed; open: `gatesim`, the same fault of
+the command, now listed for release 1.2 too) and draws 156.272 mW with its
 slices (174.844 mW). Not yet released: GDS MD5 slice
 `57d011dbb3b8ece56bef1f27e07106c8`, top `50cd5d517a3e562e6982de971bfdc321`.
 
