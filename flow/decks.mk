@@ -23,3 +23,9 @@ decks-130:
 decks-130-merged:
 	$(MAKE) --no-print-directory GRADE=130 slice-gds top-final
 	$(call deck_run,chn_top_130_decks_merged,chn_top_130_merged)
+
+# Release 1.2's slice, ahead of its release.
+.PHONY: decks-130lp
+decks-130lp:
+	$(MAKE) --no-print-directory GRADE=130lp slice-gds
+	$(call deck_run,chn_slice_130lp_decks,chn_slice_130lp)
