@@ -29,3 +29,9 @@ decks-130-merged:
 decks-130lp:
 	$(MAKE) --no-print-directory GRADE=130lp slice-gds
 	$(call deck_run,chn_slice_130lp_decks,chn_slice_130lp)
+
+# Release 1.0's slice, frozen (115 MHz).
+.PHONY: decks-115
+decks-115:
+	$(MAKE) --no-print-directory slice-gds
+	$(call deck_run,chn_slice_decks,chn_slice)
