@@ -62,10 +62,23 @@ slice power, window                 38.291 mW          34.017 mW (-11.2%)
   SRAMs                             12.623             12.625
   combinational and leakage         6.230              6.068
 slice power, whole run              24.904 mW          20.383 mW (-18.2%)
+  registers                         11.613             8.107
+  clock network                     4.208              3.289
+  SRAMs                             5.136              5.137
+  combinational and leakage         3.947              3.850
 top with slices, window             174.844 mW         156.272 mW (-10.6%)
   top's own cells and SRAMs         21.681             20.204
+  top's registers                   9.880              9.386
+  top's clock network               3.953              3.434
+  top's SRAMs                       4.241              4.238
+  top's combinational and leakage   3.607              3.147
 top with slices, whole run          116.497 mW         97.34 mW, as 15.807
                                                        + 4 x 20.383 (-16.4%)
+  top's own cells and SRAMs         16.882             15.807
+  top's registers                   7.587              7.300
+  top's clock network               3.485              3.105
+  top's SRAMs                       3.071              3.069
+  top's combinational and leakage   2.739              2.333
 slice setup, func slow              +0.583 ns          +0.589 ns
 slice hold, fast                    +0.059 ns          +0.032 ns
 top setup, func slow                +0.450 ns          +0.772 ns
