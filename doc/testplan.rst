@@ -352,3 +352,38 @@ Limits of the unit test
 * The testbench cannot tell whether ``test_mode`` bypasses the grade's slice
   reset registers. A copy without the bypass passed all 12 runs. Only the
   scan shift check on the grade's netlist would show it.
+
+Release 1.2
+-----------
+
+Release 1.2 runs the locked testbench unchanged: all 12 runs pass on its RTL
+at 7.692 ns, and the sign-off's gate-level runs pass on both netlists of both
+levels but for the command's ``test_mode`` fault at the top, which the own
+check ``gatesim-test-mode`` covers. Coverage and the mutant draws of the top
+pass (27 of 30 and 15 of 20). Three tests of the project's stand beside it:
+
+* ``make lp-port-proofs`` proves each module that release 1.2's enables
+  change equal to release 1.1's at its ports, from reset, with its registers
+  free. This is what shows that registers which now hold their values, where
+  release 1.1 overwrote them, never reach a port differently.
+* ``make lp-gate-openings`` counts each clock gate's openings over the first
+  frame of the window against its group's load duty plus 0.2 of the frame. A
+  gate held open changes no output, so only this count sees it when the gate
+  replaced no hold multiplexer.
+* ``make lp-gate-openings-all`` holds each of the 124 gates open in turn and
+  requires the testbench or the count to catch it: 82 are caught by the
+  testbench and 42 by the count.
+
+Limits of these tests
+~~~~~~~~~~~~~~~~~~~~~
+
+* The count covers ``u_slice0`` and one frame. The top's twelve gates are
+  not counted.
+* The port proofs compare the modules alone, with the SRAMs as boxes whose
+  outputs are free in every cycle. An enable that relies on the SRAM holding
+  its last read (the FFT bank words, the branch store's capture registers)
+  cannot be proved this way, so none was added.
+* No unit test holds one clock domain in reset while the other runs, to show
+  that the handshake registers ``req_seen``, ``ack_seen`` and ``set_in_use``
+  still load. They have no gate in release 1.2, and the testbench's
+  ``resets`` and ``reset_sweep`` runs pass on both netlists.
