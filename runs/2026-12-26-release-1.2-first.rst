@@ -107,9 +107,17 @@ current density, worst              13.6% slice,       11.8% slice,
 The top's whole-run study counted its slices at zero, since the slice's
 whole-run study ran the power check alone and the command takes a block's
 power only from a passing run, so the whole-run total of the top is the sum
-of the two studies. The top's current density and drop fell by more than its
-power did; we have not traced why, and the figures stand as the command and
-the own check give them.
+of the two studies. The top's worst drop fell while its power rose, because the worst
+point is local. The drop analysis of VDD reads, for release 1.1 and 1.2::
+
+    Total power      : 1.16e-01 W          Total power      : 1.56e-01 W
+    Average IR drop  : 1.30e-04 V          Average IR drop  : 1.45e-04 V
+    Worstcase IR drop: 3.71e-03 V          Worstcase IR drop: 2.56e-03 V
+
+The average drop rises with the power, and the worst point, among the top's
+own cells, falls with their current. We have not located the two worst
+points, nor traced the top's current density, which fell from 32.7% to 15.3%
+of the kit's limit, further than this explains.
 
 Where the power went
 --------------------

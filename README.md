@@ -297,8 +297,9 @@ Known weaknesses:
 - Release 1.2: the FFT bank word registers, the coefficient store and the
   AXI registers stay ungated (no port proof ended, outputs every cycle, and
   no gate inferred at the top); the slice's fast hold is
-  +0.032 ns; the top's drop and current density fell further than its
-  power, which is not traced.
+  +0.032 ns; the top's worst drop and current density fell while its
+  power rose (its average drop rose with the power), which is traced only in
+  part.
 
 Notes:
 
