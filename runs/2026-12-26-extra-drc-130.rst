@@ -101,8 +101,32 @@ The run's largest process held 3.27 GB. The latch-up deck took longer on
 the top with the slices hidden than on a slice, since it reads the whole
 die's wells and the L's outline is nearly seven times the slice's area.
 
-The merged top started at 00:49 on four cores; its result is in the section
-below once it ends.
+Merged top
+~~~~~~~~~~
+
+The first run meant for the merged top (started 00:49) ended clean after 94
+minutes, but with the slices as black boxes again::
+
+    PASS  drc          3 of 3 items passed, 5655 s
+            note: black boxes, not checked inside: chn_slice (passed in build/signoff/chn_slice_130/report.json)
+
+    Rule LU.c: 0 error(s)
+    ... KLayout DRC run for maximum ruleSet completed in 5351.46 seconds
+
+Its configuration named no earlier run of the slice, but the command finds a
+passing run of the same GDS under ``build/signoff`` by itself and then takes
+the slice as a black box. It is a second black-box run, 16 minutes slower than
+the first, beside the slice decks of other runs. The merged configuration now
+leaves the slice macro's ``gds`` out, so that nothing marks the slices as
+checked, and the deck reads the whole GDS (``checked.gds`` of 124 MB against
+92 MB with the slices hidden). That run started at 03:31 and, at the slice's
+latch-up rate, needs about 4.5 hours for its latch-up deck (the black-box
+top's 5,351 s and four slices at 2,744 s each), so it cannot end before the
+session stops. The merged top has therefore not been checked with the extra
+rules. The slices' insides are covered by the slice's own run, and the
+black-box top by the runs above, so every shape of release 1.1's top has
+been through the extra rules in one of them, except that rules spanning a
+slice's edge see only the metal and wells that the command keeps near it.
 
 Release 1.0
 -----------

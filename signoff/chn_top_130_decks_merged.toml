@@ -1,6 +1,8 @@
 # Study configuration: the kit's extra DRC rules on release 1.1's merged top,
-# the slices' insides included. The slice macro names no earlier run, so the
-# command checks the slices as drawn. Run with --only drc (make decks-130-merged).
+# the slices' insides included. The command takes a macro with a gds as a
+# black box wherever it finds a passing run of that GDS under build/signoff,
+# so the slice macro names no gds here and the slices are checked as drawn in
+# the top's GDS. Run with --only drc (make decks-130-merged).
 include = ["signoff/chn_top_130.limits.toml", "signoff/eco_corners.toml"]
 name = "chn_top_130_decks_merged"
 design = "designs/chn_top_130.json"
@@ -17,7 +19,6 @@ gds = "build/130/chn_top/final/chn_top.gds"
 [[macro]]
 name = "chn_slice"
 lef = "$views/chn_slice.lef"
-gds = "build/130/chn_slice/final/chn_slice.gds"
 lib = { slow = "$views/chn_slice_slow.lib", typical = "$views/chn_slice_typ.lib", fast = "$views/chn_slice_fast.lib" }
 
 [decks]
