@@ -128,10 +128,25 @@ black-box top by the runs above, so every shape of release 1.1's top has
 been through the extra rules in one of them, except that rules spanning a
 slice's edge see only the metal and wells that the command keeps near it.
 
-Release 1.0
------------
+Release 1.0's slice and release 1.2's slice
+-------------------------------------------
 
-Release 1.0's layouts were not run with the extra rules. Its slice and top
-differ from release 1.1's in cells and wires but not in the kind of layout
-(the same rows, taps, grids and SRAMs), and the cores were kept for release
-1.2's build. This stays open in the README.
+With cores to spare, the same decks ran on release 1.0's frozen slice,
+rebuilt from the current tree with its release MD5
+(``ba709ddecf3e6407d19a09edc6e4ea99``, ``make decks-115``), and on release
+1.2's slice (``57d011dbb3b8ece56bef1f27e07106c8``, ``make decks-130lp``), side
+by side with the merged top's run, so their times are longer than the first
+slice's. Both are clean::
+
+    SIGNOFF PARTIAL chn_slice_decks ...        PASS  drc          3 of 3 items passed, 3742 s
+    SIGNOFF PARTIAL chn_slice_130lp_decks ...  PASS  drc          3 of 3 items passed, 3930 s
+
+=================== ========== ===================== ======== ========
+layout              whole run  latch-up deck         memory   markers
+=================== ========== ===================== ======== ========
+release 1.0 slice   62 min     3,564 s               1.02 GB        0
+release 1.2 slice   66 min     3,746 s               1.01 GB        0
+=================== ========== ===================== ======== ========
+
+Release 1.0's top, its ECO layouts and release 1.2's top were not run with
+the extra rules.

@@ -81,7 +81,7 @@ commit `19d4791`, whose layouts have the same hashes. Reports are under
 | banned cells | none after the update | n/a | none at either level |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches | same bench |
 | mutants | 85% of 30, 70% of 20 in control | slice draw 90% and 90%, top draw 93% and 75% | same |
-| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; its extra rules not run | clean, same decks |
+| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; the extra rules clean on the frozen slice (run `2026-12-26-extra-drc-130`), not run on the top | clean, same decks; extra rules not run |
 
 The size estimates of the specification are 17,000 instances for the slice
 and 13,000 for the top. The slice synthesizes to 17,166 cells. The top
@@ -120,7 +120,7 @@ the same layouts (runs `2026-12-25-grade-130-signoff` and
 | banned cells | none | none at either level |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches |
 | mutants | 85% of 30, 70% of 20 in control | slice draw 90% and 90%, top draw 93% and 75% |
-| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; the extra rules clean on the slice (48 minutes, latch-up 46) and on the top with the slices as black boxes (78 minutes, latch-up 74), run `2026-12-26-extra-drc-130`; the merged top's run is in that record |
+| DRC and LVS | clean, no waiver | clean at both levels on the kit's main deck; the extra rules clean on the slice (48 minutes, latch-up 46) and on the top with the slices as black boxes (78 minutes, latch-up 74), run `2026-12-26-extra-drc-130`; the merged top not run (about 4.5 hours) |
 
 The grade changes two units by patches in `grades/130` (the butterfly's
 residue compare moves into loop stage 6, from the adder's own output bits,
@@ -153,6 +153,7 @@ over the workload's frames 12 to 28, from 95,253.882 to 142,513.530 ns.
 | hand-off timing | within 2% of the period | +0.014 ns | +0.032 ns |
 | own checks, ban check | pass | pass | pass |
 | sign-off | SIGNOFF PASS | slice PASS, top open on the tool row | slice PASS, top open on the tool row |
+| extra DRC rules | clean | slice and black-box top clean | slice clean; top not run |
 
 The proposed goals over the window are 35.0 mW for the slice and 161.0 mW for
 the top with its slices, with their margins in the run record. The gating
@@ -247,9 +248,13 @@ Open:
   own check `make GRADE=130 gatesim-test-mode` runs the same test on both
   netlists in the project's simulator in its place, and passes (run
   `2026-12-25-grade-130-signoff`).
-- The kit's extra DRC rules were not run on release 1.0's layouts nor on
-  release 1.2's; release 1.1's were run in study runs (the release
-  configurations leave them out, as a release of over 10,000 cells does).
+- The kit's extra DRC rules ran clean in study runs on release 1.1's slice
+  and on its top with the slices as black boxes, and on release 1.0's frozen
+  slice and release 1.2's slice (run `2026-12-26-extra-drc-130`). They were
+  not run on the merged top of any release (about 4.5 hours for its latch-up
+  deck, which a session cannot hold beside the other work), on release 1.0's
+  top and ECO layouts, nor on release 1.2's top. The release configurations
+  leave them out, as a release of over 10,000 cells does.
 - Release 1.2 is not released: its goals are proposed, not locked, and
   `make signoff-130lp` with `--release` has not been run.
 - Release 1.1's starting utilization is 52.41% on the kept die (51.7% in
