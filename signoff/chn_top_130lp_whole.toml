@@ -1,4 +1,4 @@
-include = ["signoff/chn_top_130lp.limits.toml", "signoff/chn_top.feeds.toml", "signoff/eco_corners.toml", "signoff/chn_top_130lp.common.toml"]
+include = ["signoff/chn_top_130.limits.toml", "signoff/chn_top.feeds.toml", "signoff/eco_corners.toml", "signoff/chn_top_130lp.common.toml"]
 # Study: power of release 1.2 over the whole workload, beside the window's.
 
 # The slice's power comes from its own whole-run study.
