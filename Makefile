@@ -377,14 +377,17 @@ grade-signoff: slice-gds slice-views top-final handoff
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	$(call signoff_run,chn_slice$(GRADE_SUFFIX))
 	$(call signoff_run,chn_top$(GRADE_SUFFIX))
-	$(MAKE) --no-print-directory -k own-checks banned-cells gatesim-test-mode || echo own-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory -k own-checks banned-cells gatesim-test-mode$(GRADE_CHECKS) || echo own-checks >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory handoff-timing || echo handoff-timing >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory grade-skew || echo grade-skew >> $(SIGNOFF_MISSES)
 	@if [ -f $(SIGNOFF_MISSES) ]; then echo "sign-off missed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 # POWER REVISION OF THE 130 MHZ GRADE
 # Release 1.2 is the grade with clock gates, built and signed off as the
-# grade is, in build/130lp.
+# grade is, in build/130lp. Its own checks add the gate openings: every
+# clock gate of the synthesized slice opens no more often than its register
+# group's load duty allows.
+GRADE_CHECKS := $(if $(filter 130lp,$(GRADE)), lp-gate-openings)
 .PHONY: signoff-130lp handoff-130lp
 signoff-130lp:
 	$(MAKE) --no-print-directory GRADE=130lp grade-signoff
