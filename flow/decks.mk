@@ -1,17 +1,17 @@
 # EXTRA DRC RULES
-# The kit's extra rules, latch-up included, on release 1.1's layouts, in
+# The kit's extra rules, latch-up included, on each release's layouts, in
 # study runs of their own: the slice, the top with the slices as black boxes,
-# and the merged top. The black-box run takes the slice's sign-off run of
-# `make signoff-130` as the record of the slice's main rules and LVS. Each
-# run takes one to four hours on four cores, and a run passes only with its
-# drc line passed.
+# and, once, the merged top. A black-box run takes the slice's sign-off run
+# as the record of the slice's main rules and LVS. Each run takes one to
+# four and a half hours on four threads, and passes only with its drc line
+# passed. The run's time and peak memory go to a .time file beside it.
 DECKS := build/decks
 DECK_THREADS ?= 4
 .PHONY: decks-130 decks-130-merged
 
 define deck_run
 	mkdir -p $(DECKS)
-	signoff run signoff/$(1).toml --only drc -j $(DECK_THREADS) --out $(DECKS)/$(2) 2>&1 | tee $(DECKS)/$(2).out
+	/usr/bin/time -v -o $(DECKS)/$(2).time signoff run signoff/$(1).toml --only drc -j $(DECK_THREADS) --out $(DECKS)/$(2) 2>&1 | tee $(DECKS)/$(2).out
 	grep -q '^PASS  drc ' $(DECKS)/$(2).out
 endef
 
@@ -24,11 +24,28 @@ decks-130-merged:
 	$(MAKE) --no-print-directory GRADE=130 slice-gds top-final
 	$(call deck_run,chn_top_130_decks_merged,chn_top_130_merged)
 
-# Release 1.2's slice, ahead of its release.
-.PHONY: decks-130lp
+# Release 1.2: the slice, and the top with the slices as black boxes after
+# the top's sign-off run (make signoff-130lp); the merged top once, on the
+# layout that the release hands off.
+.PHONY: decks-130lp decks-130lp-top decks-130lp-merged
 decks-130lp:
 	$(MAKE) --no-print-directory GRADE=130lp slice-gds
 	$(call deck_run,chn_slice_130lp_decks,chn_slice_130lp)
+decks-130lp-top:
+	$(MAKE) --no-print-directory GRADE=130lp top-final
+	$(call deck_run,chn_top_130lp_decks,chn_top_130lp)
+decks-130lp-merged:
+	$(MAKE) --no-print-directory GRADE=130lp top-final
+	$(call deck_run,chn_top_130lp_decks_merged,chn_top_130lp_merged)
+
+# Release 1.0 after the kit update, which is what the chip takes for 1.0: the
+# ECO slice, and the ECO top with the ECO slices as black boxes after the
+# slice ECO's sign-off run (make signoff).
+.PHONY: decks-eco
+decks-eco:
+	$(MAKE) --no-print-directory eco
+	$(call deck_run,chn_slice_eco_decks,chn_slice_eco)
+	$(call deck_run,chn_top_eco_decks,chn_top_eco)
 
 # Release 1.0's slice, frozen (115 MHz).
 .PHONY: decks-115
