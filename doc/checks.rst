@@ -3,7 +3,7 @@ Own checks
 
 The sign-off command judges timing per level, the electrical limits, the
 layout, the power grid and the decks. A few targets of the specification lie
-outside what it measures, and these are held by short scripts of our own in
+outside what it measures, and these are held by the project's own short scripts in
 ``checks/``. Each has a make target, and ``make own-checks`` runs the nine below,
 reports each result and fails if any of them failed. ``make signoff`` runs
 them after the sign-off runs of both levels.

@@ -2,8 +2,8 @@ Release 1.1: the kit's extra DRC rules
 ======================================
 
 Every release so far ran the kit's main DRC rules only, since a release of
-over 10,000 cells leaves the extra rules out. We ran the extra rules, the
-latch-up rules among them, on release 1.1's layouts in study runs of their
+over 10,000 cells leaves the extra rules out. The extra rules, the
+latch-up rules among them, ran on release 1.1's layouts in study runs of their
 own (``make decks-130``): the configurations ``chn_slice_130_decks`` and
 ``chn_top_130_decks`` set ``decks.extra_rules = true``, run with ``--only
 drc`` on four cores and an out folder each, and give the command's deck

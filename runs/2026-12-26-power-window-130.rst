@@ -3,7 +3,7 @@ Power of release 1.1 over the workload's steady state
 
 Release 1.2 is judged on power over the steady-state frames of the
 workload, frames 12 to 28, which is the window from which the bench takes
-its throughput figure. We measured release 1.1's layouts over that window
+its throughput figure. Release 1.1's layouts were measured over that window
 with the sign-off's power check, in study runs of its released
 configurations, and split the power by cell class, by unit and by register
 group. The whole-run figures beside them come from the release run's own
@@ -29,7 +29,7 @@ the number of the rising edge at which a frame's last word is taken. At
 T = 7.692 ns, half a period is 3.846 ns, which the bench's 1 ps precision
 holds exactly.
 
-We ran the RTL bench of the grade through the sign-off's bench check, as
+The RTL bench of the grade ran through the sign-off's bench check, as
 ``make GRADE=130 bench-top`` does without coverage and mutants. The check
 adds ``+period_ns=7.692`` (the design file's first clock) after each run's
 plusargs::

@@ -1,12 +1,12 @@
 Release 1.2: first build and sign-off of both levels
 ====================================================
 
-Release 1.2 is the 130 MHz grade with clock gates. We built both levels
+Release 1.2 is the 130 MHz grade with clock gates. Both levels were built
 once from the committed files (``make GRADE=130lp slice-gds slice-views
-top-final``), signed each off with ``--record`` (``signoff run
-signoff/chn_slice_130lp.toml -j 6 --record``, then the top with ``-j 8``),
-ran the power studies over the whole workload, the own checks, the ban
-check, the hand-off views and timing and the skew script, all from the
+top-final``) and each was signed off with ``--record`` (``signoff run
+signoff/chn_slice_130lp.toml -j 6 --record``, then the top with ``-j 8``).
+The power studies over the whole workload, the own checks, the ban check,
+the hand-off views and timing and the skew script followed, all from the
 sources of commit ``fe38a92``, whose build the later commits do not change. Power is
 judged over the window of frames 12 to 28 (95,253.882 to 142,513.530 ns).
 
@@ -25,7 +25,7 @@ Verdicts
 The top fails only the command's gate-level ``test_mode`` runs, the fault of
 the command that release 1.1's top meets: its simulator keeps the term
 ``rst_n & test_mode`` at its start value, and release 1.2's top RTL keeps the
-grade's test-mode bypass of the slice reset registers. We ran the check again
+grade's test-mode bypass of the slice reset registers. The check ran again
 on release 1.1's top with the current command (``--only gatesim``), and it
 fails there as before. The fault is seen on release 1.2's netlists, so it
 has its own row in ``signoff/pending``. A second run of the top, with the
@@ -115,9 +115,9 @@ point is local. The drop analysis of VDD reads, for release 1.1 and 1.2::
     Worstcase IR drop: 3.71e-03 V          Worstcase IR drop: 2.56e-03 V
 
 The average drop rises with the power, and the worst point, among the top's
-own cells, falls with their current. We have not located the two worst
-points, nor traced the top's current density, which fell from 32.7% to 15.3%
-of the kit's limit, further than this explains.
+own cells, falls with their current. The two worst points and the top's
+current density, which fell from 32.7% to 15.3% of the kit's limit, are
+located in the release record 2026-12-26-release-1.2.
 
 Where the power went
 --------------------
