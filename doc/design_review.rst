@@ -336,8 +336,11 @@ that now covers it.
        ``lp-port-proofs-bad`` (each proof fails on a wrong enable). The FFT
        bank word registers were left ungated, since their proof did not end
        in 30 minutes. The gated netlist is proved against the patched RTL
-       with ``clock_gates: as_enables``, ``mode: replace`` and ``scan_en``
-       held at 0 (``make GRADE=130lp slice-equivalence``, in CI).
+       with its registers free, in one direction (from any start state
+       the netlist behaves as the RTL does from some start state), with
+       each library clock gate taken as the enable of its flip-flops and
+       ``scan_en`` held low (``make GRADE=130lp slice-equivalence``, in
+       CI).
    * - P4
      - The locked goals of 20.0 and 96.0 mW had no margin and rested on
        estimates of whole-run power.
@@ -354,8 +357,17 @@ that now covers it.
      - The latch-up deck runs first on release 1.1's slice with a time-out
        well past 100 minutes, and its time sizes the top's run.
      - Release 1.1's slice clean in 48 minutes (latch-up 46), its top with
-       black-box slices clean in 78 (run 2026-12-26-extra-drc-130); the
-       merged top is run as well. Release 1.2's layouts are not yet run.
+       black-box slices clean in 78 (run 2026-12-26-extra-drc-130). A
+       first run of the merged top took the slices as black boxes again,
+       because the sign-off command finds a passing slice run of the same
+       GDS by itself. A second, with the slice's GDS left out of the
+       configuration, was stopped by the end of its session, so the merged
+       top is not checked. Release 1.0's frozen slice and release 1.2's
+       slice of its first build are clean in 62 and 66 minutes (same run).
+       Release 1.2's top with black-box slices, its merged top, and release
+       1.0's ECO slice and ECO top are being run (run
+       2026-12-26-extra-drc-1.2).
+       [[P5: results of the 1.2 deck runs]]
    * - P6
      - ``req_seen``, ``ack_seen`` and ``set_in_use`` must load while the
        other domain is in reset, which a gate closed by reset would stop.

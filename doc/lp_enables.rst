@@ -25,8 +25,8 @@ How the enables were chosen
   enable. Bits that step by a condition are written as an added bit, and
   the sequencer's table as masks, so that a whole group shares one enable
   and is not split into sets below 8.
-* At the top, synthesis gates nothing. Its SEQ-011 note reads "0 clock gates
-  for 0 bits" on release 1.1's RTL and on ours. The merger alone, behind a
+* At the top, synthesis infers no gate, on release 1.1's RTL as on release
+  1.2's. The merger alone, behind a
   reset synchroniser, gets 360 gated bits from the same enables, and 40 once
   the reset port carries the top's ``set_max_delay`` exception. The top's
   new enables are therefore written as gates of their own through the
@@ -243,12 +243,12 @@ synth-slice``, here into a folder of its own).
 ========================== ============================ ============================
 figure                     release 1.1 RTL              with the patch
 ========================== ============================ ============================
-slice SEQ-011              97 clock gates for 705 bits, 121 clock gates for 882 bits,
-                           no gate for 165 bits in      no gate for 56 bits in
+slice inferred gates       97 gates over 705 bits,      121 gates over 882 bits,
+                           165 bits ungated in          56 bits ungated in
                            small sets                   small sets
 slice cells, area          15,948, 740,034 um2          15,948, 740,626 um2
 slice estimated slack      0.09 ns                      0.13 ns
-top SEQ-011                0 clock gates for 0 bits     0 clock gates for 0 bits
+top inferred gates         none                         none
 top gates in the RTL       2                            12
 top cells, area            9,247, 6,205,493 um2         8,299, 6,196,384 um2
 top estimated slack        0.03 ns                      0.24 ns
@@ -287,24 +287,26 @@ kit's libraries. A run without ``GRADE`` takes the stock libraries and gives
 the same results within some seconds. The whole target, with its synthesis,
 takes under 90 s.
 
-Every pass names what it assumes. These keys relax the claim:
+Every pass names what it assumes, and these assumptions narrow the claim:
 
-* ``mode: reset`` with ``registers: free``: both designs start from a reset
-  and are compared at their ports alone.
-* ``reset: {rst_n: 0}`` with ``reset_cycles: 1``, and for the core registers
-  ``joint_rst_n`` held low in the same tick. All registers of these modules
-  have an asynchronous reset, and both resets are free after that tick.
-* ``constants: {scan_en: 0}`` for the filter, the merger and the core
-  registers. Shift opens every gate, and a register without a hold
-  multiplexer would then load, where release 1.1's register holds.
-* ``coarse_cells: true``: the golden's controls are not checked for their
-  form or for logic that cancels.
+* Both designs start from reset and are compared at their ports alone, with
+  their registers free to hold different values.
+* ``rst_n`` is held low for the first clock tick, and for the core registers
+  ``joint_rst_n`` in the same tick. Every register of these modules has an
+  asynchronous reset, and both resets are free after that tick.
+* ``scan_en`` is held low for the filter, the merger and the core registers.
+  Shift opens every gate, and a register without a hold multiplexer would
+  then load where release 1.1's register holds.
+* The reference's control logic is not checked for its form or for terms
+  that cancel.
 * The merger's gain SRAM is compared at its pins alone.
-* The control rule is a best-effort guard, and crossings are not signed off.
-  Each of these modules runs on ``clk`` alone.
+* The guard against pulses on clocks and clears that the reference lacks is
+  a best effort, and clock domain crossings are not checked. Each of these
+  modules runs on ``clk`` alone.
 
-``golden_x: free`` is strict: where the reference holds an x, the candidate
-must agree with every value of it.
+One assumption is strict rather than relaxed: where the reference holds an
+unknown, the candidate must match it for every value that the unknown can
+take.
 
 Bad input
 ---------
@@ -373,4 +375,5 @@ Gaps
   gates are instantiated for that reason, while the AXI registers' enables
   stay multiplexers.
 * The proofs cover the RTL. The gated netlists are proved against the
-  patched RTL by the flow's own equivalence step, with its gate keys.
+  patched RTL by the flow's own equivalence step, which takes each library
+  clock gate as the enable of its flip-flops.
