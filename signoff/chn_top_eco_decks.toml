@@ -6,7 +6,7 @@
 # --only drc (make decks-eco).
 include = ["signoff/chn_top.limits.toml", "signoff/eco_corners.toml"]
 name = "chn_top_eco_decks"
-design = "designs/chn_top.json"
+design = "design.json"
 patience = 2
 
 [vars]
