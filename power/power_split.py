@@ -263,7 +263,8 @@ def main():
     parser.add_argument("run", type=Path, help="a sign-off output folder with report.json and power/")
     parser.add_argument("--groups", type=Path, required=True, help="register groups (TOML)")
     parser.add_argument("--block", action="append", default=[], metavar="CELL=RUN",
-                        help="a hardened block's cell and the sign-off folder whose power_mw each instance takes")
+                        help="a hardened block's cell and the sign-off folder whose power_mw each instance takes, "
+                             "or zero where the run counted the block at zero")
     parser.add_argument("--netlist", type=Path, help="netlist of the power run, for the leaf clock share and the units of flat cells")
     parser.add_argument("--title", help="heading of the printed tables")
     arguments = parser.parse_args()
@@ -281,7 +282,8 @@ def main():
             cell, separator, folder = entry.partition("=")
             if not separator:
                 raise InputError(f"--block {entry}: give CELL=RUN")
-            blocks[cell] = figure(read_report(Path(folder) / "report.json"), "power_mw")
+            # A study that ran the block's power check alone counts the block at zero.
+            blocks[cell] = 0.0 if folder == "zero" else figure(read_report(Path(folder) / "report.json"), "power_mw")
         cells = {cell for _, cell, *_ in rows}
         unpriced = sorted(cell for cell in cells if not cell.startswith(("sg13g2_", "RM_IHPSG13_")) and cell not in blocks)
         if unpriced:

@@ -40,7 +40,7 @@ power-window-130:
 # split by class, unit and register group over the window and the whole
 # run. The top's whole-run study counts its slices at zero, because the
 # slice's study runs the power check alone, so the top's whole-run total is
-# the sum of the two studies.
+# its own split plus four times the slice's study.
 .PHONY: power-130lp drop-spots
 POWER_LP_OUT := $(POWER_STUDY)/power_130lp
 
@@ -51,7 +51,7 @@ power-130lp:
 	$(call power_split,build/signoff/chn_slice_130lp,chn_slice over frames 12 to 28,$(POWER_LP_OUT)/chn_slice_window.rst)
 	$(call power_split,build/signoff/chn_top_130lp,chn_top over frames 12 to 28,$(POWER_LP_OUT)/chn_top_window.rst,build/signoff/chn_slice_130lp)
 	$(call power_split,build/signoff/chn_slice_130lp_whole,chn_slice over the whole workload,$(POWER_LP_OUT)/chn_slice_whole.rst)
-	$(call power_split,build/signoff/chn_top_130lp_whole,chn_top over the whole workload,$(POWER_LP_OUT)/chn_top_whole.rst)
+	$(call power_split,build/signoff/chn_top_130lp_whole,chn_top over the whole workload,$(POWER_LP_OUT)/chn_top_whole.rst,zero)
 	cat $(POWER_LP_OUT)/*.rst
 
 # DROP SPOTS
