@@ -136,6 +136,9 @@ def total_box(net, box, pins, watts, volts):
     total = sum(inside.values())
     print(f"box: {net} ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}), {len(inside)} cells draw "
           f"{total * 1e3:.4f} mW ({total / volts * 1e3:.4f} mA)")
+    for label, prefix in (("clock buffers", "clkbuf"), ("repair buffers", "rebuffer")):
+        kind = [power for instance, power in inside.items() if instance.startswith(prefix) and power > 0.0]
+        print(f"  {len(kind)} {label} draw {sum(kind) * 1e3:.4f} mW")
     for power, instance in sorted(((power, instance) for instance, power in inside.items()), reverse=True)[:8]:
         print(f"    {instance:<40} {power * 1e6:8.2f} uW")
 
