@@ -268,9 +268,10 @@ budgets, the slice die, the L outline, every pin and all 19 SRAMs, so
 nothing changes for the chip at the pins. The clocks, resets and feed points
 of the grade apply as they stand. No gate sits in front of a slice's ``clk``
 pin or an SRAM's clock pin, and no gate is on ``axi_clk``.
-[[12: The hand-off LEF of release 1.2's top has release 1.1's size,
-3,102.72 x 3,281.04 um, and the same 267 pins with the same layers and
-shapes (run 2026-12-26-release-1.2).]]
+The hand-off LEF of release 1.2's top has release 1.1's size, 3,102.72 x
+3,281.04 um, and the same 267 pins with the same layers and shapes. Only the
+pins' antenna areas differ, since the wiring behind them changed (run
+2026-12-26-release-1.2).
 
 Power is now judged over the workload's steady-state frames 12 to 28
 (95,253.882 to 142,513.530 ns), where the block streams at the full sample
@@ -278,38 +279,45 @@ rate. The whole workload carries full-rate samples for only about 64% of its
 time, so the chip's power budget for streaming should take the window's
 figure. Release 1.1's window figures come from run
 2026-12-26-power-window-130 and its whole-run figures from run
-2026-12-25-release-1.1. Release 1.2's come from run
-2026-12-26-release-1.2-first and stand for the release run
-2026-12-26-release-1.2.
+2026-12-25-release-1.1. Release 1.2's come from the release run
+2026-12-26-release-1.2 and its whole-run studies.
 
 ==================================== ============ ================== ============
 figure                               release 1.1  release 1.2        release 1.2
                                                                      goal
 ==================================== ============ ================== ============
-slice, frames 12 to 28               38.291 mW    [[12: 34.017 mW]]  35.0 mW
-slice, whole workload                24.904 mW    [[12: 20.383 mW]]
-top with its four slices, frames 12  174.844 mW   [[12: 156.272 mW]] 161.0 mW
+slice, frames 12 to 28               38.291 mW    34.017 mW          35.0 mW
+slice, whole workload                24.904 mW    20.383 mW
+top with its four slices, frames 12  174.844 mW   156.272 mW         161.0 mW
 to 28
-top with its four slices, whole      116.497 mW   [[12: 97.34 mW]]
+top with its four slices, whole      116.497 mW   97.34 mW
 workload
 ==================================== ============ ================== ============
 
 The top's whole-run study counted its slices at zero, so release 1.2's
 whole-run figure of the top is the sum of two studies, the top's own cells
-([[12: 15.807 mW]]) and four slices at [[12: 20.383 mW]].
+(15.807 mW) and four slices at 20.383 mW.
 
 The top's configuration takes the same feed points as before. At release
-1.2's window power the top's worst VDD drop is [[12: 2.56 mV]], against
+1.2's window power the top's worst VDD drop is 2.56 mV, against
 3.71 mV for release 1.1 at its whole-run power, within the top's 12 mV share
-in both. Both levels together drop [[12: 3.27 mV]] on VDD, against 4.37 mV
+in both. Both levels together drop 3.27 mV on VDD, against 4.37 mV
 for release 1.1 at its whole-run power. The top's average drop rose with its
-power, from 0.130 mV to [[12: 0.145 mV]], while its worst point, among the
-top's own cells, fell with their current. The worst current density of the top fell from 32.7% to
-[[12: 15.3%]] of the kit's limit, and the slice's from 13.6% to
-[[12: 11.8%]]. The two worst points were not located, and the analysis with
-a quarter of the feed points was run on release 1.0 after the kit update
-only.
+power, from 0.130 mV to 0.145 mV, while its worst point, among the
+top's own cells, fell with their current. The worst current density of the
+top fell from 32.7% to 15.3% of the kit's limit, and the slice's from 13.6%
+to 11.8%. The worst drop and density of both releases lie in one pocket of
+the grid, beside the west edge of coefficient SRAM set 1. Its TopMetal1
+stripe, at x = 2,309 um from y = 1,111 to 1,240 um, lies between two VDD
+straps of the pattern above (y = 1,096.2 and 1,247.4 um), so no crossing
+feeds it. The grid and the feed points are the same in both releases, and
+the spot follows the current of the few cells placed there (release record
+2026-12-26-release-1.2, section "Drop and current density at the top"). An
+extra crossing over that stripe would take the pocket off the rails, but
+the block does not ask for one, since the drop stays well within its share.
+The analysis with a quarter of the feed points was run on release 1.0 after
+the kit update only.
 
 Timed from release 1.2's hand-off files alone, the top gives func setup at
-the slow corner of [[12: +0.804 ns]] against sign-off's [[12: +0.772 ns]],
-within [[12: 0.032 ns]] (run 2026-12-26-release-1.2-first).
+the slow corner of +0.804 ns against sign-off's +0.772 ns,
+within 0.032 ns (run 2026-12-26-release-1.2).

@@ -451,11 +451,17 @@ own checks. ``make power-window-130`` and ``make duty-130`` measure release
 proves each module that release 1.2's enables change against release 1.1's
 at its ports, and ``make lp-gate-openings`` counts each gate's openings.
 
-Release 1.2 is released by run 2026-12-26-release-1.2, whose design and GDS
-are expected to equal the first build's below. [[12: The release run gave
-SIGNOFF PASS with ``--release`` at the slice, and the top passed every check
-but ``gatesim``, on its ``tool:`` row. The GDS MD5 sums equal the first
-build's.]]
+Release 1.2 is released by run 2026-12-26-release-1.2, one make of
+``signoff``, ``signoff-130`` and ``signoff-130lp`` on a clean clone of commit
+``d0bbd76``. The slice gave SIGNOFF PASS with ``--release``, and the top
+passed 30 checks and failed ``gatesim`` alone, on its ``tool:`` row, which
+the run saw again. Both levels meet the locked goals (34.017 mW against
+35.0, 156.27 mW against 161.0), every own check passed, and the hand-off
+views time within 0.032 ns of sign-off. The GDS MD5 sums equal the first
+build's below, and releases 1.0 and 1.1 gave their released sums and
+verdicts in the same run. The release record also locates the top's worst
+drop and current density, which lie in one pocket of the grid beside
+coefficient SRAM set 1.
 
 First build
 ~~~~~~~~~~~

@@ -24,51 +24,52 @@ less power. Each release's detail, with its closed and open lists, is in
 Release 1.0's figures come from commit `1f23bc7` (run `2026-12-25-release`),
 release 1.1's from commit `e10cacc` (run `2026-12-25-release-1.1`, which also
 rebuilt release 1.0 with the same GDS MD5 sums), and release 1.2's from
-commit [[12: `fe38a92`]] (run `2026-12-26-release-1.2`). Every verdict is
-with `--release`.
+commit `d0bbd76` (run `2026-12-26-release-1.2`, which also rebuilt releases
+1.0 and 1.1 with their GDS MD5 sums and verdicts). Every verdict is with
+`--release`.
 
 | release | core clock | commit | run | GDS MD5, slice | GDS MD5, top | slice | top |
 |---|---|---|---|---|---|---|---|
 | 1.0 frozen | 115 MHz | `1f23bc7`, rebuilt at `e10cacc` | `2026-12-25-release`, `2026-12-25-release-1.1` | `ba709ddecf3e6407d19a09edc6e4ea99` | `fde2eb35c937fd6b1b48cc438f26bdd8` | SIGNOFF PASS | SIGNOFF PASS |
 | 1.0 kit-update ECO | 115 MHz | as above | as above | `b51fb6bca9ceb1ab0ad17cba684c1b37` | `1d2ef0a44b8e0a45deb61685de0ecc16` | SIGNOFF PASS | SIGNOFF PASS |
 | 1.1, grade of 130 MHz | 130 MHz | `e10cacc` | `2026-12-25-release-1.1` | `fcb3062ff61634ce16c7be8b8f43cd31` | `90ac261dc5f68066f0081d05129891d1` | SIGNOFF PASS | 30 checks pass, `gatesim` fails on the `tool:` row |
-| 1.2, power revision | 130 MHz | [[12: `fe38a92`]] | `2026-12-26-release-1.2` | [[12: `57d011dbb3b8ece56bef1f27e07106c8`]] | [[12: `50cd5d517a3e562e6982de971bfdc321`]] | [[12: SIGNOFF PASS]] | [[12: every check passes but `gatesim`, on the `tool:` row]] |
+| 1.2, power revision | 130 MHz | `d0bbd76` | `2026-12-26-release-1.2` | `57d011dbb3b8ece56bef1f27e07106c8` | `50cd5d517a3e562e6982de971bfdc321` | SIGNOFF PASS | 30 checks pass, `gatesim` fails on the `tool:` row |
 
 **Status: release 1.0 and its ECO are signed off. Release 1.1 is signed
-off at the slice, and its top is not signed off by the command.** [[12:
-Release 1.2 is signed off at the slice, and its top is not signed off by the
-command.]] The top fails only the command's own gate-level `test_mode` run, a fault of
-the command.
+off at the slice, and its top is not signed off by the command. So is
+release 1.2, which meets its locked power goals.** Each 130 MHz top fails
+only the command's own gate-level `test_mode` run, a fault of the command.
 
 ## Targets and results
 
 Figures come from the runs of the release table, but release 1.1's window
-power (run `2026-12-26-power-window-130`), the extra DRC rules (run
-`2026-12-26-extra-drc-130`) and release 1.2's whole-run power (studies of run
-`2026-12-26-release-1.2-first`). The period is 8.695 ns for release 1.0 and
+power (run `2026-12-26-power-window-130`), the extra DRC rules (runs
+`2026-12-26-extra-drc-130` and `2026-12-26-extra-drc-1.2`), and release
+1.2's starting utilization, channel and gate-enable figures (run
+`2026-12-26-release-1.2-first`, whose GDS MD5 sums equal the release run's). The period is 8.695 ns for release 1.0 and
 7.692 ns after it. Every row of each release is in
 [doc/releases.rst](doc/releases.rst).
 
 | target | specification | 1.0 after the ECO | 1.1 | 1.2 |
 |---|---|---|---|---|
-| setup, func, slow corner 1.08 V 125 C | no negative slack | slice +0.839 ns, top +1.166 ns | +0.583 ns, +0.450 ns | [[12: +0.589 ns, +0.772 ns]] |
-| hold, fast corner | 0 ns with 50 ps uncertainty | +0.060 ns, +0.036 ns | +0.059 ns, +0.046 ns | [[12: +0.032 ns, +0.073 ns]] |
-| flat timing, setup and hold | no negative slack | +0.838 ns, +0.036 ns | +0.457 ns, +0.043 ns | [[12: +0.590 ns, +0.032 ns]] |
-| hand-off views against sign-off, func setup | within 2% of the period | -0.015 ns | +0.014 ns | [[12: +0.032 ns]] |
-| throughput, lost samples with one recompute in eight frames | 384 cycles per 256 words, 0 | 384, 0 | 384, 0 | [[12: 384, 0]] |
-| power over frames 12 to 28 | 1.2: slice at most 35.0 mW, top with its slices at most 161.0 mW | not measured | 38.291 mW, 174.844 mW | [[12: 34.017 mW, 156.272 mW]] |
-| power over the whole workload | reported | 22.07 mW, 103.20 mW | 24.904 mW, 116.497 mW | [[12: 20.383 mW, 97.34 mW]] |
-| synthesized cells, slice and top | 17,000 and 13,000 estimated | 17,166, 9,151 | 17,388, 9,240 | [[12: 15,944, 8,399]] |
-| starting utilization of the slice | 52% | 51.9% (frozen) | 52.41% (open) | [[12: 51.7%]] |
-| channels between slices | at most 40 um, 60% of tracks | 39.9 um, C 50% (frozen) | C 58% | [[12: C 49.2%]] |
-| static IR drop, both levels | 36 mV (3%) per rail | VDD 4.45 mV, VSS 1.62 mV | VDD 4.37 mV, VSS 1.79 mV | [[12: VDD 3.27 mV at the window's power]] |
-| DC current density, slice and top | the kit's limits | 11.3%, 23.1% | 13.6%, 32.7% | [[12: 11.8%, 15.3%]] |
-| clock spread among own registers | within the port limits | 147 ps, 383 ps | 137 ps, 220 ps | [[12: 115 ps, 128 ps]] |
-| clock gate enables | 1.2: at least 5% of the period | n/a | n/a | [[12: +2.443 ns, +2.427 ns]] |
-| butterfly read to write-back | at most 7 cycles | 7 | 7 | [[12: 7]] |
-| coefficient address to slice register | at most 5 cycles, equal in all four | 5 | 5 | [[12: 5]] |
-| TopMetal2 shapes, banned cells | none | none | none | [[12: none]] |
-| DRC and LVS | clean, no waiver | main deck clean | main deck clean, extra rules clean on slice and black-box top | [[12: main deck clean, extra rules clean on the slice]] |
+| setup, func, slow corner 1.08 V 125 C | no negative slack | slice +0.839 ns, top +1.166 ns | +0.583 ns, +0.450 ns | +0.589 ns, +0.772 ns |
+| hold, fast corner | 0 ns with 50 ps uncertainty | +0.060 ns, +0.036 ns | +0.059 ns, +0.046 ns | +0.032 ns, +0.073 ns |
+| flat timing, setup and hold | no negative slack | +0.838 ns, +0.036 ns | +0.457 ns, +0.043 ns | +0.590 ns, +0.032 ns |
+| hand-off views against sign-off, func setup | within 2% of the period | -0.015 ns | +0.014 ns | +0.032 ns |
+| throughput, lost samples with one recompute in eight frames | 384 cycles per 256 words, 0 | 384, 0 | 384, 0 | 384, 0 |
+| power over frames 12 to 28 | 1.2: slice at most 35.0 mW, top with its slices at most 161.0 mW | not measured | 38.291 mW, 174.844 mW | 34.017 mW, 156.272 mW |
+| power over the whole workload | reported | 22.07 mW, 103.20 mW | 24.904 mW, 116.497 mW | 20.383 mW, 97.34 mW |
+| synthesized cells, slice and top | 17,000 and 13,000 estimated | 17,166, 9,151 | 17,388, 9,240 | 15,944, 8,399 |
+| starting utilization of the slice | 52% | 51.9% (frozen) | 52.41% (open) | 51.7% |
+| channels between slices | at most 40 um, 60% of tracks | 39.9 um, C 50% (frozen) | C 58% | C 49.2% |
+| static IR drop, both levels | 36 mV (3%) per rail | VDD 4.45 mV, VSS 1.62 mV | VDD 4.37 mV, VSS 1.79 mV | VDD 3.27 mV, VSS 1.53 mV (window power) |
+| DC current density, slice and top | the kit's limits | 11.3%, 23.1% | 13.6%, 32.7% | 11.8%, 15.3% |
+| clock spread among own registers | within the port limits | 147 ps, 383 ps | 137 ps, 220 ps | 115 ps, 128 ps |
+| clock gate enables | 1.2: at least 5% of the period | n/a | n/a | +2.443 ns, +2.427 ns |
+| butterfly read to write-back | at most 7 cycles | 7 | 7 | 7 |
+| coefficient address to slice register | at most 5 cycles, equal in all four | 5 | 5 | 5 |
+| TopMetal2 shapes, banned cells | none | none | none | none |
+| DRC and LVS | clean, no waiver | main deck clean | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on the slice |
 
 ## What is closed and open
 
@@ -81,10 +82,10 @@ Closed:
   the hand-off views timed within 0.019 ns of sign-off.
 - Release 1.1, signed off at the slice, with the own checks, the ban check
   and hand-off timing within 0.014 ns.
-- Release 1.2, [[12: signed off at the slice, with the own checks, the ban
-  check, the gate openings, hand-off timing within 0.032 ns and the power
-  goals met]]. Every gate of the slice held open is
-  caught (run `2026-12-26-release-1.2-first`).
+- Release 1.2, signed off at the slice, with the own checks, the ban check,
+  the gate openings, hand-off timing within 0.032 ns and the locked power
+  goals met (34.017 against 35.0 mW, 156.27 against 161.0 mW). Every gate of
+  the slice held open is caught (run `2026-12-26-release-1.2-first`).
 
 Open:
 
@@ -98,12 +99,14 @@ Open:
 - In release 1.2 three register groups stay ungated:
   - FFT bank word registers, since their enable would sit on the butterfly's
     operand path, whose port proof did not end in 30 minutes. Estimated
-    saving [[12sav: ...]].
+    saving 0.28 mW a slice, 1.1 mW for four.
   - Coefficient store, since its outputs are the slices' coefficients every
-    cycle. Estimated saving [[12sav: ...]].
+    cycle, so its duty is 1.000. Estimated saving 0.00 mW.
   - AXI registers, since the top's synthesis gated none of them and the
-    module has no `scan_en` for a written gate. Estimated saving
-    [[12sav: ...]].
+    module has no `scan_en` for a written gate. Estimated saving 0.36 mW.
+  - With the smaller groups listed in the specification, section "Power
+    revision of the 130 MHz grade", the ungated groups are estimated at
+    about 2.3 mW for the top with its slices, over frames 12 to 28.
 
 Known weaknesses are listed in [doc/releases.rst](doc/releases.rst), and
 what chip integration must know in [doc/integration.rst](doc/integration.rst).
@@ -131,7 +134,8 @@ with its bad-input run.
 | `make signoff-130lp`, `make handoff-130lp` | the same for release 1.2, in `build/130lp` |
 | `make GRADE=130 TARGET`, `make GRADE=130lp TARGET` | any flow target for release 1.1 or 1.2 |
 | `make power-window-130`, `make duty-130` | release 1.1's power and register duties over frames 12 to 28 |
-| `make decks-130`, `make decks-130lp`, `make decks-130lp-merged` | the kit's extra DRC rules, hours each, after the release's sign-off target |
+| `make power-130lp`, `make drop-spots` | release 1.2's power by class over the window and the whole run, and the top's worst drop spots, after `make signoff-130lp` |
+| `make decks-eco`, `make decks-130`, `make decks-130lp`, `make decks-130lp-top`, `make decks-130lp-merged` | the kit's extra DRC rules, hours each, after the release's sign-off target |
 
 Each sign-off target fails unless every run ends in SIGNOFF PASS and every
 check passes. Reports are under `build/signoff/`.
