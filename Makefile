@@ -318,7 +318,7 @@ CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalenc
   grade-residue-test grade-unit-equivalence \
   $(addprefix grade-130-,bench-slice bench-top slice-place slice-checks slice-equivalence early-slice early-top)
 CI_STEPS += $(addprefix grade-130lp-,bench-slice slice-place slice-checks slice-equivalence early-top) \
-  lp-port-proofs lp-port-proofs-bad duty-130 duty-130-bad duty-130lp lp-gate-openings lp-gate-openings-bad
+  lp-port-proofs lp-port-proofs-bad lp-port-proofs-survivor duty-130 duty-130-bad duty-130lp lp-gate-openings lp-gate-openings-bad
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 $*
 

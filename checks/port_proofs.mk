@@ -91,3 +91,28 @@ lp-port-proofs-bad: port-proof-inputs
 	$(foreach module,$(PORT_PROOF_MODULES),$(call port_proof_module,$(module),$(PORT_PROOF_BAD)/rtl,$(PORT_PROOF_BAD)/$(module),$(PORT_PROOF_BAD)/summary.txt))
 	@if grep -v ' FAIL ' $(PORT_PROOF_BAD)/summary.txt; then echo "bad input: the proofs above did not find the difference"; exit 1; fi
 	@echo "bad input: every proof found its difference"
+
+# SURVIVING MUTANT
+# The mutant draw of sign-off leaves one survivor in the patch: bit 5 of
+# ~launch_hit stuck at 1 in done_hit. No port of the block shows it, since
+# the slice never launches the buffer that completes. The sequencer's port
+# proof must end in a difference on it.
+PORT_PROOF_SURVIVOR := $(PORT_PROOFS)/survivor
+PORT_PROOF_SURVIVOR_EDIT := s@\(assign done_hit = .*\)& ~launch_hit : 8'd0;@\1\& (~launch_hit | 8'h20) : 8'd0;@
+
+.PHONY: lp-port-proofs-survivor
+lp-port-proofs-survivor: SYNTH_CLOCK_GATE :=
+lp-port-proofs-survivor: THREADS := 4
+lp-port-proofs-survivor: port-proof-inputs
+	rm -rf $(PORT_PROOF_SURVIVOR) && mkdir -p $(PORT_PROOF_SURVIVOR)/rtl
+	sed "$(PORT_PROOF_SURVIVOR_EDIT)" $(LP_ENABLES_PATCH) > $(PORT_PROOF_SURVIVOR)/mutant.patch
+	! cmp -s $(LP_ENABLES_PATCH) $(PORT_PROOF_SURVIVOR)/mutant.patch || { echo "the mutant's edit does not apply"; exit 1; }
+	cp rtl/*.sv $(PORT_PROOF_SURVIVOR)/rtl/
+	for patch in $(sort $(wildcard grades/130lp/*.patch)); do \
+	  case $$patch in $(LP_ENABLES_PATCH)) patch=$(PORT_PROOF_SURVIVOR)/mutant.patch ;; esac; \
+	  patch --quiet --no-backup-if-mismatch -d $(PORT_PROOF_SURVIVOR) -p1 < $$patch || exit 1; \
+	done
+	rm -f $(PORT_PROOF_SURVIVOR)/summary.txt
+	$(call port_proof_module,chn_sequencer,$(PORT_PROOF_SURVIVOR)/rtl,$(PORT_PROOF_SURVIVOR)/chn_sequencer,$(PORT_PROOF_SURVIVOR)/summary.txt)
+	@grep -q ' FAIL ' $(PORT_PROOF_SURVIVOR)/summary.txt || { echo "the sequencer's port proof missed the surviving mutant"; exit 1; }
+	@echo "the sequencer's port proof finds the surviving mutant"

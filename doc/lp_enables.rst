@@ -349,7 +349,9 @@ One survivor lies in the patch: bit 5 of ``~launch_hit`` stuck at 1 in
 FFT launch of a buffer goes before that buffer's FFT completion in the same
 cycle. The slice never launches the buffer that completes, so the bench
 cannot see the term, but the sequencer's ports can, and its port proof needs
-it.
+it. ``make lp-port-proofs-survivor`` proves the mutant's sequencer against
+release 1.1's and passes only when the proof ends in a difference, which it
+does.
 
 Gaps
 ----

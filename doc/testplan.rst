@@ -360,7 +360,16 @@ Release 1.2 runs the locked testbench unchanged: all 12 runs pass on its RTL
 at 7.692 ns, and the sign-off's gate-level runs pass on both netlists of both
 levels but for the command's ``test_mode`` fault at the top, which the own
 check ``gatesim-test-mode`` covers. Coverage and the mutant draws of the top
-pass (27 of 30 and 15 of 20). Three tests of the project's stand beside it:
+pass (27 of 30 and 15 of 20), and the release run 2026-12-26-release-1.2
+drew the same mutants. Their survivors lie at the places listed above but
+one, which lies in the register enables: bit 5 of ``~launch_hit`` stuck at 1
+in ``done_hit`` (``chn_sequencer.sv:230`` of the patched RTL). No port of the
+block shows it, because the slice never launches the buffer that completes
+in the same cycle, but the sequencer's ports do. ``make
+lp-port-proofs-survivor`` applies the mutant to a copy of the patch and
+requires the sequencer's port proof against release 1.1 to end in a
+difference, which it does in 1 s (in CI). No run of the testbench kills it,
+and the testbench is locked during this release. Three tests of the project's stand beside it:
 
 * ``make lp-port-proofs`` proves each module that release 1.2's enables
   change equal to release 1.1's at its ports, from reset, with its registers

@@ -117,14 +117,15 @@ The test command, which CI runs, is:
 
     make ci
 
-Its 29 steps are the lock, design, bench, coverage and mutant checks, the
+Its 30 steps are the lock, design, bench, coverage and mutant checks, the
 model tests, the slice flow through global placement with its floorplan
 check, equivalence of the placed slice against the RTL, and the early
 sign-off of both levels (the top's synthesis reads the routed slice's timing
 view, so the slice is built to its views first). The 130 MHz grade repeats
 them with its residue test and unit equivalence, and release 1.2 adds its
 bench, slice flow, early top, port proofs, duties and gate openings, each
-with its bad-input run.
+with its bad-input run, and the port proof that finds the surviving mutant
+of its register enables.
 
 | target | what it does |
 |---|---|
