@@ -599,10 +599,16 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 * The slice's fast-corner hold is +0.032 ns.
-* The top's worst drop and current density fell while its power rose. Its
-  average drop rose with the power, and the worst point, among the top's own
-  cells, fell with their current. The two worst points were not located, nor
-  the top's current density traced further than this.
+* The top's worst drop and current density lie in one pocket of the grid,
+  beside the west edge of coefficient SRAM set 1, whose TopMetal1 stripe has
+  no feed point and reaches the grid only through two Metal1 rails. The grid
+  and the feed points are those of release 1.1, and the spot follows the
+  current of the few cells placed there, so a later placement can raise the
+  drop by a few mV, still well within its share (run 2026-12-26-release-1.2,
+  section "Drop and current density at the top").
+* The mutant draws leave one survivor in the register enables, which the
+  sequencer's port proof finds (``make lp-port-proofs-survivor``) and no run
+  of the locked testbench kills.
 
 Extra DRC rules
 ---------------

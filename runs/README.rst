@@ -99,4 +99,10 @@ run                                stage          WNS       TNS      hold      o
   (slice, 34.017 mW)
 2026-12-26-release-1.2-first       sign-off       +0.772 ns 0        +0.073 ns 0         0     202,168 um2
   (top, 156.272 mW, open)
+2026-12-26-release-1.2             sign-off       +0.589 ns 0        +0.032 ns 0         0     312,536 um2
+  (slice, release bars, 34.017 mW)
+2026-12-26-release-1.2             sign-off       +0.772 ns 0        +0.073 ns 0         0     202,168 um2
+  (top, gatesim failed, 156.27 mW)
+2026-12-26-extra-drc-1.2           extra DRC      n/a       n/a      n/a       n/a       0     1.2, 1.0 ECO
+  (black-box tops, ECO slice)
 ================================== ============== ========= ======== ========= ========= ===== ==============
