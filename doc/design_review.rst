@@ -364,10 +364,12 @@ that now covers it.
        configuration, was stopped by the end of its session, so the merged
        top is not checked. Release 1.0's frozen slice and release 1.2's
        slice of its first build are clean in 62 and 66 minutes (same run).
-       Release 1.2's top with black-box slices, its merged top, and release
-       1.0's ECO slice and ECO top are being run (run
-       2026-12-26-extra-drc-1.2).
-       [[P5: results of the 1.2 deck runs]]
+       Release 1.2's top with black-box slices and release 1.0's ECO slice
+       and ECO top are clean in 132, 85 and 116 minutes (run
+       2026-12-26-extra-drc-1.2). On release 1.2's merged top the main
+       rules ended clean, and the extra rules, run as one flat deck, had
+       not ended after 3 h 34 min, so the merged top's extra rules stay
+       unchecked.
    * - P6
      - ``req_seen``, ``ack_seen`` and ``set_in_use`` must load while the
        other domain is in reset, which a gate closed by reset would stop.

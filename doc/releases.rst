@@ -146,7 +146,8 @@ commit ``19d4791``, whose layouts have the same hashes.
      - clean, no waiver
      - clean at both levels on the kit's main deck; the extra rules clean on
        the frozen slice (run 2026-12-26-extra-drc-130), not run on the top
-     - clean, same decks; extra rules not run
+     - clean, same decks; extra rules clean on the ECO slice and on the ECO
+       top with the slices as black boxes (run 2026-12-26-extra-drc-1.2)
 
 The size estimates of the specification are 17,000 instances for the slice
 and 13,000 for the top. The slice synthesizes to 17,166 cells. The top
@@ -405,8 +406,9 @@ Open
   banned drive-1 ones. The floorplan check accepts 51% to 53%, so it passes
   there. The figure stays listed here and in the specification. Release 1.2
   gives 51.7%.
-* The merged top has not been run with the extra DRC rules (about 4.5 hours
-  for its latch-up deck).
+* The merged top of release 1.1 has not been run with the extra DRC rules.
+  Release 1.2's merged top, run once as the plan sets, is listed under
+  release 1.2.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -552,7 +554,8 @@ runs were without ``--release``. The GDS MD5 sums are slice
    * - extra DRC rules
      - clean
      - slice and black-box top clean
-     - slice clean (run 2026-12-26-extra-drc-130); top not run
+     - slice clean (run 2026-12-26-extra-drc-130); top with black-box slices
+       clean, merged top not ended (run 2026-12-26-extra-drc-1.2)
 
 The power goals were proposed from this run's window figures with their
 margins in its record (Proposed power goals), and are now locked as the
@@ -573,7 +576,8 @@ Closed
   51.7%, since synthesis removed the hold multiplexers that the gates
   replace.
 * The kit's extra DRC rules on the slice, clean (``make decks-130lp``, run
-  2026-12-26-extra-drc-130).
+  2026-12-26-extra-drc-130), and on the top with the slices as black boxes,
+  clean (``make decks-130lp-top``, run 2026-12-26-extra-drc-1.2).
 
 Open
 ~~~~
@@ -581,9 +585,9 @@ Open
 * The fault of the sign-off command in ``gatesim``, as in release 1.1, with
   its own ``tool:`` row for release 1.2's top. The own check ``make
   GRADE=130lp gatesim-test-mode`` passes on both netlists of the top.
-* The extra DRC rules on the top. Runs on the top with the slices as black
-  boxes (``make decks-130lp-top``) and on the merged top (``make
-  decks-130lp-merged``) are in progress.
+* The extra DRC rules on the merged top. Its main rules ended clean, and its
+  extra rules had not ended after 3 h 34 min (run 2026-12-26-extra-drc-1.2).
+  The top with the slices as black boxes is clean under the extra rules.
 * Three register groups stay ungated:
 
   - the FFT bank word registers (64 flip-flops a slice), which would need an
@@ -615,20 +619,27 @@ Extra DRC rules
 
 Every release runs the kit's main DRC rules only, since a release of over
 10,000 cells leaves the extra rules out. The extra rules, latch-up included,
-ran in study runs of their own (run 2026-12-26-extra-drc-130):
+ran in study runs of their own:
 
-====================================== ================== ==============
-layout                                 make target        result
-====================================== ================== ==============
-release 1.0, frozen slice              ``decks-115``      clean, 62 min
-release 1.1, slice                     ``decks-130``      clean, 48 min
-release 1.1, top, slices black boxes   ``decks-130``      clean, 78 min
-release 1.2, slice                     ``decks-130lp``    clean, 66 min
-====================================== ================== ==============
+========================================== ========================== ===================================
+layout                                     make target                result
+========================================== ========================== ===================================
+release 1.0, frozen slice                  ``decks-115``              clean, 62 min
+release 1.0, ECO slice                     ``decks-eco``              clean, 85 min
+release 1.0, ECO top, slices black boxes   ``decks-eco``              clean, 116 min
+release 1.1, slice                         ``decks-130``              clean, 48 min
+release 1.1, top, slices black boxes       ``decks-130``              clean, 78 min
+release 1.2, slice                         ``decks-130lp``            clean, 66 min
+release 1.2, top, slices black boxes       ``decks-130lp-top``        clean, 132 min
+release 1.2, merged top                    ``decks-130lp-merged``     main rules clean, extra rules not
+                                                                      ended, stopped at 3 h 34 min
+========================================== ========================== ===================================
 
-They were not run on the merged top of any release (about 4.5 hours for its
-latch-up deck, which a session cannot hold beside the other work), on
-release 1.0's top and ECO layouts, nor on release 1.2's top. Runs on release
-1.2's top, with the slices as black boxes and merged, and on release 1.0's
-ECO slice (``make decks-eco``) are in progress. ``make decks-130-merged``
-runs the merged top of release 1.1.
+Runs 2026-12-26-extra-drc-130 and 2026-12-26-extra-drc-1.2 hold the
+details, the last four rows beside the release run of release 1.2 and so
+slower than on an idle machine. Release 1.0's frozen top is superseded by
+its ECO and was not run. The merged top's extra rules run as one flat deck
+of about 26 GB on two threads, and on four threads as six decks of 8 to
+12 GB each, so a merged run needs a host with about 60 GB or a session
+given to it alone. ``make decks-130-merged`` runs the merged top of release
+1.1.

@@ -69,7 +69,7 @@ power (run `2026-12-26-power-window-130`), the extra DRC rules (runs
 | butterfly read to write-back | at most 7 cycles | 7 | 7 | 7 |
 | coefficient address to slice register | at most 5 cycles, equal in all four | 5 | 5 | 5 |
 | TopMetal2 shapes, banned cells | none | none | none | none |
-| DRC and LVS | clean, no waiver | main deck clean | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on the slice |
+| DRC and LVS | clean, no waiver | main deck clean, extra rules clean on the ECO slice and black-box ECO top | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on slice and black-box top, main rules clean on the merged top; extra rules on the merged top not run to their end |
 
 ## What is closed and open
 
@@ -93,8 +93,11 @@ Open:
   keeps the term `rst_n & test_mode` of the 130 MHz tops at its start value,
   so their netlists stay in reset in the `test_mode` run. The own check
   `gatesim-test-mode` runs that test in its place and passes.
-- The kit's extra DRC rules on the merged top. A run on release 1.2's merged
-  top is in progress, and none has ended on the merged top of any release.
+- The kit's extra DRC rules on the merged top. On release 1.2's merged top
+  the main rules ended clean, and the extra rules, which the command runs
+  there as one flat deck of 26 GB, had not ended after 3 h 34 min when the
+  run was stopped (run `2026-12-26-extra-drc-1.2`). Every slice and
+  black-box top that the chip takes is clean under the extra rules.
 - Release 1.1's starting utilization, 52.41% against the specification's 52%.
 - In release 1.2 three register groups stay ungated:
   - FFT bank word registers, since their enable would sit on the butterfly's
