@@ -51,7 +51,7 @@ Clocks and resets
 
 * ``clk`` is the 115 MHz core clock. ``axi_clk`` must be made by the chip as
   a divide-by-two of ``clk``, with its rising edges aligned to those of
-  ``clk`` at our pins. The block times the two together with no exception,
+  ``clk`` at the block's pins. The block times the two together with no exception,
   so any skew between them at the pins comes off its crossing margins.
 * In shift mode the chip bypasses the divider, and ``axi_clk`` follows
   ``clk`` edge for edge at 25 MHz.
@@ -69,12 +69,12 @@ The block's supply pins are its TopMetal1 stripes, 3.0 um wide, which run
 north to south over the whole L at the slices' pitch of 75.6 um: VDD at
 x = 10.44 + 75.6 k um and VSS at x = 48.24 + 75.6 k um from the die's west
 edge. Three VSS stripes lie off that pitch, in the west margin, channel C
-and strip E (x = 3.92, 1,511.00 and 1,515.56 um). Nothing of ours is drawn
+and strip E (x = 3.92, 1,511.00 and 1,515.56 um). Nothing of the block is drawn
 on TopMetal2, which belongs to the chip.
 
 The chip must feed the block from TopMetal2 straps laid out as below. The
 block's static IR analysis takes these crossings, and only these, as ideal
-supplies on our stripes.
+supplies on the block's stripes.
 
 ================= ==============================================================
 item              requirement
@@ -84,11 +84,11 @@ pitch             one VDD and one VSS strap in every 151.2 um, VDD centred at
                   y = 37.8 + 151.2 k um and VSS at y = 113.4 + 151.2 k um from
                   the die's south edge
 width             at least 10 um
-via array         1 x 5 TopVia2 cuts wherever a strap crosses one of our stripes
+via array         1 x 5 TopVia2 cuts wherever a strap crosses one of the block's stripes
                   of its own net, 682 crossings for VDD and 689 for VSS
 ================= ==============================================================
 
-Our 3.0 um stripe holds a single column of TopVia2 cuts (0.9 um square,
+The block's 3.0 um stripe holds a single column of TopVia2 cuts (0.9 um square,
 1.06 um apart, enclosed by 0.5 um of both metals), so the strap's width sets
 the number of cuts, and 10 um holds five. Five cuts of 2.2 ohm in parallel
 are 0.44 ohm. The busiest crossing in the sign-off after the kit update
@@ -175,7 +175,7 @@ Liberty view, and its routed netlist and SPEF are in ``build/chn_slice_eco``.
 
 The timer writes the SDCs back from the routed top after reading the mode's
 constraints as sign-off reads them, on the corner's SPEF with the clock tree
-built and clocks propagated. Our constraints count the port budgets from the
+built and clocks propagated. The block's constraints count the port budgets from the
 mean clock arrival at the registers, which the sign-off command's helper
 finds. In the written file each port delay names instead, by
 ``-reference_pin``, the register clock pin nearest that mean at the corner, so
