@@ -368,7 +368,7 @@ that now covers it.
        and ECO top are clean in 132, 85 and 116 minutes (run
        2026-12-26-extra-drc-1.2). On release 1.2's merged top the main
        rules ended clean, and the extra rules, run as one flat deck, had
-       not ended after 3 h 34 min, so the merged top's extra rules stay
+       not ended after 5 h 26 min, so the merged top's extra rules stay
        unchecked.
    * - P6
      - ``req_seen``, ``ack_seen`` and ``set_in_use`` must load while the

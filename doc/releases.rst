@@ -586,7 +586,7 @@ Open
   its own ``tool:`` row for release 1.2's top. The own check ``make
   GRADE=130lp gatesim-test-mode`` passes on both netlists of the top.
 * The extra DRC rules on the merged top. Its main rules ended clean, and its
-  extra rules had not ended after 3 h 34 min (run 2026-12-26-extra-drc-1.2).
+  extra rules had not ended after 5 h 26 min (run 2026-12-26-extra-drc-1.2).
   The top with the slices as black boxes is clean under the extra rules.
 * Three register groups stay ungated:
 
@@ -632,7 +632,7 @@ release 1.1, top, slices black boxes       ``decks-130``              clean, 78 
 release 1.2, slice                         ``decks-130lp``            clean, 66 min
 release 1.2, top, slices black boxes       ``decks-130lp-top``        clean, 132 min
 release 1.2, merged top                    ``decks-130lp-merged``     main rules clean, extra rules not
-                                                                      ended, stopped at 3 h 34 min
+                                                                      ended, stopped at 5 h 26 min
 ========================================== ========================== ===================================
 
 Runs 2026-12-26-extra-drc-130 and 2026-12-26-extra-drc-1.2 hold the

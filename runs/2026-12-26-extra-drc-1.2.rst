@@ -115,17 +115,18 @@ Release 1.2's merged top
 ------------------------
 
 The merged run (``chn_top_130lp_decks_merged``, slices checked as drawn in
-the top's 121 MB GDS) started at 04:28:55 and had not ended when the session
-had to land. It was stopped after 3 hours 34 minutes. It is listed
-as not run.
+the top's GDS) started at 04:28:55 and had not ended when the session
+had to land. It was stopped at 09:54:57, 5 hours 26 minutes after its start,
+with its extra-rule deck running for 5 hours 21 minutes. The extra rules of
+the merged top are listed as not run.
 
 The first start, on four threads, split the extra rules into six decks as
 the other runs do, but each of them held 8 to 12 GB after two minutes and the
 machine has 47 GB beside the release run, so it was stopped after 3 minutes
 and started again on two threads. On two threads the command runs the extra
 rules as one flat deck (``sg13g2_maximal.drc``) and sends its log to
-``/dev/null``, so the run shows no progress. That deck held 26.3 GB at 3
-hours 33 minutes and had not ended. The main rules of the same run, on the
+``/dev/null``, so the run shows no progress. That deck held 26.3 GB from its
+fourth hour until it was stopped. The main rules of the same run, on the
 whole merged GDS, did end, with no marker:
 
 =========== ============================== ======== ======== ========
@@ -155,7 +156,7 @@ release 1.0 ECO top, slices black boxes     ``decks-eco``              clean    
 release 1.2 top, slices black boxes         ``decks-130lp-top``        clean    132 min      3.26 GB
 release 1.2 merged top, main rules          ``decks-130lp-merged``     clean    116 min      8.85 GB
 release 1.2 merged top, extra rules         ``decks-130lp-merged``     not run  stopped at   26.3 GB
-                                                                                3 h 34 min
+                                                                                5 h 26 min
 =========================================== ========================== ======== ============ =========
 
 No run found a marker, so no released layout changes and every MD5 sum

@@ -95,7 +95,7 @@ Open:
   `gatesim-test-mode` runs that test in its place and passes.
 - The kit's extra DRC rules on the merged top. On release 1.2's merged top
   the main rules ended clean, and the extra rules, which the command runs
-  there as one flat deck of 26 GB, had not ended after 3 h 34 min when the
+  there as one flat deck of 26 GB, had not ended after 5 h 26 min when the
   run was stopped (run `2026-12-26-extra-drc-1.2`). Every slice and
   black-box top that the chip takes is clean under the extra rules.
 - Release 1.1's starting utilization, 52.41% against the specification's 52%.
