@@ -47,7 +47,8 @@ $(STAMPS)/%.sum: % FORCE
 # A grade's RTL is release 1.0's with the grade's patches applied in name
 # order to a copy, so that release 1.0's files and netlists stay as they are.
 # Its design files name the copy.
-GRADE_PATCHES := $(sort $(wildcard grades/$(GRADE)/*.patch))
+# A revision may take another grade's patches (RTL_GRADE in its settings).
+GRADE_PATCHES = $(sort $(wildcard grades/$(or $(RTL_GRADE),$(GRADE))/*.patch))
 GRADE_RTL := $(if $(GRADE),$(BUILD)/rtl/patched.txt)
 SLICE_GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk flow/chn_slice/grade_$(GRADE).mk)
 TOP_GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk flow/chn_top/grade_$(GRADE).mk)
@@ -169,7 +170,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_FLOORPLAN) $(call con
 	$(call slice_views,2_floorplan,2_floorplan)
 
 slice-global-place: $(SLICE_RESULTS)/3_3_place_gp.odb
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call content,flow/scripts/scan_stitch.tcl)
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call content,flow/scripts/scan_stitch.tcl $(SPARE_HOOKS))
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call slice_views,3_3_place_gp,3_3_place_gp)
 

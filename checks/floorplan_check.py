@@ -170,6 +170,14 @@ def main():
            + (f"; no LEF size for {' '.join(missing)}" if missing else ""))
     report("all_placed", not layout["unplaced"], f"{len(layout['unplaced'])} unplaced instances")
 
+    # Spare cells come in the layout and not from synthesis, so the starting
+    # figure above is the function's own, and spares are shown beside it.
+    spares = [c for name, c in components.items() if name.startswith("spare")]
+    if spares:
+        spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in spares if c["master"] in sizes)
+        print(f"INFO  {'utilization_with_spares':24s} {100 * (start + spare_area / core_area):.2f}% of the core "
+              f"({len(spares)} spare cells, {spare_area:.0f} um2, {100 * spare_area / area:.2f}% of the placed cells)")
+
     # MACROS
     orientation = {"R0": "N", "MX": "FS"}
     for master, wanted in ((BRANCH_SRAM, "R0"), (FFT_SRAM, "MX")):

@@ -1,0 +1,8 @@
+# SPARE CELLS OF RELEASE 1.3
+# Flow settings of release 1.3's slice, read after the slice's own.
+include $(PROJECT_DIR)/flow/chn_slice/grade_130lp.mk
+
+# PLACE
+# Spare clusters go in after global placement, ahead of repair and
+# legalisation.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/chn_slice/grade_130sp_place.tcl

@@ -1,0 +1,16 @@
+# Global placement hooks of release 1.3's top
+source $::env(CHN_TOP_FLOW_DIR)/grade_130lp_place.tcl
+
+# SPARE CLUSTERS
+# The AXI and core registers and the merger's control draw clusters closer.
+# No cluster goes into channels A, B and C or strips E and E', so the slices'
+# reset registers there are the stated exception to the reach.
+set ::spare_share 0.015
+set ::spare_control {^u_axi|^u_core|^u_merger\.(.*tag|issue|retire|tail|check|state|count)}
+set ::spare_keep_outs {}
+foreach channel $::chn_channels {
+  lassign $channel name direction x0 y0 x1 y1
+  lappend ::spare_keep_outs [list "channel $name" $x0 $y0 $x1 $y1]
+}
+set ::spare_exception {^slice_reset_release}
+source $::env(CHN_TOP_FLOW_DIR)/../scripts/spare_cells.tcl
