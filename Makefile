@@ -314,12 +314,14 @@ test:
 # CI
 # Every step runs, and the target fails at the end if any of them failed. The
 # grade's steps run the same targets with GRADE set, and its residue test;
-# release 1.2 adds its slice flow, port proofs, duties and gate openings.
+# release 1.2 adds its slice flow, port proofs, duties and gate openings, and
+# release 1.3 the spare inventory's bad inputs.
 CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top \
   grade-residue-test grade-unit-equivalence \
   $(addprefix grade-130-,bench-slice bench-top slice-place slice-checks slice-equivalence early-slice early-top)
 CI_STEPS += $(addprefix grade-130lp-,bench-slice slice-place slice-checks slice-equivalence early-top) \
   lp-port-proofs lp-port-proofs-bad lp-port-proofs-survivor duty-130 duty-130-bad duty-130lp lp-gate-openings lp-gate-openings-bad
+CI_STEPS += spare-inventory-bad
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 $*
 
@@ -409,6 +411,7 @@ grade-130lp-%:
 -include tests/lp_gates/rules.mk
 -include flow/decks.mk
 -include checks/port_proofs.mk
+-include checks/spares.mk
 
 # PATH CLASSES
 # Worst setup slack of each class of path at one saved stage of a level, as

@@ -175,8 +175,10 @@ def main():
     spares = [c for name, c in components.items() if name.startswith("spare")]
     if spares:
         spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in spares if c["master"] in sizes)
+        cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values()
+                        if c["master"].startswith("sg13g2_") and "fill" not in c["master"])
         print(f"INFO  {'utilization_with_spares':24s} {100 * (start + spare_area / core_area):.2f}% of the core "
-              f"({len(spares)} spare cells, {spare_area:.0f} um2, {100 * spare_area / area:.2f}% of the placed cells)")
+              f"({len(spares)} spare cells, {spare_area:.0f} um2, {100 * spare_area / cell_area:.2f}% of the standard-cell area)")
 
     # MACROS
     orientation = {"R0": "N", "MX": "FS"}

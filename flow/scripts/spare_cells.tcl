@@ -60,7 +60,8 @@ puts [format "spare cells: %.0f um2 of standard cells, %.1f um2 a cluster, %d cl
   $cell_area $cluster_area $count]
 
 # KEEP-OUTS
-# SRAMs with the rows' halo, placement blockages and the level's own list.
+# SRAMs with the rows' halo, placement blockages, regions such as the slice's
+# bands along the SRAM pin edges, and the level's own list.
 proc um {value} {
   ord::dbu_to_microns $value
 }
@@ -75,6 +76,11 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend ::spare_boxes [list blockage [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend ::spare_boxes [list "region [$region getName]" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
 }
 lappend ::spare_boxes {*}$::spare_keep_outs
 

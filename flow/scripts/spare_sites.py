@@ -65,8 +65,8 @@ def main():
     # BUDGET AND REACH
     # Clusters are drawn to the registers by weight. A register beyond the
     # reach of every cluster then gets a cluster at the free site nearest to
-    # it, farthest register first. Of the draws from the budget down to half
-    # of it, the one with the fewest clusters in all is kept.
+    # it, farthest register first. The largest draw whose clusters fit the
+    # budget in all is kept, or else the draw with the fewest clusters.
     best = None
     for drawn in range(data["count"], max(1, data["count"] // 2) - 1, -1):
         taken = []
@@ -89,6 +89,9 @@ def main():
         print(f"spare sites: {drawn} drawn and {added} added for the reach")
         if best is None or len(taken) < len(best[0]):
             best = (taken, added, stranded)
+        if len(taken) <= data["count"]:
+            best = (taken, added, stranded)
+            break
     taken, added, stranded = best
     for name in stranded:
         print(f"spare sites: no allowed site lies within {reach} um of {name}")
