@@ -35,6 +35,8 @@ endef
 # The stock flow runs on laypnr, which takes OpenROAD's commands and Tcl.
 LAYPNR ?= /usr/local/bin/laypnr
 PNR_RUN = $(LAYPNR) -no_init -threads $(THREADS) -exit
+# $(call pnr_session,THREADS) runs a script with a thread count of its own.
+pnr_session = $(LAYPNR) -no_init -threads $(1) -exit
 # The tree builder spends skew on timing unless -max_skew bounds it; the port
 # registers must stay within 300 ps of the mean. The arguments replace the
 # flow's own, so the cluster size that the kit's fanout limit needs is repeated.
