@@ -402,6 +402,7 @@ grade-130lp-%:
 -include flow/chn_top/rules.mk
 -include checks/rules.mk
 -include eco/rules.mk
+-include eco/meco_flow.mk
 -include tools/unit_sizes.mk
 -include tests/grade_130/rules.mk
 -include checks/grade_units.mk

@@ -26,9 +26,10 @@ CLUSTER_CONTENT = {"nand2": 2, "nor2": 2, "inv": 2, "mux2": 1, "aoi": 1, "buf": 
                    "gate": 1, "flop": 1, "tielo": 1, "tiehi": 1}
 SPARE_NAME = re.compile(r"^spare(\d\d)_(?:(nand2|nor2|inv|mux2|aoi|buf|delay)_\d+|(gate|flop|tielo|tiehi))$")
 
-# Inputs that are not tied: the scan, clock and reset pins of the flip-flop and its gate.
-UNTIED_PINS = {"flop": {"SCD", "SCE", "CLK", "RESET_B"}, "gate": {"CLK", "SCE"}}
-LOW_PINS = {"flop": {"D"}, "gate": {"GATE"}}
+# Inputs that are not tied: the scan, clock and reset pins of the flip-flop
+# and its gate, whose enable is held by test_mode.
+UNTIED_PINS = {"flop": {"SCD", "SCE", "CLK", "RESET_B"}, "gate": {"CLK", "SCE", "GATE"}}
+LOW_PINS = {"flop": {"D"}}
 
 REGISTER = re.compile(r"^sg13g2_sdfrbp")
 NOT_STANDARD = re.compile(r"^sg13g2_(fill_\w+|decap_\w+|tap\w*|antennanp)$")
@@ -679,6 +680,13 @@ class Inventory:
         def on_scan_enable(net):
             return ("PIN", scan_enable) in self.layout["nets"].get(net, [])
 
+        test_mode = self.arguments.test_mode
+        if test_mode not in self.layout["pins"]:
+            self.fail("connections", f"no port {test_mode} in the DEF")
+
+        def on_test_mode(net):
+            return ("PIN", test_mode) in self.layout["nets"].get(net, [])
+
         for index in sorted(self.members):
             prefix = f"spare{index}"
             cluster = self.clusters[index]
@@ -717,6 +725,8 @@ class Inventory:
                         self.fail("ties", f"{name} {pin} is on {net}, not its cluster's tie net")
                     elif pin == "SCE" and not self.traces_to(net, on_scan_enable):
                         self.fail("scan enable", f"{name} SCE is on {net}, which does not come from {scan_enable}")
+                    elif role == "gate" and pin == "GATE" and not self.traces_to(net, on_test_mode):
+                        self.fail("gate enable", f"{name} GATE is on {net}, which does not come from {test_mode}")
                     elif role == "flop" and pin == "CLK" and (
                             gate_clock is None or not self.traces_to(net, lambda found: found == gate_clock)):
                         self.fail("spare clock", f"{name} CLK is on {net}, not behind {prefix}_gate GCLK")
@@ -809,6 +819,7 @@ def main():
     parser.add_argument("--core", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--share-range", nargs=2, type=float, default=[1.0, 2.5], metavar=("MIN", "MAX"))
     parser.add_argument("--scan-enable", default="scan_en", help="scan enable port")
+    parser.add_argument("--test-mode", default="test_mode", help="test mode port, the spare gates' enable")
     parser.add_argument("--text", help="text report")
     parser.add_argument("--json", help="JSON report")
     arguments = parser.parse_args()

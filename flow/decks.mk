@@ -52,3 +52,17 @@ decks-eco:
 decks-115:
 	$(MAKE) --no-print-directory slice-gds
 	$(call deck_run,chn_slice_decks,chn_slice)
+
+# Release 1.3: the base slice, the base top and the metal-only ECO of the top,
+# each top with the base slices as black boxes after the slice's sign-off run
+# (make signoff-130sp).
+.PHONY: decks-130sp decks-130sp-top decks-130sp-meco
+decks-130sp:
+	$(MAKE) --no-print-directory GRADE=130sp slice-gds
+	$(call deck_run,chn_slice_130sp_decks,chn_slice_130sp)
+decks-130sp-top:
+	$(MAKE) --no-print-directory GRADE=130sp top-final
+	$(call deck_run,chn_top_130sp_decks,chn_top_130sp)
+decks-130sp-meco:
+	$(MAKE) --no-print-directory meco
+	$(call deck_run,chn_top_130sp_meco_decks,chn_top_130sp_meco)

@@ -234,6 +234,7 @@ proc spare_inst {cluster role cell x y} {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+set test_mode [[$block findBTerm test_mode] getNet]
 set spare_flops {}
 foreach {cluster x y domain beside_pins} $chosen {
   set prefix [format "spare%02d" $cluster]
@@ -266,12 +267,15 @@ foreach {cluster x y domain beside_pins} $chosen {
   $high_tie setDoNotTouch 1
 
   # The flip-flop stays free of dont_touch, so that the tree builder takes
-  # it and its gate. Its gate is shut in function and opens for shift.
+  # it and its gate. The gate's enable is held by test_mode and not by the
+  # tie cell, because the timer takes a gate whose enable is a constant 0 as
+  # shut in shift too, and would leave the chains through the spares untimed.
+  # The gate is shut in function and opens for shift and capture in test.
   set gate [spare_inst $cluster gate sg13g2_slgcp_1 [expr {$x - 8}] [expr {$y - 3.78}]]
   set flop [spare_inst $cluster flop sg13g2_sdfrbpq_2 [expr {$x + 4}] [expr {$y - 3.78}]]
   set clock [spare_net ${prefix}_clock]
   [$gate findITerm CLK] connect [[$block findBTerm $domain] getNet]
-  [$gate findITerm GATE] connect $low
+  [$gate findITerm GATE] connect $test_mode
   [$gate findITerm SCE] connect $scan_enable
   [$gate findITerm GCLK] connect $clock
   [$flop findITerm CLK] connect $clock

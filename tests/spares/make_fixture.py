@@ -135,7 +135,7 @@ def level(variant):
     def place(name, master, x, row):
         components.append((name, master, snap(x, SITE[0]), row_y(row), orient(row)))
 
-    for port in ("clk", "rst_n", "scan_en"):
+    for port in ("clk", "rst_n", "scan_en", "test_mode"):
         connect(port, "PIN", port)
     place("clkbuf_0", "sg13g2_buf_2", 20.16, 2)
     connect("clk", "clkbuf_0", "A")
@@ -194,7 +194,7 @@ def level(variant):
         if variant != "untied" or index != 3:
             connect(f"{prefix}_high", f"{prefix}_tiehi", "L_HI")
         connect(f"{prefix}_low", f"{prefix}_tielo", "L_LO")
-        connect(f"{prefix}_low", f"{prefix}_gate", "GATE")
+        connect("test_mode", f"{prefix}_gate", "GATE")
         connect(f"{prefix}_low", f"{prefix}_flop", "D")
         connect("clk" if index == 0 else "clknet_0", f"{prefix}_gate", "CLK")
         connect("scan_en" if index == 0 else "scan_en_buffered", f"{prefix}_gate", "SCE")
@@ -257,7 +257,7 @@ def write_def(path, components, nets):
         lines.append(f"    - {escape(name)} {master}{source} + {status} ( {dbu(x)} {dbu(y)} ) {placement} ;")
     lines.append("END COMPONENTS")
 
-    ports = [("clk", "INPUT"), ("rst_n", "INPUT"), ("scan_en", "INPUT"), ("scan_in", "INPUT"),
+    ports = [("clk", "INPUT"), ("rst_n", "INPUT"), ("scan_en", "INPUT"), ("test_mode", "INPUT"), ("scan_in", "INPUT"),
              ("scan_out", "OUTPUT")]
     lines.append(f"PINS {len(ports)} ;")
     for number, (name, direction) in enumerate(ports):
