@@ -357,9 +357,30 @@ def main():
     report("legal_placement", summary.get("placement_legal") == "1",
            f"check_placement {'clean' if summary.get('placement_legal') == '1' else 'not clean or not run'}")
     setup_text = setup_path.read_text() if setup_path.is_file() else None
-    report("constrained", setup_text is not None and not setup_text.strip(),
-           "check_setup clean" if setup_text is not None and not setup_text.strip()
-           else f"check_setup: {(setup_text or 'no report').strip().splitlines()[0]}")
+    if setup_text is None:
+        report("constrained", False, "check_setup: no report")
+    else:
+        # A spare flip-flop's gate is shut in function, so its pins and the
+        # scan input that it drives are untimed there by design. Anything
+        # else that check_setup lists fails.
+        index = pin_net_index(layout["nets"])
+        spare_outputs = {index.get((name, "Q")) for name in components if re.fullmatch(r"spare\d+_flop", name)}
+        spare_outputs.discard(None)
+        listed = [line.strip() for line in setup_text.splitlines() if line.startswith("  ")]
+        headers = [line for line in setup_text.splitlines() if line.strip() and not line.startswith("  ")]
+
+        def behind_spare(pin):
+            inst, _, port = unescape(pin).rpartition("/")
+            return re.fullmatch(r"spare\d+_flop", inst) or index.get((inst, port)) in spare_outputs
+
+        others = [pin for pin in listed if not behind_spare(pin)]
+        unlisted = [line for line in headers if not re.match(r"Warning: There are \d+ (unclocked|unconstrained)", line)]
+        spare_pins = len(listed) - len(others)
+        report("constrained", not others and not unlisted,
+               "check_setup clean" + (f" but for {spare_pins} pins of spare flip-flops shut in function and the "
+                                      f"scan inputs that they drive" if spare_pins else "")
+               if not others and not unlisted
+               else f"check_setup: {(unlisted or others)[0]} and {len(others) + len(unlisted) - 1} more")
 
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0
