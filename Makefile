@@ -315,13 +315,14 @@ test:
 # Every step runs, and the target fails at the end if any of them failed. The
 # grade's steps run the same targets with GRADE set, and its residue test;
 # release 1.2 adds its slice flow, port proofs, duties and gate openings, and
-# release 1.3 the spare inventory's bad inputs.
+# release 1.3 the spare inventory's bad inputs and the ECO bench on RTL, whole
+# and on copies with a part of the change cut.
 CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top \
   grade-residue-test grade-unit-equivalence \
   $(addprefix grade-130-,bench-slice bench-top slice-place slice-checks slice-equivalence early-slice early-top)
 CI_STEPS += $(addprefix grade-130lp-,bench-slice slice-place slice-checks slice-equivalence early-top) \
   lp-port-proofs lp-port-proofs-bad lp-port-proofs-survivor duty-130 duty-130-bad duty-130lp lp-gate-openings lp-gate-openings-bad
-CI_STEPS += spare-inventory-bad
+CI_STEPS += spare-inventory-bad meco-bench meco-bench-bad
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 $*
 

@@ -231,3 +231,4 @@ grade-skew:
 	  grep '^clock_skew' $(GRADE_SKEW)/$$level.log; \
 	  sort -g -k3 $(GRADE_SKEW)/$$level.tree | awk 'NR == 1 {print "  earliest", $$3, $$1} END {print "  latest  ", $$3, $$1}'; \
 	done
+-include eco/meco.mk
