@@ -170,7 +170,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_FLOORPLAN) $(call con
 	$(call slice_views,2_floorplan,2_floorplan)
 
 slice-global-place: $(SLICE_RESULTS)/3_3_place_gp.odb
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call content,flow/scripts/scan_stitch.tcl $(SPARE_HOOKS))
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call content,flow/scripts/scan_stitch.tcl $(SPARE_HOOKS) $(SLICE_SPARE_HOOKS))
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call slice_views,3_3_place_gp,3_3_place_gp)
 
@@ -391,7 +391,7 @@ grade-signoff: slice-gds slice-views top-final handoff
 # grade is, in build/130lp. Its own checks add the gate openings: every
 # clock gate of the synthesized slice opens no more often than its register
 # group's load duty allows.
-GRADE_CHECKS := $(if $(filter 130lp,$(GRADE)), lp-gate-openings)
+GRADE_CHECKS := $(if $(filter 130lp,$(GRADE)), lp-gate-openings)$(if $(filter 130sp,$(GRADE)), spare-inventory-levels)
 .PHONY: signoff-130lp handoff-130lp
 signoff-130lp:
 	$(MAKE) --no-print-directory GRADE=130lp grade-signoff
@@ -399,6 +399,46 @@ handoff-130lp:
 	$(MAKE) --no-print-directory GRADE=130lp handoff
 grade-130lp-%:
 	$(MAKE) --no-print-directory GRADE=130lp $*
+
+# SPARE CELLS AND THE METAL-ONLY ECO (RELEASE 1.3)
+# Release 1.3's base is release 1.2 with spare clusters in both levels,
+# built and signed off as release 1.2 is, with the spare inventory of both
+# levels among its own checks. Its metal-only ECO of the top then gets a
+# sign-off run of its own, the own checks and the ban check on its netlist,
+# the test_mode run with the ECO's bench, and its hand-off views with their
+# timing. The ECO keeps the base slice, whose GDS is the same file.
+.PHONY: signoff-130sp handoff-130sp meco-signoff meco-handoff spare-inventory-levels
+MECO_MISSES := build/signoff/misses_130sp_meco.txt
+MECO_CHECK_VARIABLES = CHECKS=build/130sp_meco/checks SIGNOFF_TOP=build/signoff/chn_top_130sp_meco \
+  TOP_GDS=build/130sp_meco/chn_top/final/chn_top.gds TOP_NETLIST=build/130sp_meco/chn_top/synth/chn_top.v \
+  TOP_FILES='$(call design_files,designs/chn_top_130sp_meco.json)' \
+  GATE_BENCH='tb/chn_ref_pkg.sv tb/chn_scoreboard_pkg.sv build/130sp_meco/tb/chn_top_tb.sv'
+MECO_HANDOFF_VARIABLES = HANDOFF=build/130sp_meco/handoff HANDOFF_FINAL=build/130sp_meco/chn_top/final \
+  HANDOFF_RESULTS=$(CURDIR)/build/130sp_meco/chn_top/orfs/results HANDOFF_FLOW='$$(TOP_MECO_FLOW)' \
+  HANDOFF_TIMING=build/130sp_meco/checks/handoff_timing HANDOFF_REPORT=build/signoff/chn_top_130sp_meco/report.json
+
+signoff-130sp:
+	status=0; $(MAKE) --no-print-directory GRADE=130sp grade-signoff || status=1; \
+	  $(MAKE) --no-print-directory GRADE=130sp meco-signoff || status=1; exit $$status
+handoff-130sp:
+	$(MAKE) --no-print-directory GRADE=130sp meco-handoff
+
+meco-signoff: SIGNOFF_MISSES = $(MECO_MISSES)
+meco-signoff: meco-synth meco-top meco-handoff
+	@mkdir -p build/signoff && rm -f $(MECO_MISSES)
+	$(call signoff_run,chn_top_130sp_meco)
+	$(MAKE) --no-print-directory -k own-checks banned-cells gatesim-test-mode $(MECO_CHECK_VARIABLES) \
+	  || echo own-checks >> $(MECO_MISSES)
+	$(MAKE) --no-print-directory handoff-timing $(MECO_HANDOFF_VARIABLES) || echo handoff-timing >> $(MECO_MISSES)
+	@echo "slice GDS of the base, which the ECO keeps: $$(md5sum < $(SLICE)/final/chn_slice.gds)"
+	@if [ -f $(MECO_MISSES) ]; then echo "sign-off missed: $$(cat $(MECO_MISSES))"; exit 1; fi
+
+meco-handoff: meco-top
+	$(MAKE) --no-print-directory handoff $(MECO_HANDOFF_VARIABLES)
+
+spare-inventory-levels:
+	$(MAKE) --no-print-directory -k spare-inventory LEVEL=chn_slice
+	$(MAKE) --no-print-directory -k spare-inventory LEVEL=chn_top
 
 -include flow/chn_top/rules.mk
 -include checks/rules.mk

@@ -44,6 +44,22 @@ The 7 and 5 edges are the targets of the design specification (sections FFT
 and Coefficient store and broadcast), and 36 mV is its static drop limit
 (section IR drop budget).
 
+Spare inventory
+---------------
+
+``make spare-inventory LEVEL=chn_slice`` (or ``chn_top``) lists the spares of
+a level's final DEF by master and role with their area, their share of the
+standard-cell area (fill, decap and antenna diodes left out) and the
+utilization with and without them. It fails on a banned spare, a spare cell
+in a channel, strip, SRAM halo, blockage or pin-edge band, a register more
+than 150 um from every cluster centre, a cluster without one tie-low and one
+tie-high cell, a spare input that floats or is off its cluster's tie nets, a
+spare clock gate whose enable does not come from ``test_mode`` and a share
+outside 1.0 to 2.5%. The slices' reset registers in strips E and E' are the
+stated exception and are listed apart. ``make spare-inventory-bad`` (in CI)
+sees it fail on a banned spare and on a cluster in channel A, on a small
+generated level, and pass on the same level without those faults.
+
 Scan shift
 ----------
 

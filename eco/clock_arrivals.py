@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--eco", required=True, help="arrivals of the ECO layout")
     parser.add_argument("--limit", type=float, required=True, help="largest difference that passes, in ns")
     parser.add_argument("--show", type=int, default=10, help="sinks listed with the largest differences")
+    parser.add_argument("--used-spare", action="append", default=[],
+                        help="clock pin of a spare flip-flop that the ECO puts to use, unclocked in the base")
     args = parser.parse_args()
 
     base = read_arrivals(args.base)
@@ -41,7 +43,14 @@ def main():
     for pin in sorted(set(base) - set(eco)):
         failures.append(f"{pin} has no arrival in the ECO")
     for pin in sorted(set(eco) - set(base)):
-        failures.append(f"{pin} has no arrival in the base")
+        if pin in args.used_spare:
+            clocks, values = eco[pin]
+            print(f"clock_arrivals {args.corner}: {pin} is a spare put to use, on {clocks}, late rise {values[0]:.3f} ns")
+        else:
+            failures.append(f"{pin} has no arrival in the base")
+    for pin in args.used_spare:
+        if pin not in eco or pin in base:
+            failures.append(f"{pin} is named as a spare put to use, but is not a new sink of the ECO")
 
     differences = []
     for pin in sorted(set(base) & set(eco)):

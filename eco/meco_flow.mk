@@ -15,9 +15,13 @@ TOP_MECO_ANY_DRIVER ?= 0
 # 0 lets new wires come to the minimum spacing of clock wires that have no
 # non-default rule, where a pin beside a clock pin can not be reached otherwise.
 TOP_MECO_CLOCK_SPACING ?= 1
-# Largest change of a clock arrival, in ns: a fifteenth of the top's
-# fast-corner hold margin of 0.073 ns.
-TOP_MECO_ARRIVAL_LIMIT ?= 0.005
+# Largest change of a clock arrival, in ns: a fifteenth of the margin that
+# the corner guards, the top's fast-corner hold of 0.073 ns and its
+# slow-corner setup of 0.772 ns in release 1.2.
+TOP_MECO_ARRIVAL_LIMIT_fast ?= 0.005
+TOP_MECO_ARRIVAL_LIMIT_slow ?= 0.050
+# The spare flip-flop that the ECO clocks is a new sink.
+TOP_MECO_USED_SPARES ?= spare12_flop/CLK
 
 TOP_MECO_EDIT := $(TOP_MECO)/edit
 TOP_MECO_ROUTE := $(TOP_MECO)/route
@@ -116,8 +120,10 @@ $(TOP_MECO_ARRIVALS)/summary.txt: $(TOP_MECO_FINAL)/chn_top.gds $(call content,e
 	$(call top_meco_arrivals,fast,base,$(TOP_RESULTS)/6_final.odb)
 	$(call top_meco_arrivals,fast,eco,$(TOP_MECO_RESULTS)/6_final.odb)
 	status=0; for corner in slow fast; do \
+	  limit=$(TOP_MECO_ARRIVAL_LIMIT_fast); test $$corner = slow && limit=$(TOP_MECO_ARRIVAL_LIMIT_slow); \
 	  $(PYTHON) eco/clock_arrivals.py --corner $$corner --base $(TOP_MECO_ARRIVALS)/base_$$corner.txt \
-	    --eco $(TOP_MECO_ARRIVALS)/eco_$$corner.txt --limit $(TOP_MECO_ARRIVAL_LIMIT) || status=1; \
+	    --eco $(TOP_MECO_ARRIVALS)/eco_$$corner.txt --limit $$limit \
+	    $(addprefix --used-spare ,$(TOP_MECO_USED_SPARES)) || status=1; \
 	done > $@.new; cat $@.new; test $$status = 0 && mv $@.new $@
 
 else

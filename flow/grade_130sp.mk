@@ -5,6 +5,7 @@ include flow/grade_130lp.mk
 RTL_GRADE := 130lp
 
 # SPARE CLUSTERS
-# The placement stages of both levels are redone when these change.
-SPARE_HOOKS := flow/scripts/spare_cells.tcl flow/scripts/spare_sites.py flow/chn_slice/grade_130sp_place.tcl \
-  flow/chn_top/grade_130lp_place.tcl
+# The placement stage of each level is redone when these change.
+SPARE_HOOKS := flow/scripts/spare_cells.tcl flow/scripts/spare_sites.py
+SLICE_SPARE_HOOKS := flow/chn_slice/grade_130sp_place.tcl
+TOP_SPARE_HOOKS := flow/chn_top/grade_130lp_place.tcl flow/chn_top/grade_130sp_stitch.tcl
