@@ -387,6 +387,10 @@ class Inventory:
             self.core = self.core or core
             self.keep_outs += bands
 
+        for area in arguments.exception_in or []:
+            if area not in [keep_out[0] for keep_out in self.keep_outs]:
+                raise InputError(f"--exception-in {area}: no such keep-out")
+
         layout = self.layout = read_def(arguments.def_file)
         for problem in layout["problems"]:
             self.fail("DEF", problem)
@@ -574,7 +578,11 @@ class Inventory:
             gap = distance(point, clusters[nearest]["centre_um"])
             entry = {"register": name, "cluster": f"spare{nearest}", "distance_um": round(gap, 2),
                      "at_um": [round(point[0], 2), round(point[1], 2)]}
-            if any(pattern.search(name) for pattern in self.exceptions):
+            inside = [area for area, x0, y0, x1, y1 in self.keep_outs
+                      if area in (self.arguments.exception_in or []) and x0 <= point[0] <= x1 and y0 <= point[1] <= y1]
+            if any(pattern.search(name) for pattern in self.exceptions) or inside:
+                if inside:
+                    entry["in"] = inside[0]
                 excepted.append(entry)
                 continue
             figures.append(gap)
@@ -787,7 +795,8 @@ def text_report(report):
                   for entry in reach["beyond"]]
         if reach["exceptions"]:
             lines += [f"  exception: {entry['register']} at ({entry['at_um'][0]:.1f}, {entry['at_um'][1]:.1f}) "
-                      f"{entry['distance_um']:.1f} um from {entry['cluster']}" for entry in reach["exceptions"]]
+                      f"{entry['distance_um']:.1f} um from {entry['cluster']}"
+                      + (f", in {entry['in']}" if "in" in entry else "") for entry in reach["exceptions"]]
     banned = report.get("banned")
     if banned:
         spares_banned = ", ".join(f"{name} {master}" for name, master in banned["spares"].items()) or "none"
@@ -812,6 +821,8 @@ def main():
     parser.add_argument("--banned", required=True, help="ban list, one cell a line")
     parser.add_argument("--reach", type=float, default=150.0, help="um from a register to its nearest cluster")
     parser.add_argument("--exception", action="append", help="regex of registers exempt from the reach")
+    parser.add_argument("--exception-in", action="append",
+                        help="keep-out (such as 'channel E') whose registers are exempt from the reach")
     parser.add_argument("--keep-out", nargs=5, action="append", metavar=("NAME", "X0", "Y0", "X1", "Y1"))
     parser.add_argument("--outline-tcl", help="outline.tcl whose ::chn_channels are keep-outs")
     parser.add_argument("--halo", type=float, default=2.0, help="um around each SRAM")

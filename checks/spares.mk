@@ -15,7 +15,7 @@ SPARE_SRAM_LEFS := $(foreach sram,$(SLICE_SRAMS) $(TOP_SRAMS),$(SRAM_DIR)/lef/$(
 # SRAM pin edges, which are keep-outs for spares. The top's outline is an L,
 # so its figure is taken over the rows alone.
 SPARE_OPTIONS_chn_slice = --floorplan-tcl $(SPARE_LEVEL)/floorplan/floorplan_values.tcl
-SPARE_OPTIONS_chn_top = --outline-tcl $(SPARE_LEVEL)/floorplan/outline.tcl --exception '^slice_reset_release\['
+SPARE_OPTIONS_chn_top = --outline-tcl $(SPARE_LEVEL)/floorplan/outline.tcl --exception-in 'channel E' --exception-in "channel E'"
 
 .PHONY: spare-inventory spare-inventory-bad
 spare-inventory:

@@ -12,16 +12,18 @@ TOP_MECO_THREADS ?= 4
 # 1 lets loads move to nets that no spare drives, for a trial on a layout
 # without spares.
 TOP_MECO_ANY_DRIVER ?= 0
-# 0 lets new wires come to the minimum spacing of clock wires that have no
-# non-default rule, where a pin beside a clock pin can not be reached otherwise.
-TOP_MECO_CLOCK_SPACING ?= 1
+# 1 keeps new wires at the clock wires' own spacing rule too. On release
+# 1.3's base the router then found no access to spare pins beside clock wires
+# (spare11_nand2_1, spare17_nor2_0), so new wires keep the minimum spacing
+# alone, and the clock arrivals moved by at most 2.2 ps at the fast corner.
+TOP_MECO_CLOCK_SPACING ?= 0
 # Largest change of a clock arrival, in ns: a fifteenth of the margin that
 # the corner guards, the top's fast-corner hold of 0.073 ns and its
 # slow-corner setup of 0.772 ns in release 1.2.
 TOP_MECO_ARRIVAL_LIMIT_fast ?= 0.005
 TOP_MECO_ARRIVAL_LIMIT_slow ?= 0.050
 # The spare flip-flop that the ECO clocks is a new sink.
-TOP_MECO_USED_SPARES ?= spare12_flop/CLK
+TOP_MECO_USED_SPARES ?= spare16_flop/CLK
 
 TOP_MECO_EDIT := $(TOP_MECO)/edit
 TOP_MECO_ROUTE := $(TOP_MECO)/route

@@ -3,6 +3,5 @@
 include $(PROJECT_DIR)/flow/chn_slice/grade_130lp.mk
 
 # PLACE
-# Spare clusters go in after global placement, ahead of repair and
-# legalisation.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/chn_slice/grade_130sp_place.tcl
+# Spare clusters go in after detailed placement, ahead of the clock tree.
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/chn_slice/grade_130sp_place.tcl

@@ -3,8 +3,7 @@
 include $(CHN_TOP_FLOW)/grade_130lp.mk
 
 # PLACE
-# Release 1.2's placement hooks, then the spare clusters.
-export POST_GLOBAL_PLACE_TCL = $(CHN_TOP_FLOW)/grade_130sp_place.tcl
-
-# The first 400 um of strip E above the hub are kept for wires.
+# The first 400 um of strip E above the hub are kept for wires, and the spare
+# clusters go in after detailed placement, ahead of the clock tree.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHN_TOP_FLOW)/grade_130sp_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(CHN_TOP_FLOW)/grade_130sp_place.tcl

@@ -1,10 +1,9 @@
-# Global placement hooks of release 1.3's top
-source $::env(CHN_TOP_FLOW_DIR)/grade_130lp_place.tcl
-
 # SPARE CLUSTERS
 # The AXI and core registers and the merger's control draw clusters closer.
-# No cluster goes into channels A, B and C or strips E and E', so the slices'
-# reset registers there are the stated exception to the reach.
+# No cluster goes into channels A, B and C or strips E and E', so the
+# registers that stand in the strips (the slices' reset registers and the
+# coefficient flight registers beside slice 0) are the stated exception to
+# the reach.
 set ::spare_share 0.015
 set ::spare_control {^u_axi|^u_core|^u_merger\.(.*tag|issue|retire|tail|check|state|count)}
 source $::env(CHN_OUTLINE_TCL)

@@ -1,5 +1,6 @@
-# Spare clusters for metal-only changes, put in after global placement and
-# ahead of repair and legalisation. The level's hook sets, before sourcing:
+# Spare clusters for metal-only changes, put in after detailed placement,
+# where the registers stand where they will stay, and legalized at once, ahead
+# of the clock tree. The level's hook sets, before sourcing:
 #   ::spare_share      share of the standard-cell area to spend on spares
 #   ::spare_control    regexp of control registers, which draw clusters closer
 #   ::spare_keep_outs  list of {name x0 y0 x1 y1} in um where no cluster goes
@@ -94,6 +95,19 @@ proc kept_out {x y margin} {
   return 0
 }
 
+# Registers in the level's own keep-outs (the top's channels and strips) are
+# the stated exception to the reach. Those beside SRAMs and blockages are
+# not, so clusters are drawn to them from outside.
+proc in_level_keep_out {x y} {
+  foreach box $::spare_keep_outs {
+    lassign $box name x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SITES
 # Candidate centres on a grid of 10 um along every other row, where the row
 # runs at least 15 um to either side, 12 um clear of every keep-out.
@@ -159,7 +173,7 @@ foreach inst [$block getInsts] {
   set x [um $x]
   set y [um $y]
   set weight [expr {[regexp $::spare_control $name] ? 3.0 : 1.0}]
-  set out [expr {[kept_out $x $y 0] || [regexp $::spare_exception $name]}]
+  set out [expr {[in_level_keep_out $x $y] || [regexp $::spare_exception $name]}]
   lappend registers [format {{"name": "%s", "x": %.2f, "y": %.2f, "domain": "%s", "weight": %.1f, "kept_out": %s}} \
     [string map {\\ \\\\ \" \\\"} $name] $x $y $domain $weight [expr {$out ? "true" : "false"}]]
 }
@@ -199,10 +213,13 @@ foreach inst [$block getInsts] {
 }
 
 # CHOICE
+# Clusters are drawn to within 140 um of every register, so that the reach
+# of 150 um still holds once repair and legalization have moved the cells.
+set reach 140.0
 set work [file join $::env(RESULTS_DIR) spares]
 file mkdir $work
 set out [open $work/sites_in.json w]
-puts $out "\{\"count\": $count, \"reach\": 150.0, \"spacing\": 40.0, \"pin_reach\": 80.0,"
+puts $out "\{\"count\": $count, \"reach\": $reach, \"spacing\": 40.0, \"pin_reach\": 80.0,"
 puts $out "\"default_domain\": \"[lindex [dict keys $domain_reset] 0]\","
 puts $out "\"pin_rows\": \[[join $pin_rows {, }]\],"
 puts $out "\"sites\": \[[join [lmap site $sites {format {[%.2f, %.2f]} {*}$site}] {, }]\],"
@@ -346,5 +363,15 @@ foreach {flop domain} $spare_flops {
   }
 }
 
+# LEGALISATION
+# The spares are legalized among the placed cells, which move only as far as
+# they must to make room.
 global_connect
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+set violations [check_placement -verbose]
+if {[string is integer -strict $violations] && $violations > 0} {
+  error "spare cells: $violations placement violations after legalisation"
+}
 puts "spare cells: [llength [dict keys $domain_reset]] domains, resets [join [dict values $domain_reset] {, }]"
