@@ -5,17 +5,18 @@
 # the change taps is a short one in the hub, so that no long request net of
 # the base is routed again. Every spare pin that changes is named below with
 # the net that it joins.
-set decode spare09
-set local spare16
-set response spare17
+set decode spare10
+set local spare21
+set response spare11
 
 # BASE NETS
 # Nets of the base are found by the pins that they reach, and each pin's
-# cell is checked, so that a base other than the one mapped here stops the
+# cell is checked against the function that the change relies on (any
+# drive strength), so that a base other than the one mapped here stops the
 # change instead of miswiring it.
 proc net_at {inst pin master} {
   set found [eco_find_inst $inst]
-  if {[[$found getMaster] getName] ne $master} {
+  if {![string match $master [[$found getMaster] getName]]} {
     eco_fail "$inst is [[$found getMaster] getName], not $master"
   }
   set net [[eco_find_pin $found $pin] getNet]
@@ -41,22 +42,22 @@ proc pins_on {net inst} {
 
 # Address bits as the hub's own buffers carry them: a3, a2 and a1 true,
 # a0 inverted.
-set address(3) [net_at rebuffer612 Y sg13g2_inv_2]
-set address(2) [net_at _06873_ Y sg13g2_inv_2]
-set address(1) [net_at _06868_ Y sg13g2_inv_2]
-set address_0_n [net_at rebuffer606 X sg13g2_buf_2]
+set address(3) [net_at rebuffer612 Y sg13g2_inv_*]
+set address(2) [net_at _06873_ Y sg13g2_inv_*]
+set address(1) [net_at _06868_ Y sg13g2_inv_*]
+set address_0_n [net_at rebuffer606 X sg13g2_buf_*]
 # req_addr[9:4] == 0
-set high_zero [net_at _07531_ X sg13g2_and2_1]
+set high_zero [net_at _07531_ X sg13g2_and2_*]
 # write data bit 0 in the hub
-set write_bit [net_at rebuffer623 X sg13g2_buf_2]
+set write_bit [net_at rebuffer623 X sg13g2_buf_*]
 # ACCEPT of a local register, and a write
-set local_write [net_at _07581_ Y sg13g2_nor2b_1]
+set local_write [net_at _07581_ Y sg13g2_nor2b_*]
 # ACCEPT of an address that no local register answers, towards SLVERR
-set local_miss [net_at _08244_ Y sg13g2_nor4_1]
+set local_miss [net_at _08244_ Y sg13g2_nor4_*]
 # read data bit 0 of the local registers, inverted
-set local_bit_n [net_at _12186_ X sg13g2_and2_1]
+set local_bit_n [net_at _12186_ X sg13g2_and2_*]
 # next state of the irq register
-set irq_next [net_at {u_axi_regs.irq$_DFF_PP0_} D sg13g2_sdfrbpq_2]
+set irq_next [net_at {u_axi_regs.irq$_DFF_PP0_} D sg13g2_sdfrbpq_*]
 
 # DECODE OF 0x024
 # local_mask = req_addr[9:4] == 0 and req_addr[3:0] == 4'b1001
@@ -92,7 +93,7 @@ eco_connect ${local}_inv_0 A eco_mask_load_n
 eco_connect ${local}_inv_0 Y eco_mask_load
 eco_connect ${local}_gate GATE eco_mask_load
 eco_connect ${local}_flop D $write_bit
-set mask_all [net_at ${local}_flop Q sg13g2_sdfrbpq_2]
+set mask_all [net_at ${local}_flop Q sg13g2_sdfrbpq_*]
 
 # INTERRUPT
 # The irq register loads 0 while MASK_ALL is set.

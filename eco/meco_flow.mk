@@ -23,7 +23,7 @@ TOP_MECO_CLOCK_SPACING ?= 0
 TOP_MECO_ARRIVAL_LIMIT_fast ?= 0.005
 TOP_MECO_ARRIVAL_LIMIT_slow ?= 0.050
 # The spare flip-flop that the ECO clocks is a new sink.
-TOP_MECO_USED_SPARES ?= spare16_flop/CLK
+TOP_MECO_USED_SPARES ?= spare21_flop/CLK
 
 TOP_MECO_EDIT := $(TOP_MECO)/edit
 TOP_MECO_ROUTE := $(TOP_MECO)/route

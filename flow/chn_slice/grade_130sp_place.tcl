@@ -6,4 +6,5 @@ set ::spare_share 0.015
 set ::spare_control {^u_sequencer|state|count|address|valid|check|residue|mismatch|phase}
 set ::spare_keep_outs {}
 set ::spare_exception {^$}
+set ::spare_exception_areas {}
 source $::env(SLICE_FLOW_SCRIPTS)/spare_cells.tcl

@@ -5,6 +5,7 @@
 #   ::spare_control    regexp of control registers, which draw clusters closer
 #   ::spare_keep_outs  list of {name x0 y0 x1 y1} in um where no cluster goes
 #   ::spare_exception  regexp of registers that are the stated exception to the reach
+#   ::spare_exception_areas  list of {name x0 y0 x1 y1} whose registers are that exception
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scripts [file dirname [info script]]
@@ -95,11 +96,11 @@ proc kept_out {x y margin} {
   return 0
 }
 
-# Registers in the level's own keep-outs (the top's channels and strips) are
-# the stated exception to the reach. Those beside SRAMs and blockages are
-# not, so clusters are drawn to them from outside.
-proc in_level_keep_out {x y} {
-  foreach box $::spare_keep_outs {
+# Registers in the level's exception areas (the top's channels and strips)
+# are the stated exception to the reach. Those beside SRAMs, blockages and
+# other keep-outs are not, so clusters are drawn to them from outside.
+proc in_exception_area {x y} {
+  foreach box $::spare_exception_areas {
     lassign $box name x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       return 1
@@ -173,7 +174,7 @@ foreach inst [$block getInsts] {
   set x [um $x]
   set y [um $y]
   set weight [expr {[regexp $::spare_control $name] ? 3.0 : 1.0}]
-  set out [expr {[in_level_keep_out $x $y] || [regexp $::spare_exception $name]}]
+  set out [expr {[in_exception_area $x $y] || [regexp $::spare_exception $name]}]
   lappend registers [format {{"name": "%s", "x": %.2f, "y": %.2f, "domain": "%s", "weight": %.1f, "kept_out": %s}} \
     [string map {\\ \\\\ \" \\\"} $name] $x $y $domain $weight [expr {$out ? "true" : "false"}]]
 }
