@@ -437,14 +437,15 @@ meco-handoff: meco-top
 	$(MAKE) --no-print-directory handoff $(MECO_HANDOFF_VARIABLES)
 
 # Pictures of the placed levels with their spare clusters ringed, for
-# runs/img: the whole slice, and the top's hub with slice 3's margins.
+# runs/img: the whole slice placed, and the top's hub with slice 3's margins
+# after the clock tree.
 .PHONY: spare-images
 spare_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(1)' IMAGE_DEF=$(2) IMAGE_AREA='$(3)' IMAGE_WIDTH=900 \
   IMAGE_PNG=$(dir $(2))spares.png openroad -no_init -no_splash -exit flow/scripts/spare_image.tcl > $(dir $(2))spares.log 2>&1; \
   $(PYTHON) flow/scripts/spare_image.py --def $(2) --picture $(dir $(2))spares.png --area $(3) --out $(4)
 spare-images:
 	$(call spare_image,$(SLICE_LEFS),$(SLICE)/3_place/chn_slice.def,0 0 1480.8 1047.06,runs/img/chn_slice_130sp_spares.png)
-	$(call spare_image,$(TOP_LEFS) $(TOP_VIEWS)/chn_slice.lef,$(TOP)/place/chn_top.def,1500 0 3103 1645,runs/img/chn_top_130sp_spares.png)
+	$(call spare_image,$(TOP_LEFS) $(TOP_VIEWS)/chn_slice.lef,$(TOP)/stages/4_cts/chn_top.def,1500 0 3103 1645,runs/img/chn_top_130sp_spares.png)
 
 spare-inventory-levels:
 	$(MAKE) --no-print-directory -k spare-inventory LEVEL=chn_slice
