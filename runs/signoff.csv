@@ -41,6 +41,20 @@ chn_slice_130lp,setup_slack_ns,0.589274
 chn_slice_130lp,synth_cells,15944
 chn_slice_130lp,timed_endpoints,14278
 chn_slice_130lp,wire_length_um,837936
+chn_slice_130sp,bench_frame_cycles,384
+chn_slice_130sp,bench_lost_samples,0
+chn_slice_130sp,cell_area_um2,318331
+chn_slice_130sp,core_area_um2,1.29197e+06
+chn_slice_130sp,die_area_um2,1.55049e+06
+chn_slice_130sp,excepted_endpoints,0
+chn_slice_130sp,exceptions,4
+chn_slice_130sp,hold_slack_ns,0.069368
+chn_slice_130sp,period_ns,7.692
+chn_slice_130sp,power_mw,34.3011
+chn_slice_130sp,setup_slack_ns,0.621639
+chn_slice_130sp,synth_cells,15944
+chn_slice_130sp,timed_endpoints,14301
+chn_slice_130sp,wire_length_um,858949
 chn_slice_eco,bench_frame_cycles,384
 chn_slice_eco,bench_lost_samples,0
 chn_slice_eco,cell_area_um2,322374
@@ -100,6 +114,36 @@ chn_top_130lp,setup_slack_ns,0.771808
 chn_top_130lp,synth_cells,8399
 chn_top_130lp,timed_endpoints,11225
 chn_top_130lp,wire_length_um,1.05723e+06
+chn_top_130sp,bench_frame_cycles,384
+chn_top_130sp,bench_lost_samples,0
+chn_top_130sp,cell_area_um2,209347
+chn_top_130sp,core_area_um2,1.0141e+07
+chn_top_130sp,die_area_um2,1.01801e+07
+chn_top_130sp,excepted_endpoints,22
+chn_top_130sp,exceptions,8
+chn_top_130sp,hold_slack_ns,0.069964
+chn_top_130sp,max_delays_ns,23.076
+chn_top_130sp,period_ns,7.692
+chn_top_130sp,power_mw,157.514
+chn_top_130sp,setup_slack_ns,0.73094
+chn_top_130sp,synth_cells,8285
+chn_top_130sp,timed_endpoints,11247
+chn_top_130sp,wire_length_um,1.12959e+06
+chn_top_130sp_meco,bench_frame_cycles,384
+chn_top_130sp_meco,bench_lost_samples,0
+chn_top_130sp_meco,cell_area_um2,209347
+chn_top_130sp_meco,core_area_um2,1.0141e+07
+chn_top_130sp_meco,die_area_um2,1.01801e+07
+chn_top_130sp_meco,excepted_endpoints,22
+chn_top_130sp_meco,exceptions,8
+chn_top_130sp_meco,hold_slack_ns,0.068402
+chn_top_130sp_meco,max_delays_ns,23.076
+chn_top_130sp_meco,period_ns,7.692
+chn_top_130sp_meco,power_mw,157.514
+chn_top_130sp_meco,setup_slack_ns,0.730919
+chn_top_130sp_meco,synth_cells,8346
+chn_top_130sp_meco,timed_endpoints,11254
+chn_top_130sp_meco,wire_length_um,1.13118e+06
 chn_top_eco,bench_frame_cycles,384
 chn_top_eco,bench_lost_samples,0
 chn_top_eco,cell_area_um2,211127
