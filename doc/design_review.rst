@@ -396,3 +396,150 @@ that now covers it.
        the duties of release 1.2's RTL. Each of the 124 gates held open in
        turn is caught, 82 by the testbench and 42 by the count (``make
        lp-gate-openings-all``).
+
+Metal-only ECO readiness
+------------------------
+
+The plan's section on release 1.3 was reviewed before its design work,
+independently of its writing, from the requirements, the whole plan, the
+earlier reviews, the locked testbench and the released project. Ordinary
+operation, limits and mode changes, and the budgets were worked through the
+spare cells and the metal-only change by reading. Every fix is in the design
+specification, section "Spare cells and metal-only changes (release 1.3)",
+and the fix of M2 also in the interface specification, sections "Register
+map" and "Events, counters and interrupt".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The plan named ``sg13g2_sdfrbpq_1`` as the spare flip-flop, and
+       inverters and a buffer without a drive strength. The updated kit bans
+       ``sdfrbpq_1``, ``sdfrbp_1``, ``inv_1``, ``buf_1`` and the two longer
+       delay gates. With about a hundred clusters in the four slices and the
+       top, each holding such a flip-flop, inverters and a buffer, over a
+       hundred banned cells would stand in the base layers, where no metal
+       change can remove them, and the ban check would fail at both levels.
+     - serious
+     - Every spare master is a cell that release 1.2's netlists use, and
+       none is banned (``inv_2``, ``buf_2``, ``dlygate4sd1_1``, and
+       ``sdfrbpq_2`` for the flip-flop). The spare inventory checks every
+       spare against the ban list.
+     - The ban check of the spare inventory (``make spare-inventory``,
+       ``checks/spare_inventory.py``) and the ban check on the base layouts
+       of both levels: no banned spare or cell at either level (run
+       2026-12-26-release-1.3-base).
+   * - M2
+     - With ``MASK_ALL`` in IRQ_ENABLE[31], a driver written for release 1.2
+       that writes 0xFFFFFFFF to IRQ_ENABLE, whose unused bits the interface
+       specification ignores on writes, gets no interrupt for a flagged
+       frame on release 1.3 and reads back 0x8000001F. The locked testbench
+       writes at most 0x1F and cannot see it.
+     - serious
+     - The mask has a register of its own, IRQ_MASK at 0x024, which answers
+       SLVERR in release 1.2 and which the locked testbench does not probe.
+     - The ECO's testbench (``eco/0002-irq-mask-bench.patch``), which writes
+       0xFFFFFFFF to IRQ_ENABLE and sees ``irq`` still rise, and checks
+       IRQ_MASK's set, clear, read-back and OKAY answer: 16 of 16 bench
+       items pass on RTL, and the gate-level runs pass on both netlists of
+       the ECO but for the command's test_mode fault, which the own
+       gate-level test_mode run stands in for (run
+       2026-12-26-release-1.3-base).
+   * - M3
+     - The change was to be tested by an extra bench, which the sign-off
+       command does not count at a release. The locked testbench never sets
+       the mask, so an RTL patch that drops the read-back term or masks the
+       wrong signal passes the testbench, gate-level simulation and both
+       equivalence proofs with ``--release``, and a mutant drawn in the new
+       logic survives for certain.
+     - serious
+     - The test change is a patch in ``eco/`` on a copy of the locked
+       testbench, which the ECO's design file names as its bench. It adds
+       checks to existing runs, since the command allows twelve and all are
+       taken, and removes none, so it counts at the release for the
+       testbench, gate-level simulation, coverage and mutants. The release
+       draw of mutants is read on the patched RTL.
+     - The ECO's sign-off with ``--release`` on the patched testbench, the
+       release draw of mutants read on the patched RTL, and ``make
+       meco-bench-bad``, in which the patched testbench fails on copies of
+       the RTL with the read-back term or the mask gate cut: both copies
+       fail, and no mutant of the draw falls in the new logic (run
+       2026-12-26-release-1.3-base).
+   * - M4
+     - The router moves neighbouring wires and clock trunks when it routes
+       incrementally. Release 1.2's top has +0.073 ns of fast-corner hold
+       (run 2026-12-26-release-1.2), from an AXI write-data register into a
+       coefficient SRAM's data input, right beside the AXI registers that
+       the change rewires. A trunk moved by more than 73 ps fails hold, and
+       a metal-only change has no new cell to mend it.
+     - serious
+     - Every net that the change does not touch is held as special wiring
+       in a scratch session, only the changed nets are routed, and their
+       wiring is spliced into the database. Clock arrivals at every sink are
+       compared with the base's. Spare delay gates stand in every cluster,
+       with more beside the SRAM pin rows.
+     - The frozen check's ``nets_rerouted`` figure, the comparison of the
+       ECO's clock arrivals with the base's at every sink
+       (``eco/clock_arrivals.py``), and fast-corner hold in the ECO's
+       sign-off: 28 nets rerouted, arrivals within 1.6 ps at the fast
+       corner, hold +0.068 ns (run 2026-12-26-release-1.3-base).
+   * - M5
+     - Each slice's reset register stands in strip E or E' beside its
+       ``rst_n`` pin, up to about 1,100 um from any site that the plan
+       allows for a cluster, so the plan's own script fails the rule that
+       every register lies within about 150 um of one.
+     - minor
+     - The slices' reset registers in the strips are the stated exception
+       to the reach.
+     - The spare inventory's distance figures, with the exception listed
+       (run 2026-12-26-release-1.3-base), and row M7.
+   * - M6
+     - Found in the build. With the spare gates' enable tied low, the
+       sign-off timer takes each gate as shut in shift too, although its
+       test enable is high. The 21 scan inputs behind the slice's spare
+       flip-flops are then timed in no mode, and the early run fails.
+     - serious
+     - The spare gates take ``test_mode`` as their enable, which is 0 in
+       function, so they stay shut there and open for shift and capture.
+     - The early run of the placed slice (19 of 19 constrained items) and
+       the scan-shift check through every chain with the spares in (run
+       2026-12-26-release-1.3-base).
+   * - M7
+     - Found in the build. Besides the slices' reset registers, the top
+       places the coefficient flight registers of slice 0 in strip E and
+       some AXI request registers in strip E', up to 1,240 um from any
+       site allowed for a cluster.
+     - minor
+     - Every register that stands in strip E or E' is the stated exception
+       to the reach, and the spare inventory lists each with its distance.
+       A change at one of them needs a longer wire.
+     - The spare inventory of the top: 32 registers listed, 3 of them the
+       slices' reset registers (run 2026-12-26-release-1.3-base).
+   * - M8
+     - Found in the build. The slice's spares change its timing views, so
+       the top is synthesized again, and its global placement put 30 cells
+       into strip E's mouth. Channel E then used 62.0% of its tracks, over
+       the limit of 60%.
+     - serious
+     - A soft blockage over the first 400 um of strip E during placement.
+     - The channel check at global route (53.4%) and the top's sign-off
+       (run 2026-12-26-release-1.3-base).
+   * - M9
+     - Found in the build. Each spare clock gate hangs on its domain's root
+       clock net, so the tree builder reaches and balances 18 more sinks of
+       ``clk`` at the top, some far from any register. The top's ``clk``
+       latency rose by 0.83 ns and the spread among its own registers
+       doubled (0.253 against 0.128 ns).
+     - minor
+     - Open. Hanging each spare gate on a leaf of the finished tree would
+       keep release 1.2's tree; the spread passes the command's limits.
+     - The top rebuilt with the ``clk`` spare gates off the clock (1,733 to
+       3,404 ps against 2,247 to 3,918 ps), and with strip E's blockage
+       removed before the tree (no change), in run
+       2026-12-26-release-1.3-base.

@@ -321,3 +321,57 @@ the kit update only.
 Timed from release 1.2's hand-off files alone, the top gives func setup at
 the slow corner of +0.804 ns against sign-off's +0.772 ns,
 within 0.032 ns (run 2026-12-26-release-1.2).
+
+Spare cells and the metal-only ECO (release 1.3)
+------------------------------------------------
+
+Release 1.3 is release 1.2 with spare cells in the layout of both levels,
+built by ``make GRADE=130sp``, and a first change of function made on those
+spares in metal alone: register IRQ_MASK at 0x024 (interface specification,
+section "Interrupt mask"). The chip takes the ECO's top,
+``chn_top_130sp_meco``, which ``make handoff-130sp`` hands off into
+``build/130sp_meco/handoff`` with the same files as above. Its slices are
+the base slices, with the base's GDS. Release 1.2's function, period, port
+budgets, die, L outline, pins, 19 SRAMs, clocks, resets and feed points
+apply as they stand, and the only change at the ports is the register's
+answer at 0x024 (OKAY instead of SLVERR). A driver written for release 1.2
+never writes 0x024, so it runs unchanged with MASK_ALL at 0.
+
+The spare clusters (design specification, section "Spare cells and
+metal-only changes (release 1.3)") sit in the standard-cell area of each
+level and stay out of channels A, B and C, strips E and E', SRAM halos and
+the slice's keep-outs, so nothing that the chip places or routes beside the
+block meets them. Figures are from the builds that the runs with
+``--record`` judged (run 2026-12-26-release-1.3-base):
+
+============================ ===================== =====================
+figure                       slice                 top
+============================ ===================== =====================
+clusters                     23, all ``clk``       22, 4 of them
+                                                   ``axi_clk``
+spare cells, area            357, 5,224 um2        338, 4,946 um2
+share of standard cells      1.64%                 2.40%
+farthest register from a     139.7 um              133.1 um, and 32
+cluster                                            registers in strips E
+                                                   and E' as the stated
+                                                   exception
+============================ ===================== =====================
+
+Each spare flip-flop joins its domain's scan chain, so the chains grow by
+the spares. The chain lengths of release 1.3, counted by the scan-shift
+check through every chain, are:
+
+=================== ========================== ==========================
+chain               release 1.2                release 1.3
+=================== ========================== ==========================
+slice, 0 to 3       562, 563, 563, 563         567, 567, 569, 571
+top, 0 to 3 (with   2,648, 2,652, 2,652,       2,676, 2,672, 2,679,
+the four slices)    2,653                      2,688
+top, 4 (``axi_clk``) 101                       105
+=================== ========================== ==========================
+
+The spare gates take ``test_mode`` as their enable and ``scan_en`` as their
+test enable, so their flip-flops are not clocked in function and shift and
+capture in test. A tester's patterns for release 1.2 do not fit release 1.3,
+whose chains are longer. The ECO keeps every chain, since the spare
+flip-flop that became MASK_ALL stays in chain 4.

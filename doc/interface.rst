@@ -157,33 +157,41 @@ Register map
 Byte addresses on 12 bits; every register is one 32-bit word, and the two low
 address bits are ignored. Registers marked core live in the ``clk`` domain and
 are reached through the handover; the others live in the ``axi_clk`` domain.
+The column "from" gives the first release that has the register.
 
-====== ================ ====== ====== ==============================================
-offset name             access domain fields
-====== ================ ====== ====== ==============================================
-0x000  CTRL             RW     axi    [3:0] BEAM_EN, one bit per beam
-0x004  COEF             RW     axi    read: [0] SET_SEL (selected set), [1] SWAP_PENDING;
-                                      write: [8] = 1 requests a swap
-0x00C  IRQ_STATUS       R/W1C  core   sticky events: [0] RECOMPUTE, [1] FLAGGED,
-                                      [2] OVERRUN, [3] SATURATE, [4] GAIN_ERROR
-0x010  IRQ_ENABLE       RW     axi    [4:0] enables of the IRQ_STATUS bits
-0x014  INJECT           W      core   pulses: [3:0] filter error of beam b,
-                                      [7:4] FFT error, [11:8] double error,
-                                      [12] gain error once, [13] gain error twice;
-                                      reads 0
-0x018  STATUS           R      core   [3:0] beam idle, [7:4] beam drained, [8] set in use
-0x020  GAIN_ERR_COUNT   R      core   [15:0] words delivered after two gain mismatches
-0x100  BEAM<b> counters R      core   0x100 + 16*b: RECOMPUTE_COUNT, +4 FLAGGED_COUNT,
-                                      +8 OVERRUN_COUNT, +12 SATURATE_COUNT; 16 bits each,
-                                      saturating, cleared by the core reset
-0x400  COEF_SHADOW[w]   RW     core   0x400 + 4*w, w in 0..255: word w of the shadow set
-0x800  GAIN[i]          RW     core   0x800 + 4*i, i = {beam, channel}: [15:0] gain
-====== ================ ====== ====== ==============================================
+====== ================ ====== ====== ======= ==============================================
+offset name             access domain from    fields
+====== ================ ====== ====== ======= ==============================================
+0x000  CTRL             RW     axi    1.0     [3:0] BEAM_EN, one bit per beam
+0x004  COEF             RW     axi    1.0     read: [0] SET_SEL (selected set), [1] SWAP_PENDING;
+                                              write: [8] = 1 requests a swap
+0x00C  IRQ_STATUS       R/W1C  core   1.0     sticky events: [0] RECOMPUTE, [1] FLAGGED,
+                                              [2] OVERRUN, [3] SATURATE, [4] GAIN_ERROR
+0x010  IRQ_ENABLE       RW     axi    1.0     [4:0] enables of the IRQ_STATUS bits
+0x014  INJECT           W      core   1.0     pulses: [3:0] filter error of beam b,
+                                              [7:4] FFT error, [11:8] double error,
+                                              [12] gain error once, [13] gain error twice;
+                                              reads 0
+0x018  STATUS           R      core   1.0     [3:0] beam idle, [7:4] beam drained, [8] set in use
+0x020  GAIN_ERR_COUNT   R      core   1.0     [15:0] words delivered after two gain mismatches
+0x024  IRQ_MASK         RW     axi    1.3 ECO [0] MASK_ALL: 1 holds ``irq`` low
+0x100  BEAM<b> counters R      core   1.0     0x100 + 16*b: RECOMPUTE_COUNT, +4 FLAGGED_COUNT,
+                                              +8 OVERRUN_COUNT, +12 SATURATE_COUNT; 16 bits each,
+                                              saturating, cleared by the core reset
+0x400  COEF_SHADOW[w]   RW     core   1.0     0x400 + 4*w, w in 0..255: word w of the shadow set
+0x800  GAIN[i]          RW     core   1.0     0x800 + 4*i, i = {beam, channel}: [15:0] gain
+====== ================ ====== ====== ======= ==============================================
 
 Any other address answers SLVERR, and reads return 0.
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, registered
-on ``axi_clk``.
+IRQ_MASK is a revision of the register map that applies from release 1.3's
+metal-only ECO (``chn_top_130sp_meco``) on. Releases 1.0 to 1.2 and release
+1.3's base (``chn_top_130sp``) have no register at 0x024, and answer SLVERR
+there with read data 0, as at any other unmapped address. Where IRQ_MASK is
+absent, the rules of this specification hold with MASK_ALL taken as 0.
+
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set and
+MASK_ALL is 0, registered on ``axi_clk``.
 
 Coefficient sets and gains
 --------------------------
@@ -234,7 +242,41 @@ gain error     word delivered after two gain mismatches       GAIN_ERR_COUNT    
 * An IRQ_STATUS bit is set by its event on any beam and stays set until a
   write of 1 to it clears it. Events on several beams in one cycle set it
   once and count on each beam.
-* ``irq`` follows IRQ_STATUS and IRQ_ENABLE at the next ``axi_clk`` edge.
+* ``irq`` follows IRQ_STATUS, IRQ_ENABLE and MASK_ALL at the next
+  ``axi_clk`` edge. At every rising edge of ``axi_clk`` it becomes 1 if any
+  bit of IRQ_STATUS AND IRQ_ENABLE is set and MASK_ALL is 0, and 0
+  otherwise, from the values that these hold just before the edge.
+
+Interrupt mask
+~~~~~~~~~~~~~~
+
+From release 1.3's ECO on, IRQ_MASK holds the interrupt low without touching
+the enables of its sources. Software sets MASK_ALL while it services the
+block, and clears it afterwards.
+
+* A write of IRQ_MASK answers OKAY, and its bit 0 loads MASK_ALL at the
+  ``axi_clk`` edge at which BVALID rises, as a write of IRQ_ENABLE loads
+  IRQ_ENABLE. A read answers OKAY with MASK_ALL in bit 0. Bits 31:1 read 0
+  and are ignored on writes.
+* A write that sets MASK_ALL takes ``irq`` low at the next ``axi_clk`` edge
+  after the one at which its BVALID rises, and ``irq`` stays low while
+  MASK_ALL is 1.
+* While MASK_ALL is 1, IRQ_STATUS still collects events, the counters still
+  count, and IRQ_ENABLE keeps its value and can be read and written.
+* A write that clears MASK_ALL makes ``irq`` follow IRQ_STATUS AND
+  IRQ_ENABLE again at the next ``axi_clk`` edge after the one at which its
+  BVALID rises. An event collected while the mask was set therefore raises
+  ``irq`` then, if its source is enabled and its bit was not cleared
+  meanwhile.
+* A write of the value that MASK_ALL already holds changes nothing.
+* IRQ_MASK lives in the ``axi_clk`` domain. It is cleared by the AXI reset,
+  kept through a core reset, and not held off while the core is in reset.
+
+The mask cannot be a bit of IRQ_ENABLE. Unused bits of IRQ_ENABLE are
+ignored on writes (see Transactions), so a driver may write 0xFFFFFFFF there
+to enable every source, and a mask bit in IRQ_ENABLE would then mask that
+driver's own interrupts. A driver written for an earlier release has no
+reason to write 0x024, which answers SLVERR there.
 
 Error injection
 ---------------
@@ -281,6 +323,8 @@ in flight                 is lost                           slices stop taking s
 IRQ_STATUS, counters,     cleared                           kept
 armed injections
 CTRL, IRQ_ENABLE          kept                              cleared
+IRQ_MASK (release 1.3's   kept                              cleared, so MASK_ALL is 0
+ECO on)
 ``irq``                   falls, as IRQ_STATUS clears       low
 set in use, SET_SEL       the set in use takes SET_SEL, so  SET_SEL takes the set in use, so
                           a pending swap completes at once  a pending swap is completed or
@@ -401,6 +445,15 @@ flight                                the pulse arrives. A frame already started
                                       affected.
 write of 1 to IRQ_STATUS and a new    The event wins and the bit stays set.
 event in the same cycle
+write of IRQ_MASK and a new event in  The event sets its IRQ_STATUS bit and is counted in
+the same cycle (release 1.3's ECO on) every case. A write that sets MASK_ALL holds ``irq``
+                                      low from the next ``axi_clk`` edge after the one at
+                                      which its BVALID rises. Whether the event raises
+                                      ``irq`` for the one ``axi_clk`` cycle before that
+                                      edge is free. After a write that clears MASK_ALL,
+                                      the event raises ``irq`` at the first ``axi_clk``
+                                      edge after BVALID rises at which its bit is set, if
+                                      its source is enabled.
 counter read and an increment in the  The read returns the value before or after the
 same cycle                            increment (free).
 core reset and an accepted AXI        A core-domain access not yet answered ends with

@@ -614,6 +614,73 @@ Known weaknesses
   sequencer's port proof finds (``make lp-port-proofs-survivor``) and no run
   of the locked testbench kills.
 
+Release 1.3, spare cells and the IRQ_MASK ECO
+---------------------------------------------
+
+Release 1.3 is release 1.2 with spare clusters designed into both levels
+(``chn_slice_130sp``, ``chn_top_130sp``, ``make GRADE=130sp``), and its
+first metal-only change: IRQ_MASK at 0x024, made on the base top's spares
+(``chn_top_130sp_meco``). The chip takes the ECO's top with the base slices.
+The levels include release 1.2's locked limits, power window and goals
+included. The build and its faults are in run 2026-12-26-release-1.3-base,
+and the release run in run 2026-12-26-release-1.3.
+
+================================== ===================== =====================
+figure                             base                  ECO
+================================== ===================== =====================
+slice setup, hold                  +0.622 ns, +0.069 ns  (the base's)
+top setup, hold                    +0.731 ns, +0.070 ns  +0.731 ns, +0.068 ns
+slice power, frames 12 to 28       34.301 mW (35.0)      (the base's)
+top with its slices, frames 12     157.514 mW (161.0)    157.514 mW
+to 28
+starting utilization of the slice  51.7%, with spares    (the base's)
+                                   52.05%
+synthesized cells, slice and top   15,944 and 8,285,     8,346 (files.synth)
+                                   without spares
+spares, slice and top              23 and 22 clusters,   11 gates, a clock
+                                   1.64% and 2.40%       gate and a flip-flop
+                                                         of 3 clusters used
+farthest register from a cluster   139.7 um, 133.1 um    (the base's)
+channel C                          50.0%                 (the base's)
+top clock spread, own registers    0.253 ns (1.2: 0.128) 0.255 ns
+ECO: cells added, removed, moved,  n/a                   0, 0, 0, 0, 28
+resized, nets rerouted
+ECO: largest clock arrival change  n/a                   5.6 ps slow, 1.6 ps
+                                                         fast
+================================== ===================== =====================
+
+Closed:
+
+* The spare clusters: content from release 1.2's cells with none banned,
+  placement by query after detailed placement, ties, the spare flip-flops'
+  own gates on ``test_mode`` and ``scan_en``, their reset and their place in
+  the chains, and the spare inventory of our own, seen to fail on a banned
+  spare and on a cluster in channel A.
+* IRQ_MASK in RTL and bench patches on copies, the bench's new checks in its
+  existing runs, the bench failing on copies with the read-back term or the
+  mask gate cut, and the ECO's layout proved equal to the new synthesis and
+  to the new RTL.
+* The metal-only ECO: a readable mapping, only the changed nets routed with
+  every other net held and spliced back, clock arrivals compared at every
+  sink, no antenna error, no cell added, moved, resized or removed, the
+  frozen check passing, and the ECO's hand-off views timed within 0.03 ns.
+
+Open:
+
+* The command's gate-level ``test_mode`` run on both tops, the ``tool:``
+  rows of releases 1.1 and 1.2 seen again; the own gate-level run stands in.
+* The spread among the top's own registers is twice release 1.2's (0.253
+  against 0.128 ns), from a clock tree of ``clk`` with 0.83 ns more
+  latency. About 0.5 ns of it comes from the spare clock gates on the root
+  clock net, which the tree builder reaches and balances, and the rest from
+  the slice's own clock latency, which its spare gates raised. It passes the
+  command's limits. Hanging the spare gates on leaves of the finished tree
+  is the mend, not made in this release.
+* The spare share is 1.64% in the slice and 2.40% at the top, above the
+  planned 1.5%, since the reach of 150 um adds clusters.
+* 32 registers of the top stand in strips E and E', beyond any cluster's
+  reach, 29 more than the plan's stated exception.
+
 Extra DRC rules
 ---------------
 
