@@ -396,3 +396,49 @@ Limits of these tests
   that the handshake registers ``req_seen``, ``ack_seen`` and ``set_in_use``
   still load. They have no gate in release 1.2, and the testbench's
   ``resets`` and ``reset_sweep`` runs pass on both netlists.
+
+IRQ_MASK checks of the metal-only ECO (release 1.3)
+---------------------------------------------------
+
+The ECO's bench is the locked testbench with checks of IRQ_MASK added to four
+of its runs by ``eco/0002-irq-mask-bench.patch``. The bench already has the
+twelve runs that the sign-off command allows, so no run is added, and no
+check is removed or weakened. The locked file stays as it is, and the ECO's
+design file names the patched copy.
+
+=========== ==============================================================
+run         added checks
+=========== ==============================================================
+gain        A write of 0xFFFFFFFF to IRQ_ENABLE reads back 0x1F, leaves
+            IRQ_MASK at 0, and ``irq`` then rises on a gain error.
+            IRQ_MASK answers OKAY to reads and writes (at 0x024 and 0x027),
+            reads back 1 after 0xFFFFFFFF and 0 after 0xFFFFFFFE. With an
+            event pending, ``irq`` falls after a write that sets MASK_ALL
+            and rises after one that clears it, each exactly one
+            ``axi_clk`` edge after the edge at which BVALID rises.
+            IRQ_ENABLE keeps its value while masked, and 0x008 still
+            answers SLVERR with read data 0.
+events      MASK_ALL survives a core reset. A double gain mismatch is made
+            to land at a known ``clk`` edge, and the mask is set once one
+            ``axi_clk`` edge after the event (exactly one cycle of ``irq``)
+            and once at the event's own edge (none). IRQ_STATUS still
+            collects, IRQ_ENABLE keeps 0x12, and ``irq`` rises exactly at
+            the second edge after BVALID when the mask clears.
+resets      MASK_ALL survives two core resets, and is cleared by an AXI
+            reset alone and by both resets together.
+test_mode   An AXI reset clears MASK_ALL.
+all         A monitor fails any run in which ``irq`` is high while MASK_ALL
+            is set.
+=========== ==============================================================
+
+``make meco-bench`` runs the patched bench on the patched RTL (16 of 16 bench
+items pass, in CI). ``make meco-bench-bad`` applies each patch in
+``eco/cut`` to a further copy and requires the bench to fail: with the mask
+gate cut, the events and gain runs fail ("irq is not low while
+IRQ_MASK.MASK_ALL is set"); with the read-back term cut, the events, gain and
+resets runs fail. The release draw of mutants puts none into the new logic.
+Twelve mutants of it made by hand, not kept in the project, were each caught:
+a decode of 0x02C or 0x004, the OKAY term lost or stuck at 1, the read-back
+select stuck at 1, a constant bit in the read-back, the reset lost, D
+inverted, the load stuck at 0 or at 1, the gate inverted, and the mask
+cleared by a core reset.
