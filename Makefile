@@ -424,7 +424,7 @@ handoff-130sp:
 	$(MAKE) --no-print-directory GRADE=130sp meco-handoff
 
 meco-signoff: SIGNOFF_MISSES = $(MECO_MISSES)
-meco-signoff: meco-synth meco-top meco-handoff
+meco-signoff: meco-rtl meco-synth meco-top meco-handoff
 	@mkdir -p build/signoff && rm -f $(MECO_MISSES)
 	$(call signoff_run,chn_top_130sp_meco)
 	$(MAKE) --no-print-directory -k own-checks banned-cells gatesim-test-mode $(MECO_CHECK_VARIABLES) \
