@@ -375,3 +375,13 @@ test enable, so their flip-flops are not clocked in function and shift and
 capture in test. A tester's patterns for release 1.2 do not fit release 1.3,
 whose chains are longer. The ECO keeps every chain, since the spare
 flip-flop that became MASK_ALL stays in chain 4.
+
+The hand-off LEF of release 1.3's ECO top has release 1.2's size, 3,102.72 x
+3,281.04 um, and the same 267 pins with the same layers and shapes. The
+antenna figures of 107 pins differ, since the wiring behind them changed
+(run 2026-12-26-release-1.3). Timed from the ECO's hand-off files alone, the
+top gives func setup at the slow corner of +0.702 ns against sign-off's
++0.731 ns, and hold at the fast corner of +0.071 ns against +0.068 ns (same
+run). Power over frames 12 to 28 is 34.301 mW a slice and 157.514 mW for the
+top with its slices, against release 1.2's 34.017 and 156.272 mW, and the
+summed static drop is 3.85 mV on VDD and 2.01 mV on VSS.

@@ -622,8 +622,24 @@ Release 1.3 is release 1.2 with spare clusters designed into both levels
 first metal-only change: IRQ_MASK at 0x024, made on the base top's spares
 (``chn_top_130sp_meco``). The chip takes the ECO's top with the base slices.
 The levels include release 1.2's locked limits, power window and goals
-included. The build and its faults are in run 2026-12-26-release-1.3-base,
-and the release run in run 2026-12-26-release-1.3.
+included. The build and its faults are in run 2026-12-26-release-1.3-base.
+One make on a clean clone of commit ``dda2357`` rebuilt releases 1.0 to 1.3
+(run 2026-12-26-release-1.3), with the GDS MD5 sums of the earlier releases
+and these:
+
+================== ================================== ==================================
+layout             slice                              top
+================== ================================== ==================================
+1.3 base           ``0d3d2d5b4e7ba714c0d6d2f89358a419`` ``39f9584c854a79b7ba56f15f8824efcc``
+1.3 IRQ_MASK ECO   the base's                         ``cd7fca286bbcdb781132594bdcb7a087``
+================== ================================== ==================================
+
+The base slice gives SIGNOFF PASS with ``--release``. The base top and the
+ECO top pass every check but the command's gate-level ``test_mode`` runs
+(31 checks at the ECO, the frozen check included). The ECO's sign-off ran a
+second time, on commit ``39a7f54``, in the same build, after the first one
+found no patched copy of the testbench, a missing prerequisite of its make
+target.
 
 ================================== ===================== =====================
 figure                             base                  ECO
@@ -700,6 +716,11 @@ release 1.2, slice                         ``decks-130lp``            clean, 66 
 release 1.2, top, slices black boxes       ``decks-130lp-top``        clean, 132 min
 release 1.2, merged top                    ``decks-130lp-merged``     main rules clean, extra rules not
                                                                       ended, stopped at 5 h 26 min
+release 1.3, base slice                    ``decks-130sp``            clean, 75 min
+release 1.3, base top, slices black boxes  ``decks-130sp-top``        main rules clean, extra rules not
+                                                                      ended (run 2026-12-26-extra-drc-1.3)
+release 1.3, ECO top, slices black boxes   ``decks-130sp-meco``       main rules clean, extra rules not
+                                                                      ended (run 2026-12-26-extra-drc-1.3)
 ========================================== ========================== ===================================
 
 Runs 2026-12-26-extra-drc-130 and 2026-12-26-extra-drc-1.2 hold the

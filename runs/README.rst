@@ -9,7 +9,9 @@ routed slice, ``img/chn_slice_place.png`` and ``img/chn_slice_route.png``,
 are made by ``make slice-image`` and ``make slice-route-image``, and that of
 the routed top of the 130 MHz grade, ``img/chn_top_130_route.png``, by
 ``make GRADE=130 top-route-image``; release 1.2's, ``img/chn_top_130lp_route.png``,
-by ``make GRADE=130lp top-route-image``. Sign-off rows give the command's own
+by ``make GRADE=130lp top-route-image``; release 1.3's spare clusters,
+``img/chn_slice_130sp_spares.png`` and ``img/chn_top_130sp_spares.png``, by
+``make GRADE=130sp spare-images``. Sign-off rows give the command's own
 figures, at its RC corners. Rows of the 130 MHz grade are timed at 7.692 ns.
 
 ================================== ============== ========= ======== ========= ========= ===== ==============
@@ -105,4 +107,18 @@ run                                stage          WNS       TNS      hold      o
   (top, gatesim failed, 156.27 mW)
 2026-12-26-extra-drc-1.2           extra DRC      n/a       n/a      n/a       n/a       0     1.2, 1.0 ECO
   (black-box tops, ECO slice)
+2026-12-26-release-1.3-base        sign-off       +0.622 ns 0        +0.069 ns 0         0     318,331 um2
+  (slice with spares, 34.301 mW)
+2026-12-26-release-1.3-base        sign-off       +0.731 ns 0        +0.070 ns 0         0     209,347 um2
+  (top with spares, 157.514 mW, open)
+2026-12-26-release-1.3-base        sign-off       +0.731 ns 0        +0.068 ns 0         0     209,347 um2
+  (IRQ_MASK metal ECO, open)
+2026-12-26-release-1.3             sign-off       +0.622 ns 0        +0.069 ns 0         0     318,331 um2
+  (slice, release bars, 34.301 mW)
+2026-12-26-release-1.3             sign-off       +0.731 ns 0        +0.070 ns 0         0     209,347 um2
+  (top, gatesim failed, 157.51 mW)
+2026-12-26-release-1.3             sign-off       +0.731 ns 0        +0.068 ns 0         0     209,347 um2
+  (ECO, second run, gatesim failed)
+2026-12-26-extra-drc-1.3           extra DRC      n/a       n/a      n/a       n/a       0     1.3 slice; tops
+  (black-box tops not ended)                                                                   not ended
 ================================== ============== ========= ======== ========= ========= ===== ==============

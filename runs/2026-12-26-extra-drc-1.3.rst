@@ -1,0 +1,41 @@
+Extra DRC rules on release 1.3
+==============================
+
+The kit's extra DRC rules, latch-up included, ran on each layout of release
+1.3 that the chip takes: the base slice, the base top with the slices as
+black boxes, and the metal-only ECO of the top with the same black boxes.
+Each is a study run of its own with ``--only drc``, an out folder of its own
+and a patience of 2 on the command's deck time-out, with the configurations
+``chn_slice_130sp_decks``, ``chn_top_130sp_decks`` and
+``chn_top_130sp_meco_decks`` (``make decks-130sp``, ``decks-130sp-top`` and
+``decks-130sp-meco``). The runs were started with the same command lines as
+those targets, on the levels built for run 2026-12-26-release-1.3-base,
+whose GDS MD5 sums the release run 2026-12-26-release-1.3 gave again: slice
+``0d3d2d5b4e7ba714c0d6d2f89358a419``, top
+``39f9584c854a79b7ba56f15f8824efcc``, ECO top @@MECOGDS. The black-box runs
+take the slice's sign-off run of the same GDS as the record of its main
+rules and LVS. All ran beside the release run and each other, so their
+times are longer than on an idle machine. Each deck's time, peak memory and
+markers come from its own log and report (``runs/deck_times.py``), and each
+run's largest process from ``/usr/bin/time -v``.
+
+Base slice
+----------
+
+Clean after 75 minutes; its largest process held 2.43 GB::
+
+    PASS  drc          3 of 3 items passed, 4500 s
+
+=========== ============================== ======== ======== ========
+deck        rules                          time, s  memory   markers
+=========== ============================== ======== ======== ========
+extra4      LU.c, LU.c1 (latch-up)             4343  1.02 GB        0
+extra0      the extra rules not below          2445  2.12 GB        0
+extra1      LU.a                                306  0.77 GB        0
+extra2      LU.d                                244  0.78 GB        0
+extra3      LU.d1                               355  0.95 GB        0
+extra5      metal and via rules (M, V, TM)      202  1.23 GB        0
+front       main rules, front end               183  1.30 GB        0
+back        main rules, back end                160  1.15 GB        0
+wells       main rules, wells                   205  1.01 GB        0
+=========== ============================== ======== ======== ========

@@ -14,7 +14,9 @@ times in an L-shaped outline around the chip's channel switch.
 Release 1.0 runs at 115 MHz and was updated by ECO for the kit update.
 Release 1.1 is a grade of 130 MHz on the updated kit with the same die, L
 outline, pins and SRAMs, and release 1.2 is that grade with clock gates for
-less power. Each release's detail, with its closed and open lists, is in
+less power. Release 1.3 is release 1.2 with spare cells designed into both
+levels, and its first metal-only change made on them: register IRQ_MASK at
+0x024, which the chip takes. Each release's detail, with its closed and open lists, is in
 [doc/releases.rst](doc/releases.rst).
 
 ![Routed top level of release 1.2, run 2026-12-26-release-1.2-first](runs/img/chn_top_130lp_route.png)
@@ -25,7 +27,9 @@ Release 1.0's figures come from commit `1f23bc7` (run `2026-12-25-release`),
 release 1.1's from commit `e10cacc` (run `2026-12-25-release-1.1`, which also
 rebuilt release 1.0 with the same GDS MD5 sums), and release 1.2's from
 commit `d0bbd76` (run `2026-12-26-release-1.2`, which also rebuilt releases
-1.0 and 1.1 with their GDS MD5 sums and verdicts). Every verdict is with
+1.0 and 1.1 with their GDS MD5 sums and verdicts), and release 1.3's from
+commit `dda2357` (run `2026-12-26-release-1.3`, which also rebuilt releases
+1.0 to 1.2 with their GDS MD5 sums and verdicts). Every verdict is with
 `--release`.
 
 | release | core clock | commit | run | GDS MD5, slice | GDS MD5, top | slice | top |
@@ -34,42 +38,49 @@ commit `d0bbd76` (run `2026-12-26-release-1.2`, which also rebuilt releases
 | 1.0 kit-update ECO | 115 MHz | as above | as above | `b51fb6bca9ceb1ab0ad17cba684c1b37` | `1d2ef0a44b8e0a45deb61685de0ecc16` | SIGNOFF PASS | SIGNOFF PASS |
 | 1.1, grade of 130 MHz | 130 MHz | `e10cacc` | `2026-12-25-release-1.1` | `fcb3062ff61634ce16c7be8b8f43cd31` | `90ac261dc5f68066f0081d05129891d1` | SIGNOFF PASS | 30 checks pass, `gatesim` fails on the `tool:` row |
 | 1.2, power revision | 130 MHz | `d0bbd76` | `2026-12-26-release-1.2` | `57d011dbb3b8ece56bef1f27e07106c8` | `50cd5d517a3e562e6982de971bfdc321` | SIGNOFF PASS | 30 checks pass, `gatesim` fails on the `tool:` row |
+| 1.3 base, spare cells | 130 MHz | `dda2357` | `2026-12-26-release-1.3` | `0d3d2d5b4e7ba714c0d6d2f89358a419` | `39f9584c854a79b7ba56f15f8824efcc` | SIGNOFF PASS | 30 checks pass, `gatesim` fails on the `tool:` row |
+| 1.3 IRQ_MASK metal ECO | 130 MHz | as above, its sign-off again at `39a7f54` | as above | the base's | `cd7fca286bbcdb781132594bdcb7a087` | the base's | 31 checks pass (frozen included), `gatesim` fails on the `tool:` row |
 
 **Status: release 1.0 and its ECO are signed off. Release 1.1 is signed
 off at the slice, and its top is not signed off by the command. So is
-release 1.2, which meets its locked power goals.** Each 130 MHz top fails
-only the command's own gate-level `test_mode` run, a fault of the command.
+release 1.2, which meets its locked power goals, and so are release 1.3's
+base and its metal-only ECO, which meet the same goals.** Each 130 MHz top
+fails only the command's own gate-level `test_mode` run, a fault of the
+command.
 
 ## Targets and results
 
 Figures come from the runs of the release table, but release 1.1's window
 power (run `2026-12-26-power-window-130`), the extra DRC rules (runs
-`2026-12-26-extra-drc-130` and `2026-12-26-extra-drc-1.2`), and release
+`2026-12-26-extra-drc-130`, `2026-12-26-extra-drc-1.2` and `2026-12-26-extra-drc-1.3`), and release
 1.2's starting utilization, channel and gate-enable figures (run
-`2026-12-26-release-1.2-first`, whose GDS MD5 sums equal the release run's). The period is 8.695 ns for release 1.0 and
+`2026-12-26-release-1.2-first`, whose GDS MD5 sums equal the release run's),
+and release 1.3's starting utilization and channel figures (run
+`2026-12-26-release-1.3-base`, whose GDS MD5 sums equal the release run's).
+The period is 8.695 ns for release 1.0 and
 7.692 ns after it. Every row of each release is in
 [doc/releases.rst](doc/releases.rst).
 
-| target | specification | 1.0 after the ECO | 1.1 | 1.2 |
-|---|---|---|---|---|
-| setup, func, slow corner 1.08 V 125 C | no negative slack | slice +0.839 ns, top +1.166 ns | +0.583 ns, +0.450 ns | +0.589 ns, +0.772 ns |
-| hold, fast corner | 0 ns with 50 ps uncertainty | +0.060 ns, +0.036 ns | +0.059 ns, +0.046 ns | +0.032 ns, +0.073 ns |
-| flat timing, setup and hold | no negative slack | +0.838 ns, +0.036 ns | +0.457 ns, +0.043 ns | +0.590 ns, +0.032 ns |
-| hand-off views against sign-off, func setup | within 2% of the period | -0.015 ns | +0.014 ns | +0.032 ns |
-| throughput, lost samples with one recompute in eight frames | 384 cycles per 256 words, 0 | 384, 0 | 384, 0 | 384, 0 |
-| power over frames 12 to 28 | 1.2: slice at most 35.0 mW, top with its slices at most 161.0 mW | not measured | 38.291 mW, 174.844 mW | 34.017 mW, 156.272 mW |
-| power over the whole workload | reported | 22.07 mW, 103.20 mW | 24.904 mW, 116.497 mW | 20.383 mW, 97.34 mW |
-| synthesized cells, slice and top | 17,000 and 13,000 estimated | 17,166, 9,151 | 17,388, 9,240 | 15,944, 8,399 |
-| starting utilization of the slice | 52% | 51.9% (frozen) | 52.41% (open) | 51.7% |
-| channels between slices | at most 40 um, 60% of tracks | 39.9 um, C 50% (frozen) | C 58% | C 49.2% |
-| static IR drop, both levels | 36 mV (3%) per rail | VDD 4.45 mV, VSS 1.62 mV | VDD 4.37 mV, VSS 1.79 mV | VDD 3.27 mV, VSS 1.53 mV (window power) |
-| DC current density, slice and top | the kit's limits | 11.3%, 23.1% | 13.6%, 32.7% | 11.8%, 15.3% |
-| clock spread among own registers | within the port limits | 147 ps, 383 ps | 137 ps, 220 ps | 115 ps, 128 ps |
-| clock gate enables | 1.2: at least 5% of the period | n/a | n/a | +2.443 ns, +2.427 ns |
-| butterfly read to write-back | at most 7 cycles | 7 | 7 | 7 |
-| coefficient address to slice register | at most 5 cycles, equal in all four | 5 | 5 | 5 |
-| TopMetal2 shapes, banned cells | none | none | none | none |
-| DRC and LVS | clean, no waiver | main deck clean, extra rules clean on the ECO slice and black-box ECO top | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on slice and black-box top, main rules clean on the merged top; extra rules on the merged top not run to their end |
+| target | specification | 1.0 after the ECO | 1.1 | 1.2 | 1.3 ECO top on the base slice |
+|---|---|---|---|---|---|
+| setup, func, slow corner 1.08 V 125 C | no negative slack | slice +0.839 ns, top +1.166 ns | +0.583 ns, +0.450 ns | +0.589 ns, +0.772 ns | +0.622 ns, +0.731 ns |
+| hold, fast corner | 0 ns with 50 ps uncertainty | +0.060 ns, +0.036 ns | +0.059 ns, +0.046 ns | +0.032 ns, +0.073 ns | +0.069 ns, +0.068 ns |
+| flat timing, setup and hold | no negative slack | +0.838 ns, +0.036 ns | +0.457 ns, +0.043 ns | +0.590 ns, +0.032 ns | +0.620 ns, +0.068 ns |
+| hand-off views against sign-off, func setup | within 2% of the period | -0.015 ns | +0.014 ns | +0.032 ns | -0.029 ns |
+| throughput, lost samples with one recompute in eight frames | 384 cycles per 256 words, 0 | 384, 0 | 384, 0 | 384, 0 | 384, 0 |
+| power over frames 12 to 28 | 1.2: slice at most 35.0 mW, top with its slices at most 161.0 mW | not measured | 38.291 mW, 174.844 mW | 34.017 mW, 156.272 mW | 34.301 mW, 157.514 mW |
+| power over the whole workload | reported | 22.07 mW, 103.20 mW | 24.904 mW, 116.497 mW | 20.383 mW, 97.34 mW | not measured |
+| synthesized cells, slice and top | 17,000 and 13,000 estimated | 17,166, 9,151 | 17,388, 9,240 | 15,944, 8,399 | 15,944, 8,346 (without spares) |
+| starting utilization of the slice | 52% | 51.9% (frozen) | 52.41% (open) | 51.7% | 51.7%, 52.05% with spares |
+| channels between slices | at most 40 um, 60% of tracks | 39.9 um, C 50% (frozen) | C 58% | C 49.2% | C 50.0% |
+| static IR drop, both levels | 36 mV (3%) per rail | VDD 4.45 mV, VSS 1.62 mV | VDD 4.37 mV, VSS 1.79 mV | VDD 3.27 mV, VSS 1.53 mV (window power) | VDD 3.85 mV, VSS 2.01 mV (window power) |
+| DC current density, slice and top | the kit's limits | 11.3%, 23.1% | 13.6%, 32.7% | 11.8%, 15.3% | 10.4%, 24.1% |
+| clock spread among own registers | within the port limits | 147 ps, 383 ps | 137 ps, 220 ps | 115 ps, 128 ps | 106 ps, 255 ps (open) |
+| clock gate enables | 1.2: at least 5% of the period | n/a | n/a | +2.443 ns, +2.427 ns | not measured again (release 1.2's RTL) |
+| butterfly read to write-back | at most 7 cycles | 7 | 7 | 7 | 7 |
+| coefficient address to slice register | at most 5 cycles, equal in all four | 5 | 5 | 5 | 5 |
+| TopMetal2 shapes, banned cells | none | none | none | none | none |
+| DRC and LVS | clean, no waiver | main deck clean, extra rules clean on the ECO slice and black-box ECO top | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on slice and black-box top, main rules clean on the merged top; extra rules on the merged top not run to their end | main deck clean at all levels, extra rules clean on the slice; on the black-box tops not run to their end |
 
 ## What is closed and open
 
@@ -86,6 +97,17 @@ Closed:
   the gate openings, hand-off timing within 0.032 ns and the locked power
   goals met (34.017 against 35.0 mW, 156.27 against 161.0 mW). Every gate of
   the slice held open is caught (run `2026-12-26-release-1.2-first`).
+- Release 1.3's base, signed off at the slice, with spare clusters in both
+  levels (23 in the slice, 22 at the top, none banned, every register within
+  150 um but those in the strips), the spare inventory, scan shift through
+  every chain with the spares in, the own checks, the ban check and the
+  locked power goals met (34.301 and 157.514 mW).
+- Release 1.3's metal-only ECO (IRQ_MASK on 11 spare gates, a spare clock
+  gate and a spare flip-flop): only the 28 changed nets routed, every other
+  net and cell as in the base, clock arrivals within 1.6 ps at the fast
+  corner, the frozen check and its zero goals passing, the ECO's bench
+  passing and failing on copies with a part of the change cut, the own
+  checks, and hand-off timing within 0.029 ns.
 
 Open:
 
@@ -99,6 +121,13 @@ Open:
   run was stopped (run `2026-12-26-extra-drc-1.2`). Every slice and
   black-box top that the chip takes is clean under the extra rules.
 - Release 1.1's starting utilization, 52.41% against the specification's 52%.
+- Release 1.3: the spread among the top's own registers is twice release
+  1.2's (255 against 128 ps), since the spare clock gates on the root clock
+  net lengthen the tree; the spare share is 1.64% and 2.40%, above the
+  planned 1.5%; 32 registers of the top stand in strips E and E', beyond any
+  cluster's reach, where the plan expected only the slices' reset
+  registers. The ECO's sign-off ran a second time after a make fault (run
+  `2026-12-26-release-1.3`).
 - In release 1.2 three register groups stay ungated:
   - FFT bank word registers, since their enable would sit on the butterfly's
     operand path, whose port proof did not end in 30 minutes. Estimated
@@ -120,7 +149,7 @@ The test command, which CI runs, is:
 
     make ci
 
-Its 30 steps are the lock, design, bench, coverage and mutant checks, the
+Its 33 steps are the lock, design, bench, coverage and mutant checks, the
 model tests, the slice flow through global placement with its floorplan
 check, equivalence of the placed slice against the RTL, and the early
 sign-off of both levels (the top's synthesis reads the routed slice's timing
@@ -128,7 +157,10 @@ view, so the slice is built to its views first). The 130 MHz grade repeats
 them with its residue test and unit equivalence, and release 1.2 adds its
 bench, slice flow, early top, port proofs, duties and gate openings, each
 with its bad-input run, and the port proof that finds the surviving mutant
-of its register enables.
+of its register enables. Release 1.3 adds the spare inventory's bad inputs
+and the ECO's bench on RTL, whole and on copies with a part of the change
+cut. The early sign-off of release 1.3's base slice is left out of CI, whose
+run already takes over 20 minutes; the release run covers it.
 
 | target | what it does |
 |---|---|
@@ -136,10 +168,12 @@ of its register enables.
 | `make handoff` | release 1.0's hand-off views after the ECO, into `build/handoff` |
 | `make signoff-130`, `make handoff-130` | the same for release 1.1, in `build/130` |
 | `make signoff-130lp`, `make handoff-130lp` | the same for release 1.2, in `build/130lp` |
+| `make signoff-130sp`, `make handoff-130sp` | release 1.3: the base with spares in `build/130sp`, then the metal-only ECO of the top in `build/130sp_meco`, its own checks and hand-off views |
+| `make GRADE=130sp spare-inventory-levels`, `make GRADE=130sp spare-images` | release 1.3's spare inventory of both levels, and the pictures of the clusters |
 | `make GRADE=130 TARGET`, `make GRADE=130lp TARGET` | any flow target for release 1.1 or 1.2 |
 | `make power-window-130`, `make duty-130` | release 1.1's power and register duties over frames 12 to 28 |
 | `make power-130lp`, `make drop-spots` | release 1.2's power by class over the window and the whole run, and the top's worst drop spots, after `make signoff-130lp` |
-| `make decks-eco`, `make decks-130`, `make decks-130lp`, `make decks-130lp-top`, `make decks-130lp-merged` | the kit's extra DRC rules, hours each, after the release's sign-off target |
+| `make decks-eco`, `make decks-130`, `make decks-130lp`, `make decks-130lp-top`, `make decks-130lp-merged`, `make decks-130sp`, `make decks-130sp-top`, `make decks-130sp-meco` | the kit's extra DRC rules, hours each, after the release's sign-off target |
 
 Each sign-off target fails unless every run ends in SIGNOFF PASS and every
 check passes. Reports are under `build/signoff/`.
@@ -159,7 +193,7 @@ flow runs are listed with their versions and steps in
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, clock tree and routing scripts |
 | `checks/` | the project's own checks (`doc/checks.rst`) |
-| `eco/` | kit update and the ECO on the frozen databases |
+| `eco/` | kit update and the ECO on the frozen databases; release 1.3's RTL and bench patches, spare mapping and metal-only ECO flow |
 | `grades/` | RTL patches of the speed grade and of its power revision |
 | `power/` | register groups, power split and load duty scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
