@@ -696,6 +696,11 @@ Open:
   planned 1.5%, since the reach of 150 um adds clusters.
 * 32 registers of the top stand in strips E and E', beyond any cluster's
   reach, 29 more than the plan's stated exception.
+* The kit's extra DRC rules on both tops with black-box slices: the
+  latch-up deck and the deck of the other extra rules had not ended, and
+  the metal deck gave one M5.d marker inside slice 2's black box, a via pad
+  that the black-box cut separates from its 247 um path (run
+  2026-12-26-extra-drc-1.3). The merged top was not run.
 
 Extra DRC rules
 ---------------
@@ -717,10 +722,10 @@ release 1.2, top, slices black boxes       ``decks-130lp-top``        clean, 132
 release 1.2, merged top                    ``decks-130lp-merged``     main rules clean, extra rules not
                                                                       ended, stopped at 5 h 26 min
 release 1.3, base slice                    ``decks-130sp``            clean, 75 min
-release 1.3, base top, slices black boxes  ``decks-130sp-top``        main rules clean, extra rules not
-                                                                      ended (run 2026-12-26-extra-drc-1.3)
-release 1.3, ECO top, slices black boxes   ``decks-130sp-meco``       main rules clean, extra rules not
-                                                                      ended (run 2026-12-26-extra-drc-1.3)
+release 1.3, base top, slices black boxes  ``decks-130sp-top``        main rules clean; LU.a, LU.d, LU.d1
+                                                                      clean; one M5.d marker from the
+                                                                      black-box cut; the rest not ended
+release 1.3, ECO top, slices black boxes   ``decks-130sp-meco``       the same as the base top
 ========================================== ========================== ===================================
 
 Runs 2026-12-26-extra-drc-130 and 2026-12-26-extra-drc-1.2 hold the

@@ -80,7 +80,7 @@ The period is 8.695 ns for release 1.0 and
 | butterfly read to write-back | at most 7 cycles | 7 | 7 | 7 | 7 |
 | coefficient address to slice register | at most 5 cycles, equal in all four | 5 | 5 | 5 | 5 |
 | TopMetal2 shapes, banned cells | none | none | none | none | none |
-| DRC and LVS | clean, no waiver | main deck clean, extra rules clean on the ECO slice and black-box ECO top | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on slice and black-box top, main rules clean on the merged top; extra rules on the merged top not run to their end | main deck clean at all levels, extra rules clean on the slice; on the black-box tops not run to their end |
+| DRC and LVS | clean, no waiver | main deck clean, extra rules clean on the ECO slice and black-box ECO top | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on slice and black-box top, main rules clean on the merged top; extra rules on the merged top not run to their end | main deck clean at all levels, extra rules clean on the slice; on the black-box tops one M5.d marker from the black-box cut and the latch-up deck not run to its end |
 
 ## What is closed and open
 
@@ -121,6 +121,10 @@ Open:
   run was stopped (run `2026-12-26-extra-drc-1.2`). Every slice and
   black-box top that the chip takes is clean under the extra rules.
 - Release 1.1's starting utilization, 52.41% against the specification's 52%.
+- Release 1.3's extra DRC rules on the black-box tops: the latch-up deck
+  and the deck of the other extra rules had not ended, and the metal deck
+  gave one M5.d marker inside slice 2's black box, which the cut makes from
+  a via at the end of a 247 um slice path (run `2026-12-26-extra-drc-1.3`).
 - Release 1.3: the spread among the top's own registers is twice release
   1.2's (255 against 128 ps), since the spare clock gates on the root clock
   net lengthen the tree; the spare share is 1.64% and 2.40%, above the
