@@ -47,8 +47,10 @@ $(STAMPS)/%.sum: % FORCE
 # A grade's RTL is release 1.0's with the grade's patches applied in name
 # order to a copy, so that release 1.0's files and netlists stay as they are.
 # Its design files name the copy.
-# A revision may take another grade's patches (RTL_GRADE in its settings).
-GRADE_PATCHES = $(sort $(wildcard grades/$(or $(RTL_GRADE),$(GRADE))/*.patch))
+# A revision may take another grade's patches (RTL_GRADE in its settings), and
+# a grade may take single patches of other grades or ECOs ahead of its own
+# (GRADE_SHARED_PATCHES in its settings).
+GRADE_PATCHES = $(strip $(GRADE_SHARED_PATCHES) $(sort $(wildcard grades/$(or $(RTL_GRADE),$(GRADE))/*.patch)))
 GRADE_RTL := $(if $(GRADE),$(BUILD)/rtl/patched.txt)
 SLICE_GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk flow/chn_slice/grade_$(GRADE).mk)
 TOP_GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk flow/chn_top/grade_$(GRADE).mk)
@@ -69,14 +71,16 @@ $(BUILD)/rtl/%.sv: $(GRADE_RTL) ;
 .PRECIOUS: $(BUILD)/rtl/%.sv
 endif
 
-# A revision of a grade keeps that grade's constraints and top scripts.
+# A revision of a grade keeps that grade's constraints and top scripts, and a
+# grade at release 1.0's clock (RELEASE_CONSTRAINTS in its settings) keeps
+# release 1.0's constraints.
 FLOW_GRADE := $(or $(BASE_GRADE),$(GRADE))
-SDC_SUFFIX := $(if $(GRADE),_$(FLOW_GRADE))
+SDC_SUFFIX := $(if $(GRADE),$(if $(RELEASE_CONSTRAINTS),,_$(FLOW_GRADE)))
 
 # KIT VIEWS
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SLICE_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SLICE_SRAMS := $(or $(GRADE_SLICE_SRAMS),RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist)
 TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 sram_lefs = $(foreach sram,$(1),$(SRAM_DIR)/lef/$(sram).lef)
 sram_slow = $(foreach sram,$(1),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
@@ -465,6 +469,7 @@ spare-inventory-levels:
 -include flow/decks.mk
 -include checks/port_proofs.mk
 -include checks/spares.mk
+-include flow/half.mk
 
 # PATH CLASSES
 # Worst setup slack of each class of path at one saved stage of a level, as

@@ -15,6 +15,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/chn_slice_flow.sdc
 export CHN_CONSTRAINTS = $(PROJECT_DIR)/constraints
 
 # LIBRARIES
+# The SRAM masters, branch-state first, for the floorplan and grid scripts.
+export CHN_SLICE_SRAMS = $(SRAMS)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export CORNERS = slow fast

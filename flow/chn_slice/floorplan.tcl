@@ -23,8 +23,10 @@ proc place_srams {master places} {
   }
 }
 
-place_srams RM_IHPSG13_2P_512x32_c2_bm_bist $floorplan_branch_srams
-place_srams RM_IHPSG13_2P_256x32_c2_bm_bist $floorplan_fft_srams
+# The slice's SRAM masters, branch-state first, come from its flow settings.
+lassign $::env(CHN_SLICE_SRAMS) branch_master fft_master
+place_srams $branch_master $floorplan_branch_srams
+place_srams $fft_master $floorplan_fft_srams
 
 # KEEP-OUTS
 # Nothing is placed in the narrow gap between the two SRAMs of a pair.
@@ -67,7 +69,7 @@ proc place_pin_row {names layer x y dx dy} {
 set names [port_names {smp_valid smp_i[*] smp_q[*]}]
 place_pin_row $names Metal3 $die_left $floorplan_west_samples_top 0 -2.52
 
-# Coefficients arrive on the north edge at the east corner, beside the 512x32 pair.
+# Coefficients arrive on the north edge at the east corner, beside the branch-state SRAMs.
 set names [port_names {coef_first coef_res[*] coef_data[*]}]
 place_pin_row $names Metal2 $floorplan_north_coef_left $die_top 1.44 0
 

@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # stripes cross them every 20 um, so that each VDD! segment, which spans only
 # the lower 47 um of the macro, gets two crossings.
 define_pdn_grid -name sram -macro -voltage_domains CORE \
-  -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+  -cells $::env(CHN_SLICE_SRAMS)
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

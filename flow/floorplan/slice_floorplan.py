@@ -17,7 +17,7 @@ UTILIZATION = 0.52
 # site and row grid, or the floorplan snaps it.
 CORE_MARGIN_X = 21 * SITE_WIDTH
 CORE_MARGIN_Y = 3 * ROW_HEIGHT
-PAIR_GAP = 20.16               # between the two 512x32 SRAMs
+PAIR_GAP = 20.16               # between the two SRAMs of a pair
 KEEPOUT_ROWS = 6               # rows kept open along each SRAM pin edge
 KEEPOUT_DENSITY = 50           # percent of those rows that placement may fill
 EAST_STRIP = 69.12             # north-east corner beside the 512x32 pair, for coef_ pins and registers
@@ -73,7 +73,14 @@ def main():
     parser.add_argument("--core-height", type=float,
                         help="keep this core height, that of an outline already placed in the chip, "
                              "and report the utilization that it gives")
+    parser.add_argument("--core-width", type=float,
+                        help="keep this core width, that of an outline whose width the top fixes, "
+                             "and derive only the height")
+    parser.add_argument("--branch-sram", default=BRANCH_SRAM, help="master of the branch-state SRAMs")
+    parser.add_argument("--branch-count", type=int, choices=(1, 2), default=2,
+                        help="branch-state SRAMs: a pair along the north edge, or one at its west end")
     args = parser.parse_args()
+    branch_sram = args.branch_sram
 
     sizes = lef_sizes(args.lef)
     counts = netlist_cells(args.netlist)
@@ -82,7 +89,7 @@ def main():
         raise SystemExit(f"no LEF size for: {' '.join(unknown)}")
 
     # AREA
-    macro_names = (BRANCH_SRAM, FFT_SRAM)
+    macro_names = (branch_sram, FFT_SRAM)
     cell_area = 0.0
     macro_area = 0.0
     for cell, count in counts.items():
@@ -94,16 +101,25 @@ def main():
     for cell in LOCKUP_CELLS:
         width, height = sizes[cell]
         cell_area += SCAN_CHAINS * width * height
-    if 2 * sizes[FFT_SRAM][0] + PAIR_GAP > 2 * sizes[BRANCH_SRAM][0] + PAIR_GAP + EAST_STRIP:
+    branch_count = args.branch_count
+    if args.core_width is None and \
+            2 * sizes[FFT_SRAM][0] + PAIR_GAP > 2 * sizes[branch_sram][0] + PAIR_GAP + EAST_STRIP:
         raise SystemExit("the 256x32 pair is wider than the 512x32 pair and its corner")
-    if counts.get(BRANCH_SRAM) != 2 or counts.get(FFT_SRAM) != 2:
-        raise SystemExit("expected two 512x32 and two 256x32 SRAMs in the netlist")
+    if counts.get(branch_sram) != branch_count or counts.get(FFT_SRAM) != 2:
+        raise SystemExit(f"expected {branch_count} {branch_sram} and two 256x32 SRAMs in the netlist")
 
     # OUTLINE
-    # The width is set by the 512x32 pair and the corner beside it, the height by the area.
-    branch_w, branch_h = sizes[BRANCH_SRAM]
+    # The width is set by the 512x32 pair and the corner beside it, or kept
+    # where the top fixes it; the height comes from the area.
+    branch_w, branch_h = sizes[branch_sram]
     fft_w, fft_h = sizes[FFT_SRAM]
     core_w = snap_up(max(2 * fft_w + PAIR_GAP, 2 * branch_w + PAIR_GAP + EAST_STRIP), SITE_WIDTH)
+    if args.core_width is not None:
+        core_w = snap_up(args.core_width, SITE_WIDTH)
+        if abs(core_w - args.core_width) > MANUFACTURING_GRID:
+            raise SystemExit(f"core width {args.core_width} is not a whole number of sites")
+        if core_w < max(2 * fft_w + PAIR_GAP, branch_count * branch_w + (branch_count - 1) * PAIR_GAP + EAST_STRIP):
+            raise SystemExit(f"core width {core_w} does not hold the SRAMs")
     core_h = snap_up((cell_area + macro_area) / UTILIZATION / core_w, ROW_HEIGHT)
     if args.core_height:
         core_h = snap_up(args.core_height, ROW_HEIGHT)
@@ -123,7 +139,7 @@ def main():
     branch = [
         {"x": x0, "y": branch_y, "orient": "R0"},
         {"x": round(x0 + snap_up(branch_w + PAIR_GAP, SITE_WIDTH), 3), "y": branch_y, "orient": "R0"},
-    ]
+    ][:branch_count]
     # The 256x32 pair spans the whole width, so that no narrow strip of rows
     # is left beside it, out of reach of the supply stripes.
     fft = [
@@ -141,15 +157,18 @@ def main():
         bands.append([place["x"], fft_top, round(place["x"] + fft_w, 3), round(fft_top + band, 3)])
     gaps = [
         [round(branch[0]["x"] + branch_w, 3), branch_y, branch[1]["x"], y1],
-        [round(fft[0]["x"] + fft_w, 3), y0, fft[1]["x"], fft_top],
-    ]
+    ] if branch_count == 2 else []
+    gaps.append([round(fft[0]["x"] + fft_w, 3), y0, fft[1]["x"], fft_top])
 
     # PINS
     logic_top = round(branch_y - band, 3)
     logic_bottom = round(fft_top + band, 3)
     pins = {
         "west_samples_top": round(logic_top - 10.0, 3),
-        "north_coef_left": round(branch[1]["x"] + branch_w + 8.0, 3),
+        # At the east corner: beside the 512x32 pair, or where release 1.0 has
+        # them when one SRAM leaves the corner free.
+        "north_coef_left": round(branch[-1]["x"] + branch_w + 8.0, 3) if branch_count == 2
+                           else round(x1 - EAST_STRIP + 8.0, 3),
         "east_top": round(logic_top - 10.0, 3),
         "east_clock": round((logic_top + logic_bottom) / 2, 3),
     }
@@ -161,7 +180,7 @@ def main():
         "macro_area_um2": round(macro_area, 1),
         "utilization": round((cell_area + macro_area) / (core_w * core_h), 4),
         "target_utilization": UTILIZATION,
-        "srams": {BRANCH_SRAM: branch, FFT_SRAM: fft},
+        "srams": {branch_sram: branch, FFT_SRAM: fft},
         "keepout_bands": bands,
         "keepout_density_pct": KEEPOUT_DENSITY,
         "pair_gaps": gaps,

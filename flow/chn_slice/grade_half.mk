@@ -1,0 +1,15 @@
+# HALF-RATE DERIVATIVE (RELEASE 1.4)
+# Flow settings of the derivative's slice, read after the slice's own. It
+# keeps release 1.0's flow constraints.
+
+# MEMORIES
+SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# KIT
+# The updated kit's banned cells are barred from the floorplan's repair on.
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+
+# SCAN
+# The lockup latches hang on the root clock net, so that none sits behind a
+# clock gate.
+export CHN_LOCKUP_ROOT_CLOCK = 1

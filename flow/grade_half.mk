@@ -1,0 +1,29 @@
+# HALF-RATE DERIVATIVE (RELEASE 1.4)
+# Make settings of the derivative, read by the root Makefile when GRADE is
+# half: the block's one-lane configuration at release 1.0's clock of 115 MHz,
+# on the updated kit, with each slice's branch state in one 1024x32 SRAM.
+
+# RTL
+# Release 1.0's RTL with release 1.2's register enables and the IRQ_MASK
+# change ahead of the derivative's own patches (one lane, one-SRAM branch
+# store). The 130 MHz grade's butterfly and slice reset patches are not taken.
+GRADE_SHARED_PATCHES := grades/130lp/0003-register-enables.patch eco/0001-irq-mask.patch
+
+# CONSTRAINTS
+# The derivative runs at release 1.0's clocks and port budgets, so it keeps
+# release 1.0's constraint files.
+RELEASE_CONSTRAINTS := 1
+
+# MEMORIES
+GRADE_SLICE_SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# CLOCK GATING
+# As release 1.2: synthesis gates groups of at least this many flip-flops
+# that share an enable, on the kit's gate with a scan test enable.
+SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+SYNTH_GATE_MIN_BITS := 8
+
+# FLOORPLAN
+# The slice keeps release 1.0's width; its height comes from the netlist at
+# the starting utilization, with the one 1024x32 on the north edge.
+SLICE_FLOORPLAN_ARGS := --core-width 1460.64 --branch-sram RM_IHPSG13_2P_1024x32_c2_bm_bist --branch-count 1
