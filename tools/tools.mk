@@ -42,9 +42,12 @@ pnr_session = $(LAYPNR) -no_init -threads $(1) -exit
 # flow's own, so the cluster size that the kit's fanout limit needs is repeated.
 # $(call orfs_tools,MAX_SKEW) lets a level bound its tree's skew on its own.
 CTS_MAX_SKEW ?= 0.2
+# The kit's fanout limit of 8; a level that hangs further loads on the
+# tree's leaves after it is built asks for fewer.
+CTS_SINK_CLUSTER ?= 8
 orfs_tools = OPENROAD_EXE=$(LAYPNR) \
   LAYER_PARASITICS_FILE=$(CURDIR)/tools/parasitics.tcl \
-  CTS_ARGS='-sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets -max_skew $(1)'
+  CTS_ARGS='-sink_clustering_size $(CTS_SINK_CLUSTER) -distance_between_buffers 100 -repair_clock_nets -max_skew $(1)'
 ORFS_TOOLS = $(call orfs_tools,$(CTS_MAX_SKEW))
 
 # EQUIVALENCE
