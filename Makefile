@@ -186,7 +186,7 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content,flow/chn_slice/cts_sram_detach.tcl \
-  flow/chn_slice/cts_sram_clock.tcl flow/chn_slice/post_cts.tcl tools/tools.mk)
+  flow/chn_slice/cts_sram_clock.tcl flow/chn_slice/post_cts.tcl tools/tools.mk $(SPARE_CTS_HOOKS))
 	$(SLICE_FLOW) do-cts
 	$(call slice_views,4_cts,4_cts)
 	cat $(SLICE)/4_cts/summary.txt

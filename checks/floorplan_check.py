@@ -7,7 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-BRANCH_SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 FFT_SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d$")
@@ -181,21 +180,27 @@ def main():
               f"({len(spares)} spare cells, {spare_area:.0f} um2, {100 * spare_area / cell_area:.2f}% of the standard-cell area)")
 
     # MACROS
+    # The branch-state SRAMs are the floorplan's other master: a 512x32 pair
+    # or one 1024x32.
+    branch_sram = next((master for master in plan["srams"] if master != FFT_SRAM), None)
+    report("macros_branch_state", branch_sram is not None, f"branch-state master {branch_sram} in the floorplan")
+    if branch_sram is None:
+        return 1
     orientation = {"R0": "N", "MX": "FS"}
-    for master, wanted in ((BRANCH_SRAM, "R0"), (FFT_SRAM, "MX")):
+    for master, wanted in ((branch_sram, "R0"), (FFT_SRAM, "MX")):
         found = sorted((c["x"], c["y"], c["orient"]) for c in components.values() if c["master"] == master)
         expected = sorted((p["x"], p["y"], orientation[p["orient"]]) for p in plan["srams"][master])
         fixed = all(c["status"] in ("FIXED", "FIRM") for c in components.values() if c["master"] == master)
         report(f"macros_{master.split('_')[3]}", found == expected and fixed,
                f"{len(found)} placed at {found}, {wanted} ({orientation[wanted]}) expected at {expected}")
-    width, height = sizes[BRANCH_SRAM]
-    north = all(abs(c["y"] + height - core[3]) < 4.0 for c in components.values() if c["master"] == BRANCH_SRAM)
+    width, height = sizes[branch_sram]
+    north = all(abs(c["y"] + height - core[3]) < 4.0 for c in components.values() if c["master"] == branch_sram)
     south = all(abs(c["y"] - core[1]) < 0.01 for c in components.values() if c["master"] == FFT_SRAM)
-    report("macro_edges", north and south, "512x32 pair on the north edge, 256x32 pair on the south edge")
+    report("macro_edges", north and south, f"{branch_sram} on the north edge, 256x32 pair on the south edge")
 
     # KEEP-OUTS
     hard = [b for b in layout["blockages"] if b["density"] == 0]
-    macros = (BRANCH_SRAM, FFT_SRAM)
+    macros = (branch_sram, FFT_SRAM)
     for band in plan["keepout_bands"]:
         band_area = (band[2] - band[0]) * (band[3] - band[1])
         fences = [r for r in layout["regions"].values()
@@ -212,7 +217,7 @@ def main():
                f"{len(strangers)} not pin-side registers, filled {100 * fill:.1f}% of at most {100 * limit:.0f}%")
     for gap in plan["pair_gaps"]:
         found = any(all(abs(a - c) < 0.01 for a, c in zip(b["box"], gap)) for b in hard)
-        inside = [n for n, c in components.items() if c["master"] in sizes and c["master"] not in (BRANCH_SRAM, FFT_SRAM)
+        inside = [n for n, c in components.items() if c["master"] in sizes and c["master"] not in (branch_sram, FFT_SRAM)
                   and overlap(gap, c["x"], c["y"], c["x"] + sizes[c["master"]][0], c["y"] + sizes[c["master"]][1])]
         report("keepout_gap", found and not inside,
                f"{gap}: blockage {'present' if found else 'missing'}, {len(inside)} cells inside")
@@ -220,12 +225,12 @@ def main():
     # PINS
     die = layout["die"]
     pins = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
-    branch_east = max(c["x"] + width for c in components.values() if c["master"] == BRANCH_SRAM)
+    branch_east = max(c["x"] + width for c in components.values() if c["master"] == branch_sram)
     rules = [
         ("pins_samples", r"smp_", lambda p: near(p["x"], die[0]) and plan["logic_band"][0] < p["y"] < plan["logic_band"][1],
          "west edge, in the logic band"),
         ("pins_coefficients", r"coef_", lambda p: near(p["y"], die[3]) and p["x"] > branch_east,
-         "north edge, east of the 512x32 pair"),
+         "north edge, east of the branch-state SRAMs"),
         ("pins_east", r"(chan_|cfg_|sts_|scan_|test_mode)",
          lambda p: near(p["x"], die[2]) and p["y"] > (die[1] + die[3]) / 2, "east edge, north half"),
         ("pins_clock_reset", r"(clk|rst_n)$", lambda p: near(p["x"], die[2]), "east edge"),
@@ -311,7 +316,7 @@ def main():
     far = []
     checked = 0
     for name, comp in components.items():
-        if comp["master"] not in (BRANCH_SRAM, FFT_SRAM):
+        if comp["master"] not in (branch_sram, FFT_SRAM):
             continue
         for (inst, pin), net in index.items():
             if inst != name or not pin.startswith("A_DOUT"):

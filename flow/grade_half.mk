@@ -27,3 +27,18 @@ SYNTH_GATE_MIN_BITS := 8
 # The slice keeps release 1.0's width; its height comes from the netlist at
 # the starting utilization, with the one 1024x32 on the north edge.
 SLICE_FLOORPLAN_ARGS := --core-width 1460.64 --branch-sram RM_IHPSG13_2P_1024x32_c2_bm_bist --branch-count 1
+
+# SPARE CLUSTERS
+# Placement and the clock tree of each level are redone when these change.
+# HALF_SPARES=0 builds the derivative without spares, to compare each
+# level's clock latency and spread with.
+HALF_SPARES ?= 1
+ifeq ($(HALF_SPARES),1)
+# The spare clock gates are hung on the tree's leaves once it is built, so
+# each leaf keeps a load slot under the kit's fanout limit of 8.
+CTS_SINK_CLUSTER := 7
+SPARE_HOOKS := flow/scripts/spare_cells.tcl flow/scripts/spare_sites.py
+SPARE_CTS_HOOKS := flow/scripts/spare_leaves.tcl
+SLICE_SPARE_HOOKS := flow/chn_slice/grade_half_spares.tcl flow/chn_slice/grade_half_cts.tcl
+TOP_SPARE_HOOKS := flow/chn_top/grade_half_spares.tcl flow/chn_top/grade_half_cts.tcl
+endif

@@ -26,3 +26,11 @@ export CHN_LOCKUP_ROOT_CLOCK = 1
 # Setup repair aims at 0.3 ns of slack, so that the scan hop from slice 2 to
 # slice 3 across slice 3 is buffered (release 1.3's base record).
 export SETUP_SLACK_MARGIN = 0.3
+
+# SPARE CLUSTERS
+# Spare clusters go in after detailed placement, and their clock gates onto
+# the tree's leaves once it is built. HALF_SPARES=0 leaves them out.
+ifneq ($(HALF_SPARES),0)
+export POST_DETAIL_PLACE_TCL = $(CHN_TOP_FLOW)/grade_half_spares.tcl
+export POST_CTS_TCL = $(CHN_TOP_FLOW)/grade_half_cts.tcl
+endif

@@ -74,7 +74,7 @@ $(TOP_PLACE)/chn_top.def: $(TOP_RESULTS)/3_place.odb $(call content,flow/chn_top
 # TOP CLOCK TREE
 top-cts: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content,flow/chn_top/pre_cts.tcl flow/chn_top/post_cts.tcl \
-  flow/chn_top/stage_report.tcl)
+  flow/chn_top/stage_report.tcl $(SPARE_CTS_HOOKS))
 	$(TOP_FLOW) do-cts
 	cat $(TOP)/stages/4_cts/summary.txt
 

@@ -169,7 +169,9 @@ def main():
         # them when one SRAM leaves the corner free.
         "north_coef_left": round(branch[-1]["x"] + branch_w + 8.0, 3) if branch_count == 2
                            else round(x1 - EAST_STRIP + 8.0, 3),
-        "east_top": round(logic_top - 10.0, 3),
+        # Beside one SRAM the east edge is logic up to the core's top, so the
+        # group starts level with the SRAM's middle, in the edge's north half.
+        "east_top": round(logic_top - 10.0, 3) if branch_count == 2 else round(branch_y + branch_h / 2, 3),
         "east_clock": round((logic_top + logic_bottom) / 2, 3),
     }
 

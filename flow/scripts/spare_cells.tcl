@@ -6,6 +6,11 @@
 #   ::spare_keep_outs  list of {name x0 y0 x1 y1} in um where no cluster goes
 #   ::spare_exception  regexp of registers that are the stated exception to the reach
 #   ::spare_exception_areas  list of {name x0 y0 x1 y1} whose registers are that exception
+# and may set:
+#   ::spare_content    the cluster's gates as {role cell tie ...}, in place of the default
+#   ::spare_extra_delays  roles of the delay gates added beside SRAM pins
+#   ::spare_gate_clock "leaf" to leave the clock gates' clock pins open until
+#                      the tree is built (spare_leaves.tcl), in place of the root net
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scripts [file dirname [info script]]
@@ -27,6 +32,13 @@ set spare_logic {
   delay_1 sg13g2_dlygate4sd1_1 high
 }
 set spare_extra_delays {delay_2 delay_3}
+if {[info exists ::spare_content]} {
+  set spare_logic $::spare_content
+}
+if {[info exists ::spare_extra_delays]} {
+  set spare_extra_delays $::spare_extra_delays
+}
+set gate_on_leaf [expr {[info exists ::spare_gate_clock] && $::spare_gate_clock eq "leaf"}]
 set ::spare_banned [split [string trim [read [open $::env(PLATFORM_DIR)/banned_cells.txt]]]]
 
 proc master {name} {
@@ -292,7 +304,9 @@ foreach {cluster x y domain beside_pins} $chosen {
   set gate [spare_inst $cluster gate sg13g2_slgcp_1 [expr {$x - 8}] [expr {$y - 3.78}]]
   set flop [spare_inst $cluster flop sg13g2_sdfrbpq_2 [expr {$x + 4}] [expr {$y - 3.78}]]
   set clock [spare_net ${prefix}_clock]
-  [$gate findITerm CLK] connect [[$block findBTerm $domain] getNet]
+  if {!$gate_on_leaf} {
+    [$gate findITerm CLK] connect [[$block findBTerm $domain] getNet]
+  }
   [$gate findITerm GATE] connect $test_mode
   [$gate findITerm SCE] connect $scan_enable
   [$gate findITerm GCLK] connect $clock
