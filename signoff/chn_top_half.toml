@@ -3,11 +3,13 @@ design = "designs/chn_top_half.json"
 
 # POWER WINDOW
 # Power is reported over the workload's steady-state frames 12 to 28, without
-# a goal, from the cycles that the workload prints at 8.695 ns: cycle n starts
-# at the edge at (n - 0.5) x 8.695 ns.
+# a goal, from cycle 18096 to 30384 as the workload prints them at one lane.
+# The bench rounds the half period of 4.3475 ns to 4.348 ns at its 1 ps
+# precision, so the run's clock edges are 8.696 ns apart and cycle n starts at
+# (n - 0.5) x 8.696 ns.
 [power]
-from_ns = FROM
-to_ns = TO
+from_ns = 157358.468
+to_ns = 264214.916
 
 # The slice's power comes from its own run over the window.
 [[macro]]
