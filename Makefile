@@ -461,6 +461,7 @@ spare-inventory-levels:
 -include eco/meco_flow.mk
 -include tools/unit_sizes.mk
 -include tests/grade_130/rules.mk
+-include tests/half/rules.mk
 -include checks/grade_units.mk
 -include power/rules.mk
 -include tools/activity.mk
