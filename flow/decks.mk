@@ -66,3 +66,17 @@ decks-130sp-top:
 decks-130sp-meco:
 	$(MAKE) --no-print-directory meco
 	$(call deck_run,chn_top_130sp_meco_decks,chn_top_130sp_meco)
+
+# The half-rate derivative (release 1.4): the slice, the top with the slices
+# as black boxes after the slice's sign-off run (make signoff-half), and the
+# merged top once, alone, with the command's time-out.
+.PHONY: decks-half decks-half-top decks-half-merged
+decks-half:
+	$(MAKE) --no-print-directory GRADE=half slice-gds
+	$(call deck_run,chn_slice_half_decks,chn_slice_half)
+decks-half-top:
+	$(MAKE) --no-print-directory GRADE=half top-final
+	$(call deck_run,chn_top_half_decks,chn_top_half)
+decks-half-merged:
+	$(MAKE) --no-print-directory GRADE=half top-final
+	$(call deck_run,chn_top_half_decks_merged,chn_top_half_merged)
