@@ -42,3 +42,8 @@ SPARE_CTS_HOOKS := flow/scripts/spare_leaves.tcl
 SLICE_SPARE_HOOKS := flow/chn_slice/grade_half_spares.tcl flow/chn_slice/grade_half_cts.tcl
 TOP_SPARE_HOOKS := flow/chn_top/grade_half_spares.tcl flow/chn_top/grade_half_cts.tcl
 endif
+
+# THREADS
+# Both levels' flows run on eight threads, so that a rebuild repeats them.
+THREADS := 8
+TOP_THREADS := 8

@@ -17,3 +17,41 @@ $(HALF)/tb/chn_top_tb.sv: $(call content,tb/chn_top_tb.sv $(HALF_BENCH_PATCHES))
 ifeq ($(GRADE),half)
 bench-slice bench-top: $(HALF)/tb/chn_top_tb.sv
 endif
+
+# SPARES AGAINST NONE
+# Clock latency and spread of each level's own registers at the slow corner,
+# from the final databases of this build and of the same commit built with
+# HALF_SPARES=0 in another clone, whose build folder HALF_PLAIN names. Each
+# database is extracted with the corner's rules.
+HALF_PLAIN ?= $(HALF)_plain
+HALF_LATENCY := $(HALF)/checks/clock_latency
+half_latency_libs = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(if $(filter chn_slice,$(1)),$(SLICE_SRAMS),$(TOP_SRAMS)),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(if $(filter chn_top,$(1)),$(abspath $(2))/chn_top/slice_views/chn_slice_slow.lib)
+
+# $(call half_arrivals,LEVEL,BUILD,CASE)
+define half_arrivals
+	ARRIVAL_CORNER=slow ARRIVAL_SIGNOFF_CORNER=slow_1p08V_125C ARRIVAL_LIBS='$(call half_latency_libs,$(1),$(2))' \
+	  ARRIVAL_DB=$(abspath $(2))/$(1)/orfs/results/6_final.odb ARRIVAL_RULES=$(KIT_PLATFORM)/rcx_patterns.max.rules \
+	  ARRIVAL_PARASITICS_TCL=$(CURDIR)/flow/scripts/corner_parasitics.tcl TECH_LEF=$(KIT_PLATFORM)/lef/sg13g2_tech.lef \
+	  ARRIVAL_SDC_HELPER=/opt/signoff/sdc.tcl ARRIVAL_SDC=$(CURDIR)/constraints/$(1)_func.sdc CHN_CONSTRAINTS=$(CURDIR)/constraints \
+	  ARRIVAL_OUT=$(abspath $(HALF_LATENCY))/$(1)_$(3).txt \
+	  $(call pnr_session,4) eco/clock_arrivals.tcl > $(HALF_LATENCY)/$(1)_$(3).log 2>&1 \
+	  || { tail -20 $(HALF_LATENCY)/$(1)_$(3).log; exit 1; }
+endef
+
+.PHONY: half-spare-latency
+half-spare-latency:
+	rm -rf $(HALF_LATENCY) && mkdir -p $(HALF_LATENCY)
+	for level in chn_slice chn_top; do \
+	  test -f $(HALF)/$$level/orfs/results/6_final.odb && test -f $(HALF_PLAIN)/$$level/orfs/results/6_final.odb \
+	    || { echo "half-spare-latency: $$level lacks a final database in $(HALF) or $(HALF_PLAIN)"; exit 1; }; \
+	done
+	$(call half_arrivals,chn_slice,$(HALF),spares)
+	$(call half_arrivals,chn_slice,$(HALF_PLAIN),plain)
+	$(call half_arrivals,chn_top,$(HALF),spares)
+	$(call half_arrivals,chn_top,$(HALF_PLAIN),plain)
+	for level in chn_slice chn_top; do \
+	  $(PYTHON) flow/scripts/clock_latency.py --level $$level --with-spares $(HALF_LATENCY)/$${level}_spares.txt \
+	    --without-spares $(HALF_LATENCY)/$${level}_plain.txt || exit 1; \
+	done | tee $(HALF_LATENCY)/summary.txt

@@ -92,10 +92,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are put in by the layout flow after the floorplan"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "rst_n reaches the slice already synchronised by the top, so the slice has no reset synchroniser to bypass; test_mode is kept as a port of the scan interface"
+# test_mode is read by the spare clusters' clock gates, so release 1.0's
+# entry for it as an unread input is not carried over.
 
 [[allow]]
 what = "latch"
