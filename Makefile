@@ -395,7 +395,8 @@ grade-signoff: slice-gds slice-views top-final handoff
 # grade is, in build/130lp. Its own checks add the gate openings: every
 # clock gate of the synthesized slice opens no more often than its register
 # group's load duty allows.
-GRADE_CHECKS := $(if $(filter 130lp,$(GRADE)), lp-gate-openings)$(if $(filter 130sp,$(GRADE)), spare-inventory-levels)
+GRADE_CHECKS := $(if $(filter 130lp,$(GRADE)), lp-gate-openings)$(if $(filter 130sp half,$(GRADE)), spare-inventory-levels)$(if \
+  $(filter half,$(GRADE)), half-feeds)
 .PHONY: signoff-130lp handoff-130lp
 signoff-130lp:
 	$(MAKE) --no-print-directory GRADE=130lp grade-signoff

@@ -28,6 +28,8 @@ SPARE_NAME = re.compile(r"^spare(\d\d)_(?:(nand2|nor2|inv|mux2|aoi|buf|delay)_\d
 
 # Inputs that are not tied: the scan, clock and reset pins of the flip-flop
 # and its gate, whose enable is held by test_mode.
+FANOUT_LIMIT = 8
+
 UNTIED_PINS = {"flop": {"SCD", "SCE", "CLK", "RESET_B"}, "gate": {"CLK", "SCE", "GATE"}}
 LOW_PINS = {"flop": {"D"}}
 
@@ -358,6 +360,14 @@ class Inventory:
         self.arguments = arguments
         self.failures = []
         self.report = {"level": None, "def": arguments.def_file, "failures": self.failures}
+        self.content = dict(CLUSTER_CONTENT)
+        if arguments.content:
+            self.content = {}
+            for item in arguments.content.split(","):
+                role, _, count = item.partition("=")
+                if role not in CLUSTER_CONTENT or not count.isdigit():
+                    raise SystemExit(f"spare inventory: unparsed cluster content {item!r}")
+                self.content[role] = int(count)
 
     def fail(self, check, detail):
         self.failures.append(f"{check}: {detail}")
@@ -562,7 +572,7 @@ class Inventory:
                 clusters[index]["roles"][role] = clusters[index]["roles"].get(role, 0) + 1
             clusters[index]["missing_roles"] = [
                 f"{role} {clusters[index]['roles'].get(role, 0)}/{count}"
-                for role, count in CLUSTER_CONTENT.items() if clusters[index]["roles"].get(role, 0) < count]
+                for role, count in self.content.items() if clusters[index]["roles"].get(role, 0) < count]
         self.clusters = clusters
         if not clusters:
             self.fail("spares", "no placed spare")
@@ -676,6 +686,21 @@ class Inventory:
                 return False
         return False
 
+    def leaf_check(self, name, net):
+        """A spare gate's clock on a leaf of the built tree: a net that a tree
+        buffer drives, within the fanout limit, reached from a clock port."""
+        drivers = self.drivers(net)
+        if len(drivers) != 1 or drivers[0][0] == "PIN":
+            self.fail("spare clock", f"{name} CLK is on {net}, which no tree buffer drives")
+            return
+        loads = len(self.layout["nets"].get(net, [])) - 1
+        if loads > FANOUT_LIMIT:
+            self.fail("spare clock", f"{name} CLK is on {net}, with {loads} loads over the limit of {FANOUT_LIMIT}")
+        ports = self.arguments.clock_port
+        if not self.traces_to(net, lambda found: any(("PIN", port) in self.layout["nets"].get(found, [])
+                                                      for port in ports)):
+            self.fail("spare clock", f"{name} CLK is on {net}, which does not come from {' or '.join(ports)}")
+
     def connection_check(self):
         self.pin_nets = {}
         for net, connections in self.layout["nets"].items():
@@ -735,6 +760,8 @@ class Inventory:
                         self.fail("scan enable", f"{name} SCE is on {net}, which does not come from {scan_enable}")
                     elif role == "gate" and pin == "GATE" and not self.traces_to(net, on_test_mode):
                         self.fail("gate enable", f"{name} GATE is on {net}, which does not come from {test_mode}")
+                    elif role == "gate" and pin == "CLK" and self.arguments.gate_clock == "leaf":
+                        self.leaf_check(name, net)
                     elif role == "flop" and pin == "CLK" and (
                             gate_clock is None or not self.traces_to(net, lambda found: found == gate_clock)):
                         self.fail("spare clock", f"{name} CLK is on {net}, not behind {prefix}_gate GCLK")
@@ -831,6 +858,11 @@ def main():
     parser.add_argument("--share-range", nargs=2, type=float, default=[1.0, 2.5], metavar=("MIN", "MAX"))
     parser.add_argument("--scan-enable", default="scan_en", help="scan enable port")
     parser.add_argument("--test-mode", default="test_mode", help="test mode port, the spare gates' enable")
+    parser.add_argument("--content", help="cluster content as ROLE=COUNT,..., in place of "
+                        + ",".join(f"{role}={count}" for role, count in CLUSTER_CONTENT.items()))
+    parser.add_argument("--gate-clock", choices=("any", "leaf"), default="any",
+                        help="leaf: each spare gate's clock is a leaf net of the built tree")
+    parser.add_argument("--clock-port", nargs="+", default=["clk", "axi_clk"], help="clock ports of the trees")
     parser.add_argument("--text", help="text report")
     parser.add_argument("--json", help="JSON report")
     arguments = parser.parse_args()

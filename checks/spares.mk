@@ -22,7 +22,7 @@ spare-inventory:
 	$(if $(filter chn_slice chn_top,$(LEVEL)),,$(error LEVEL must be chn_slice or chn_top))
 	rm -f $(SPARE_REPORT).txt $(SPARE_REPORT).json
 	$(PYTHON) checks/spare_inventory.py --def $(SPARE_DEF) --lef $(KIT)/lef/sg13g2_stdcell.lef \
-	  --macro-lef $(SPARE_SRAM_LEFS) --banned $(KIT)/banned_cells.txt $(SPARE_OPTIONS_$(LEVEL)) \
+	  --macro-lef $(SPARE_SRAM_LEFS) --banned $(KIT)/banned_cells.txt $(SPARE_OPTIONS_$(LEVEL)) $(SPARE_INVENTORY_OPTIONS) \
 	  --text $(SPARE_REPORT).txt --json $(SPARE_REPORT).json
 
 # BAD INPUTS

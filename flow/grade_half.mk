@@ -38,12 +38,20 @@ ifeq ($(HALF_SPARES),1)
 # each leaf keeps a load slot under the kit's fanout limit of 8.
 CTS_SINK_CLUSTER := 7
 SPARE_HOOKS := flow/scripts/spare_cells.tcl flow/scripts/spare_sites.py
-SPARE_CTS_HOOKS := flow/scripts/spare_leaves.tcl
-SLICE_SPARE_HOOKS := flow/chn_slice/grade_half_spares.tcl flow/chn_slice/grade_half_cts.tcl
-TOP_SPARE_HOOKS := flow/chn_top/grade_half_spares.tcl flow/chn_top/grade_half_cts.tcl
+SPARE_CTS_HOOKS := flow/scripts/spare_detach.tcl flow/scripts/spare_leaves.tcl
+SLICE_SPARE_HOOKS := flow/chn_slice/grade_half_spares.tcl flow/chn_slice/grade_half_pre_cts.tcl \
+  flow/chn_slice/grade_half_cts.tcl
+TOP_SPARE_HOOKS := flow/chn_top/grade_half_spares.tcl flow/chn_top/grade_half_pre_cts.tcl \
+  flow/chn_top/grade_half_cts.tcl
 endif
 
 # THREADS
 # Both levels' flows run on eight threads, so that a rebuild repeats them.
 THREADS := 8
 TOP_THREADS := 8
+
+# SPARE INVENTORY
+# The derivative's cluster content, its clock gates on leaves, and the share
+# that the reach needs, which is stated and not planned.
+SPARE_INVENTORY_OPTIONS := --content nand2=2,nor2=1,inv=2,mux2=1,aoi=1,delay=1,gate=1,flop=1,tielo=1,tiehi=1 \
+  --gate-clock leaf --share-range 0.0 2.5

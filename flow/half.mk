@@ -55,3 +55,22 @@ half-spare-latency:
 	  $(PYTHON) flow/scripts/clock_latency.py --level $$level --with-spares $(HALF_LATENCY)/$${level}_spares.txt \
 	    --without-spares $(HALF_LATENCY)/$${level}_plain.txt || exit 1; \
 	done | tee $(HALF_LATENCY)/summary.txt
+
+# SIGN-OFF
+# Both levels rebuilt to GDS and signed off as the 130 MHz grades are, with
+# the spare inventory and the feed points among the own checks.
+signoff-half:
+	$(MAKE) --no-print-directory GRADE=half grade-signoff
+handoff-half:
+	$(MAKE) --no-print-directory GRADE=half handoff
+grade-half-%:
+	$(MAKE) --no-print-directory GRADE=half $*
+ifeq ($(GRADE),half)
+grade-signoff: $(HALF)/tb/chn_top_tb.sv
+endif
+
+# The top's assumed feed points must be what feed_points.py writes from its
+# final DEF.
+.PHONY: half-feeds handoff-half
+half-feeds:
+	$(PYTHON) flow/chn_top/feed_points.py --def $(HALF)/chn_top/final/chn_top.def | cmp - signoff/chn_top_half.feeds.toml

@@ -28,9 +28,11 @@ export CHN_LOCKUP_ROOT_CLOCK = 1
 export SETUP_SLACK_MARGIN = 0.3
 
 # SPARE CLUSTERS
-# Spare clusters go in after detailed placement, and their clock gates onto
-# the tree's leaves once it is built. HALF_SPARES=0 leaves them out.
+# Spare clusters go in after detailed placement. Their clock gates leave
+# the clock nets while the tree is built and go onto its leaves once it
+# exists. HALF_SPARES=0 leaves them out.
 ifneq ($(HALF_SPARES),0)
 export POST_DETAIL_PLACE_TCL = $(CHN_TOP_FLOW)/grade_half_spares.tcl
+export PRE_CTS_TCL = $(CHN_TOP_FLOW)/grade_half_pre_cts.tcl
 export POST_CTS_TCL = $(CHN_TOP_FLOW)/grade_half_cts.tcl
 endif

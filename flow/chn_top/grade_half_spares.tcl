@@ -16,7 +16,6 @@ set ::spare_content {
   delay_0 sg13g2_dlygate4sd1_1 low
 }
 set ::spare_extra_delays {}
-set ::spare_gate_clock leaf
 set ::spare_control {^u_axi|^u_core|^u_merger\.(.*tag|issue|retire|tail|check|state|count)}
 source $::env(CHN_OUTLINE_TCL)
 set ::spare_keep_outs {}

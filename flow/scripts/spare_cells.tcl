@@ -9,8 +9,6 @@
 # and may set:
 #   ::spare_content    the cluster's gates as {role cell tie ...}, in place of the default
 #   ::spare_extra_delays  roles of the delay gates added beside SRAM pins
-#   ::spare_gate_clock "leaf" to leave the clock gates' clock pins open until
-#                      the tree is built (spare_leaves.tcl), in place of the root net
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scripts [file dirname [info script]]
@@ -38,7 +36,6 @@ if {[info exists ::spare_content]} {
 if {[info exists ::spare_extra_delays]} {
   set spare_extra_delays $::spare_extra_delays
 }
-set gate_on_leaf [expr {[info exists ::spare_gate_clock] && $::spare_gate_clock eq "leaf"}]
 set ::spare_banned [split [string trim [read [open $::env(PLATFORM_DIR)/banned_cells.txt]]]]
 
 proc master {name} {
@@ -304,9 +301,7 @@ foreach {cluster x y domain beside_pins} $chosen {
   set gate [spare_inst $cluster gate sg13g2_slgcp_1 [expr {$x - 8}] [expr {$y - 3.78}]]
   set flop [spare_inst $cluster flop sg13g2_sdfrbpq_2 [expr {$x + 4}] [expr {$y - 3.78}]]
   set clock [spare_net ${prefix}_clock]
-  if {!$gate_on_leaf} {
-    [$gate findITerm CLK] connect [[$block findBTerm $domain] getNet]
-  }
+  [$gate findITerm CLK] connect [[$block findBTerm $domain] getNet]
   [$gate findITerm GATE] connect $test_mode
   [$gate findITerm SCE] connect $scan_enable
   [$gate findITerm GCLK] connect $clock

@@ -3,7 +3,7 @@
 # built tree that still has a load slot under the kit's fanout limit of 8.
 # On the root net the gates drew the tree builder out to the clusters and
 # raised the latency of every register (release 1.3's base record), so
-# spare_cells.tcl leaves their clock pins open until the tree exists.
+# spare_detach.tcl takes them off before the tree is built.
 set block [ord::get_db_block]
 set fanout_limit 8
 
@@ -41,12 +41,11 @@ proc leaf_nets {net inverted} {
   return $leaves
 }
 
-set table [open [file join $::env(RESULTS_DIR) spares sites_out.txt]]
-set clusters [read $table]
-close $table
-
+if {![info exists ::spare_gate_clocks]} {
+  error "spare leaves: the spare clock gates were not taken off before the tree"
+}
 set leaves {}
-foreach {cluster x y domain beside_pins} $clusters {
+dict for {gate_name domain} $::spare_gate_clocks {
   if {![dict exists $leaves $domain]} {
     dict set leaves $domain [leaf_nets [[$block findBTerm $domain] getNet] 0]
     if {![llength [dict get $leaves $domain]]} {
@@ -59,15 +58,9 @@ foreach {cluster x y domain beside_pins} $clusters {
 # The distance to a leaf is that to the nearest cell on it, since its wire
 # already reaches there.
 set loads {}
-foreach {cluster x y domain beside_pins} $clusters {
-  set gate [$block findInst [format "spare%02d_gate" $cluster]]
-  if {$gate eq "NULL"} {
-    error "spare leaves: no clock gate in cluster $cluster"
-  }
+dict for {gate_name domain} $::spare_gate_clocks {
+  set gate [$block findInst $gate_name]
   set clock_pin [$gate findITerm CLK]
-  if {[$clock_pin getNet] ne "NULL"} {
-    error "spare leaves: [$gate getName] CLK is already on [[$clock_pin getNet] getName]"
-  }
   lassign [$gate getLocation] gate_x gate_y
   set best ""
   set best_distance 1e12
