@@ -27,7 +27,9 @@ spare-inventory:
 
 # BAD INPUTS
 # A small generated level with four clusters must pass, and its copies with a
-# banned spare and with a cluster in channel A must fail for that reason.
+# banned spare and with a cluster in channel A must fail for that reason. The
+# good level's gates hang on the root clock, so it fails where their clocks
+# must be leaves of a built tree.
 SPARE_FIXTURE := build/checks/spare_fixture
 spare_fixture = $(PYTHON) checks/spare_inventory.py --def $(SPARE_FIXTURE)/$(1).def \
   --lef $(SPARE_FIXTURE)/cells.lef --macro-lef $(SPARE_FIXTURE)/sram.lef \
@@ -43,4 +45,9 @@ spare-inventory-bad:
 	grep -qF 'FAIL banned spare: spare01_inv_0 is sg13g2_inv_1' $(SPARE_FIXTURE)/banned.txt
 	! $(call spare_fixture,channel)
 	grep -qF 'FAIL keep-out: spare02_flop (sg13g2_sdfrbpq_2) overlaps channel A' $(SPARE_FIXTURE)/channel.txt
-	@echo "spare inventory: the good level passes, the banned spare and the cluster in channel A fail"
+	! $(PYTHON) checks/spare_inventory.py --def $(SPARE_FIXTURE)/good.def --lef $(SPARE_FIXTURE)/cells.lef \
+	  --macro-lef $(SPARE_FIXTURE)/sram.lef --banned $(SPARE_FIXTURE)/banned_cells.txt \
+	  --outline-tcl $(SPARE_FIXTURE)/outline.tcl --exception '^slice_reset_release\[' --gate-clock leaf \
+	  > $(SPARE_FIXTURE)/root_clock.txt
+	grep -qE '^FAIL spare clock: spare[0-9]+_gate CLK is on clk, which no tree buffer drives$$' $(SPARE_FIXTURE)/root_clock.txt
+	@echo "spare inventory: the good level passes, the banned spare and the cluster in channel A fail, and so do gates on the root clock where leaves are asked for"
