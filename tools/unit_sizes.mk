@@ -19,6 +19,6 @@ unit-sizes: synth-slice synth-top
 	$(call unit_cells,chn_slice,$(SLICE_FILES),constraints/chn_slice_func.sdc,$(UNIT_SIZES)/chn_slice,,$(SLICE_LIBS),$(SLICE_LEFS),$(SLICE_RESETS))
 	$(call unit_cells,chn_top,$(TOP_FILES),constraints/chn_top_func.sdc,$(UNIT_SIZES)/chn_top,chn_slice,$(TOP_LIBS),$(TOP_LEFS),$(TOP_RESETS))
 	$(PYTHON) flow/scripts/unit_sizes.py --level chn_slice --kept $(UNIT_SIZES)/chn_slice \
-	  --flat $(SLICE_NETLIST) --out $(UNIT_SIZES)/chn_slice.rst
+	  --flat $(SLICE_NETLIST) --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $(UNIT_SIZES)/chn_slice.rst
 	$(PYTHON) flow/scripts/unit_sizes.py --level chn_top --kept $(UNIT_SIZES)/chn_top \
-	  --flat $(TOP_NETLIST) --hardened chn_slice --out $(UNIT_SIZES)/chn_top.rst
+	  --flat $(TOP_NETLIST) --hardened chn_slice --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $(UNIT_SIZES)/chn_top.rst
