@@ -15,7 +15,7 @@ CLASSES = {
         ("butterfly sum and rounding", r"u_butterfly\.(sum_|upper_word|lower_word|saturated)"),
         ("MAC lane accumulate", r"u_lane\.(sum|shadow)_"),
         ("MAC lane products", r"u_lane\.(high|low|product|half)_"),
-        ("branch-state SRAM capture", r"u_store\.g_bank\[\d\]\.captured"),
+        ("branch-state SRAM capture", r"u_store\.(g_bank\[\d\]\.)?captured"),
         ("FFT SRAM capture", r"u_fft\..*captured"),
         ("SRAM inputs", r"u_macro/"),
         ("output ports", r"^(chan_|sts_|scan_out)"),

@@ -13,6 +13,7 @@ LABELS = {
     "chn_input_stage": "input stage",
     "chn_branch_store": "branch store read registers",
     "chn_sram_2p_512x32": "branch-state SRAM wrapper",
+    "chn_sram_2p_1024x32": "branch-state SRAM wrapper",
     "chn_filter": "polyphase filter, join and rounding",
     "chn_mac_lane": "MAC lane",
     "chn_sequencer": "checker and recompute sequencer",
@@ -109,6 +110,16 @@ def hierarchy(modules, top):
     return paths
 
 
+def lef_masters(path, master):
+    """Area and kind of one standard cell, from its LEF SIZE."""
+    found = re.search(rf"^MACRO\s+{re.escape(master)}\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                      Path(path).read_text(), re.S | re.M)
+    if not found:
+        return {}
+    kind = "flop" if re.match(r"sg13g2_s?dfr", master) else "logic"
+    return {master: (float(found.group(1)) * float(found.group(2)), kind)}
+
+
 def thousands(value):
     return f"{round(value):,}"
 
@@ -131,6 +142,7 @@ def main():
     parser.add_argument("--kept", required=True, help="folder of the synthesis with the hierarchy kept")
     parser.add_argument("--flat", required=True, help="flat synthesized netlist of the level")
     parser.add_argument("--hardened", nargs="*", default=[], help="masters that are hardened partitions")
+    parser.add_argument("--cell-lef", help="standard-cell LEF, for the size of a master that only the flat build uses")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -178,6 +190,8 @@ def main():
     flat_flops = set()
     flat_area = 0.0
     for master, name in flat_modules[arguments.level]:
+        if master not in masters and arguments.cell_lef:
+            masters.update(lef_masters(arguments.cell_lef, master))
         if master not in masters:
             sys.exit(f"FAIL unit_sizes: master {master} of the flat netlist is not in the kept build")
         area, kind = masters[master]
