@@ -42,7 +42,7 @@ SPARE_CTS_HOOKS := flow/scripts/spare_detach.tcl flow/scripts/spare_leaves.tcl
 SLICE_SPARE_HOOKS := flow/chn_slice/grade_half_spares.tcl flow/chn_slice/grade_half_pre_cts.tcl \
   flow/chn_slice/grade_half_cts.tcl
 TOP_SPARE_HOOKS := flow/chn_top/grade_half_spares.tcl flow/chn_top/grade_half_pre_cts.tcl \
-  flow/chn_top/grade_half_cts.tcl
+  flow/chn_top/grade_half_cts.tcl flow/chn_top/grade_130sp_stitch.tcl
 endif
 
 # THREADS

@@ -8,6 +8,13 @@
 # release 1.2.
 export POST_GLOBAL_PLACE_TCL = $(CHN_TOP_FLOW)/grade_half_place.tcl
 
+# STRIP E
+# The derivative built without spares put channel E at 60.1% of its tracks
+# at global route, and with them at 51.9%, from cells that global placement
+# leaves in the strip. Release 1.3's soft blockage over the strip's first
+# 400 um above the hub keeps it for wires.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHN_TOP_FLOW)/grade_130sp_stitch.tcl
+
 # ROUTE
 # Diodes beside the slices' clock pins as well as their inputs, and less
 # Metal4 for through nets in channel C, as in the 130 MHz grade.
