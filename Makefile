@@ -327,6 +327,7 @@ CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalenc
 CI_STEPS += $(addprefix grade-130lp-,bench-slice slice-place slice-checks slice-equivalence early-top) \
   lp-port-proofs lp-port-proofs-bad lp-port-proofs-survivor duty-130 duty-130-bad duty-130lp lp-gate-openings lp-gate-openings-bad
 CI_STEPS += spare-inventory-bad meco-bench meco-bench-bad
+CI_STEPS += half-bench half-bench-bad
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 $*
 

@@ -18,6 +18,48 @@ ifeq ($(GRADE),half)
 bench-slice bench-top: $(HALF)/tb/chn_top_tb.sv
 endif
 
+# BENCH
+# The run's output goes through tee, so the bench line and the verdict are
+# read from it.
+HALF_CONFIG := signoff/chn_top_half.toml
+HALF_TARGETS := half-bench half-bench-bad
+.PHONY: $(HALF_TARGETS)
+
+ifeq ($(GRADE),half)
+half-bench: $(GRADE_RTL) $(HALF)/tb/chn_top_tb.sv
+	signoff run $(HALF_CONFIG) --only lock,design,bench -j 4 --out $(HALF)/bench 2>&1 | tee $(HALF)/bench.out
+	grep -q '^PASS  *bench ' $(HALF)/bench.out
+	tail -n 1 $(HALF)/bench.out | grep -q -E '^SIGNOFF (PASS|PARTIAL) '
+
+# BENCH WITHOUT THE WATCHDOG SCALE
+# A further copy of the bench takes every patch but the watchdog scale. At one
+# lane the recompute run outlasts its two-lane limit, so the bench must fail
+# there with the watchdog's message. The failing runs are printed.
+HALF_UNSCALED := $(HALF)/unscaled
+HALF_UNSCALED_CONFIG := signoff/chn_top_half_unscaled.toml
+HALF_UNSCALED_PATCHES = $(filter-out grades/half/bench/0001-watchdog-scale.patch,$(HALF_BENCH_PATCHES))
+HALF_WATCHDOG := watchdog: test recompute still running after 50001 cycles
+
+half-bench-bad: $(GRADE_RTL)
+	rm -rf $(HALF_UNSCALED) && mkdir -p $(HALF_UNSCALED)/tb
+	cp tb/chn_top_tb.sv $(HALF_UNSCALED)/tb/
+	for patch in $(HALF_UNSCALED_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -d $(HALF_UNSCALED) -p1 < $$patch || exit 1; \
+	done
+	sed 's|"$(HALF)/tb/chn_top_tb.sv"|"$(HALF_UNSCALED)/tb/chn_top_tb.sv"|' designs/chn_top_half.json > $(HALF_UNSCALED)/design.json
+	grep -q '"$(HALF_UNSCALED)/tb/chn_top_tb.sv"' $(HALF_UNSCALED)/design.json
+	signoff run $(HALF_UNSCALED_CONFIG) --only lock,design,bench -j 4 --out $(HALF_UNSCALED)/signoff \
+	  > $(HALF_UNSCALED)/bench.out 2>&1 || true
+	grep -E '^ +fail ' $(HALF_UNSCALED)/bench.out | sed 's/; see .*//'
+	grep -q '^FAIL  *bench ' $(HALF_UNSCALED)/bench.out
+	tail -n 1 $(HALF_UNSCALED)/bench.out | grep -q '^SIGNOFF FAIL '
+	grep -q '$(HALF_WATCHDOG)' $(HALF_UNSCALED)/signoff/bench/run.test=recompute.log
+
+else
+$(HALF_TARGETS):
+	$(MAKE) --no-print-directory GRADE=half $@
+endif
+
 # SPARES AGAINST NONE
 # Clock latency and spread of each level's own registers at the slow corner,
 # from the final databases of this build and of the same commit built with
