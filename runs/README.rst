@@ -121,4 +121,6 @@ run                                stage          WNS       TNS      hold      o
   (ECO, second run, gatesim failed)
 2026-12-26-extra-drc-1.3           extra DRC      n/a       n/a      n/a       n/a       0     1.3 slice; tops
   (black-box tops not ended)                                                                   not ended
+2026-12-26-half-bench              RTL bench      n/a       n/a      n/a       n/a       n/a   derivative,
+  (12 of 12 pass, 768 cycles)                                                                  no layout
 ================================== ============== ========= ======== ========= ========= ===== ==============
