@@ -185,10 +185,11 @@ offset name             access domain from    fields
 Any other address answers SLVERR, and reads return 0.
 
 IRQ_MASK is a revision of the register map that applies from release 1.3's
-metal-only ECO (``chn_top_130sp_meco``) on. Releases 1.0 to 1.2 and release
-1.3's base (``chn_top_130sp``) have no register at 0x024, and answer SLVERR
-there with read data 0, as at any other unmapped address. Where IRQ_MASK is
-absent, the rules of this specification hold with MASK_ALL taken as 0.
+metal-only ECO (``chn_top_130sp_meco``) on. The half-rate derivative
+(release 1.4) has it in its RTL. Releases 1.0 to 1.2 and release 1.3's base
+(``chn_top_130sp``) have no register at 0x024, and answer SLVERR there with
+read data 0, as at any other unmapped address. Where IRQ_MASK is absent, the
+rules of this specification hold with MASK_ALL taken as 0.
 
 ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set and
 MASK_ALL is 0, registered on ``axi_clk``.
@@ -519,3 +520,85 @@ scan_out            out   4
 * ``cfg_enable`` and ``cfg_hold`` are levels, ``cfg_inject`` is a one-cycle
   pulse per injection. ``sts_idle`` and ``sts_drained`` are levels, and each
   other ``sts_`` output is a one-cycle pulse per event.
+
+Half-rate derivative (release 1.4)
+----------------------------------
+
+The half-rate derivative (``chn_top_half``) is the block with one MAC lane
+per slice, at release 1.0's clocks: ``clk`` at 115 MHz and ``axi_clk`` at
+57.5 MHz. Everything in this specification holds for it, with the changes
+in the table.
+
+======================================== ========================= =========================
+item                                     releases 1.0 to 1.3       release 1.4
+======================================== ========================= =========================
+least spacing of a beam's samples        6 ``clk`` cycles          12 ``clk`` cycles
+frame of 64 samples at that spacing      384 cycles                768 cycles
+one coefficient word at a slice's        one cycle                 two cycles, with
+``coef_`` pins                                                     ``coef_first`` high in
+                                                                   both cycles of word 0
+IRQ_MASK at 0x024                        from release 1.3's ECO    in the RTL
+slices leave reset, rising edge of       second (1.0), third       second
+``clk`` after ``rst_n`` rises            (1.1 to 1.3)
+minimum low time of ``rst_n`` (4         34.8 ns (1.0), 30.8 ns    34.8 ns
+``clk`` cycles) and of ``axi_rst_n``     (1.1 to 1.3)
+(2 ``axi_clk`` cycles)
+======================================== ========================= =========================
+
+Samples and output
+~~~~~~~~~~~~~~~~~~
+
+A beam delivers at most one sample every 12 cycles. A slice filters one
+frame in a coefficient period of 512 cycles, so a beam that delivers faster
+falls behind, and the input frames that no longer fit are dropped whole and
+counted as overruns, as Samples gives. Counting starts as Samples gives, at
+most 4 ``clk`` cycles after the core leaves reset with BEAM_EN[b] set, or
+after the BVALID of the write that sets it. The merged output keeps its
+words, tags, order and handshake, and carries at most 256 words in every 768
+cycles on average.
+
+Coefficients at the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's coefficient address advances on every second ``clk`` edge. Each
+word and its residues therefore stay at every slice's ``coef_`` pins for two
+cycles, five edges after the address register, and ``coef_first`` is high
+in both cycles of word 0. A slice finds word 0 by the rising edge of
+``coef_first`` and multiplies ``tap_lo`` in the first cycle and ``tap_hi``
+in the second. A swap still takes effect at a word 0 after the slices have
+drained. The drain is counted in coefficient periods of 512 cycles, so
+SWAP_PENDING can read 1 about twice as many cycles as at two lanes. The
+spacing of swaps at which none costs a sample is given in the design
+specification, section Half-rate derivative (release 1.4).
+
+Registers
+~~~~~~~~~
+
+The register map is that of release 1.3's ECO. IRQ_MASK at 0x024 is part of
+the RTL and behaves as Interrupt mask gives: it answers OKAY, holds
+MASK_ALL in bit 0, is cleared by the AXI reset alone and holds ``irq`` low
+while MASK_ALL is 1. Every other register, field, reset value and answer is
+release 1.0's. A driver written for release 1.0 or 1.2 runs unchanged with
+MASK_ALL at 0.
+
+Resets
+~~~~~~
+
+The resets act as Resets gives for release 1.0. Two registers of the
+derivative's RTL exist only at one lane: the coefficient store's phase,
+which advances the address on every second edge, and the filter's copy of
+the previous ``coef_first``, which finds its rising edge. Both are cleared
+by the core reset, and the address restarts at word 0, so the first word 0
+after a core reset is held for two cycles like every other word. No reset,
+synchroniser, hold-off or handshake of the RTL is counted in frames or
+lanes. The derivative has no slice reset registers (the 130 MHz grade's),
+so the slices leave reset on the second rising edge of ``clk`` after
+``rst_n`` rises, with the top's core logic. The AXI hold-off after a core
+reset stays up to 3 ``axi_clk`` cycles, and injection pulses still reach
+the slices within 4 ``clk`` cycles.
+
+The minimum lengths stay 4 cycles of ``clk`` and 2 of ``axi_clk``, 34.8 ns
+each, because every register of the domain in reset is cleared at the
+assertion and the loads that a reset needs are those of release 1.0 (see
+Minimum lengths). What does scale with the frame is the time that a frame
+takes through a slice and the drain of a swap, and neither bounds a reset.
