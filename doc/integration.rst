@@ -361,14 +361,14 @@ Each spare flip-flop joins its domain's scan chain, so the chains grow by
 the spares. The chain lengths of release 1.3, counted by the scan-shift
 check through every chain, are:
 
-=================== ========================== ==========================
-chain               release 1.2                release 1.3
-=================== ========================== ==========================
-slice, 0 to 3       562, 563, 563, 563         567, 567, 569, 571
-top, 0 to 3 (with   2,648, 2,652, 2,652,       2,676, 2,672, 2,679,
-the four slices)    2,653                      2,688
-top, 4 (``axi_clk``) 101                       105
-=================== ========================== ==========================
+==================== ========================== ==========================
+chain                release 1.2                release 1.3
+==================== ========================== ==========================
+slice, 0 to 3        562, 563, 563, 563         567, 567, 569, 571
+top, 0 to 3 (with    2,648, 2,652, 2,652,       2,676, 2,672, 2,679,
+the four slices)     2,653                      2,688
+top, 4 (``axi_clk``) 101                        105
+==================== ========================== ==========================
 
 The spare gates take ``test_mode`` as their enable and ``scan_en`` as their
 test enable, so their flip-flops are not clocked in function and shift and
