@@ -385,3 +385,111 @@ top gives func setup at the slow corner of +0.702 ns against sign-off's
 run). Power over frames 12 to 28 is 34.301 mW a slice and 157.514 mW for the
 top with its slices, against release 1.2's 34.017 and 156.272 mW, and the
 summed static drop is 3.85 mV on VDD and 2.01 mV on VSS.
+
+Half-rate derivative (release 1.4)
+----------------------------------
+
+Release 1.4 is the block for a derivative chip that carries half-rate
+beams: one MAC lane per slice, at most one sample every 12 cycles per beam
+and 768-cycle frames, at release 1.0's clocks of 115 MHz and 57.5 MHz (the
+interface specification, section Half-rate derivative (release 1.4)). Its
+top is ``chn_top_half``, built by ``make GRADE=half``, and ``make
+handoff-half`` writes its hand-off views into ``build/half/handoff`` with
+the same files as above. It does not take the place of releases 1.0 to 1.3
+in their chip. Its slices are shorter, so its L is lower, and the derivative
+chip's channel switch takes the northeast quarter of the new bounding box.
+
+Outline and notch
+~~~~~~~~~~~~~~~~~
+
+==================== ==================================================== ==========================
+item                 release 1.4                                          release 1.0 to 1.3
+==================== ==================================================== ==========================
+bounding box         3,102.72 x 2,952.18 um, 9.160 mm2                    3,102.72 x 3,281.04 um
+notch, the channel   x = 1,551.36 to 3,102.72 um, y = 1,475.88 to         1,551.36 x 1,640.52 um
+switch's quarter     2,952.18 um: 1,551.36 x 1,476.30 um, 2.290 mm2       from (1,551.36, 1,640.52)
+L (die area)         6.870 mm2                                            7.635 mm2
+slices               1,480.8 x 937.44 um; slices 0 and 1 at x = 20.16     1,480.8 x 1,047.06 um
+                     um, y = 1,984.5 and 1,007.16 um (MX), slice 2 at
+                     (20.16, 29.82) um and slice 3 at (1,532.16,
+                     29.82) um (R0)
+==================== ==================================================== ==========================
+
+The die is the L with the corners (0, 0), (3,102.72, 0),
+(3,102.72, 1,475.88), (1,551.36, 1,475.88), (1,551.36, 2,952.18) and
+(0, 2,952.18) um. Nothing of the block is drawn in the notch, and the LEF
+gives the L by its overlap layer and blockages as above, so a floorplanner
+that reads the size alone must be told that the quarter from
+(1,551.36, 1,475.88) um is free for the switch.
+
+The switch abuts the notch's south edge, y = 1,475.88 um, where the merged
+output leaves. The 42 ``out_*`` pins lie on Metal2, 0.2 x 1.0 um, 0.96 um
+apart, in the order ``out_data[0]`` to ``out_data[31]``, ``out_tag[0]`` to
+``out_tag[7]``, ``out_valid``, ``out_ready``, with centres from x = 1,557.12
+to 1,596.48 um, so they lie within 46 um of the notch's inner
+corner. They stop 0.22 um short of the edge (centres at y = 1,475.16 um),
+and the switch's wires must reach them that far inside the outline. The
+3.1 ns budgets of ``out_*`` and ``out_ready`` assume that the switch
+abuts this edge.
+
+Pins
+~~~~
+
+The block has release 1.0's 267 pins on the same edges and layers. Only
+their places along the edges follow the new slices:
+
+================================== ==================================================
+interface                          place
+================================== ==================================================
+``smp0_*``                         west edge, y = 2,414.2 to 2,474.6 um, Metal3
+``smp1_*``                         west edge, y = 1,436.8 to 1,497.3 um, Metal3
+``smp2_*``                         west edge, y = 477.1 to 537.6 um, Metal3
+``smp3_*``                         west edge in the south margin under slice 2,
+                                   y = 2.9 to 23.1 um, Metal3
+``out_*``                          south edge of the notch, x = 1,557.12 to
+                                   1,596.48 um, Metal2
+``clk``, ``axi_clk``, resets,      south edge under strip E', x = 3,023.04 to
+``test_mode``, scan, ``irq``,      3,081.60 um, 0.48 um apart, alternately Metal2
+``s_axi_*``                        and Metal4
+supplies (VDD, VSS)                TopMetal1 stripes over the whole L
+================================== ==================================================
+
+Supply stripes and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TopMetal1 stripes are 3.0 um wide and run north to south at the slices'
+pitch of 75.6 um, VDD at x = 10.44 + 75.6 k um and VSS at x = 48.24 + 75.6 k
+um from the die's west edge, as in release 1.0. Slice 3 stands twenty
+pitches (1,512.0 um) east of slice 2, so the top's stripes continue those of
+all four slices. The three VSS stripes off the pitch stay at x = 3.92,
+1,511.00 and 1,515.56 um, and two short VDD stripes beside the coefficient
+SRAMs (x = 1,875.8 and 2,309.0 um) are each crossed by one VDD strap.
+Nothing of the block is drawn on TopMetal2.
+
+The chip's TopMetal2 straps are laid out as in Power above, one VDD and one
+VSS strap in every 151.2 um, with a 1 x 5 via array wherever a strap crosses
+a stripe of its own net. Over the derivative's L these are 622 crossings for VDD
+and 625 for VSS (``flow/chn_top/feed_points.py`` on the first final DEF of
+the derivative), which the sign-off's drop analysis takes as its supplies.
+The derivative's static drop and the current through each crossing are not
+yet measured.
+
+SRAMs, clocks and spares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block holds 15 SRAMs, against 19 in releases 1.0 to 1.3: in each slice
+one 2P 1024x32 for the branch state and two 2P 256x32 for the FFT frames,
+and at the top two 1P 256x32 for the coefficients and one 1P 256x16 for the
+gains.
+
+``clk`` runs at up to 115 MHz and ``axi_clk`` is its divide-by-two, as in
+release 1.0. The slices leave reset with the top's core logic, as in
+release 1.0, and IRQ_MASK at 0x024 is part of the RTL, so a driver written
+for release 1.0 runs unchanged with MASK_ALL at 0.
+
+Spare clusters stand in both levels, out of the channels, strips, SRAM
+halos and the slice's keep-outs: 23 in each slice and 21 at the top, 5 of
+them on ``axi_clk`` (run 2026-12-26-half-first-pass). Their flip-flops sit
+in the scan chains, whose lengths in the derivative are not yet measured.
+The derivative's power, hand-off views and hand-off timing are not yet
+measured either.
