@@ -543,3 +543,173 @@ map" and "Events, counters and interrupt".
        3,404 ps against 2,247 to 3,918 ps), and with strip E's blockage
        removed before the tree (no change), in run
        2026-12-26-release-1.3-base.
+
+Half-rate derivative
+--------------------
+
+The plan's section on release 1.4 was reviewed before its design work,
+independently of its writing, from the requirements, the whole plan, the
+earlier reviews, the kit's SRAM views and the released project. Ordinary
+operation, limits and mode changes, and the budgets were worked through the
+one-lane derivative by reading. Every fix is in the design specification,
+section "Half-rate derivative (release 1.4)", and the fix of H2 also in the
+integration notes. The review also found that without the derate the
+1024x32 read would just fit at 7.692 ns with the SRAM clocked 0.5 ns early,
+so the choice of 115 MHz rests on the derated figure, which the plan now
+states. Rows H6 to H11 are faults found in the first pass of the
+derivative's build (run 2026-12-26-half-first-pass).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The plan let the two 256x32 SRAMs set the slice's width: 2 x 702.83 +
+       20.16 um of core gives a die 1,446.24 um wide. Slice 3 must stand a
+       whole number of TopMetal1 pitches (75.6 um) east of slice 2, so that
+       the top's stripes continue the slices'. Nineteen pitches (1,436.4 um)
+       are less than the slice, and twenty (1,512.0 um) leave channel C
+       65.76 um wide against the 40 um limit, so the top's floorplan script
+       stops with "no channel C of 30 to 40 um fits a supply pitch of
+       75.6 um". Only a slice 1,472 to 1,482 um wide fits.
+     - serious
+     - The slice keeps release 1.0's width of 1,480.8 um, and only its
+       height is derived from the 52% starting utilization.
+     - The derivative top's floorplan, with channel C measured at 31.2 um
+       (slice 3 twenty pitches east of slice 2), and the floorplan check,
+       in the first pass.
+   * - H2
+     - A shorter slice lowers the L (about 60 + 3h + 80 um tall) and its
+       northeast quarter with it. At h of about 950 um the notch falls from
+       1,640.52 to about 1,490 um in height, so the chip's switch as it is
+       would overlap slice 0 and strip E, and the ``out_*`` pins on the
+       notch's south edge would no longer abut it, though their 3.1 ns
+       budget assumes they do. The plan said "on the same chip plan".
+     - serious
+     - The derivative is for a derivative chip whose switch, for half-rate
+       beams too, takes the northeast quarter of the new bounding box. The
+       integration notes give the notch's size and the ``out_*`` edge that
+       abuts it.
+     - The integration notes, section Half-rate derivative (release 1.4),
+       and the top's outline of the first pass: notch 1,551.36 x 1,476.30 um
+       from (1,551.36, 1,475.88) um, ``out_*`` pins from x = 1,557.12 to
+       1,596.48 um on its south edge. The outline joins the limits at the
+       derivative's RTL freeze, which has not yet come.
+   * - H3
+     - The locked testbench's watchdogs are fixed cycle counts from time
+       zero. At one lane the recompute run's last injection waits for 4,340
+       samples of beam 3, about 52,650 cycles after the streams start, and
+       its 84-frame stream takes 64,512 cycles against a limit of 50,000.
+       The run ends with "watchdog: test recompute still running after 50001
+       cycles" and BENCH FAIL, so the testbench, the gate-level runs and the
+       mutant draw would all fail on the derivative whatever its RTL does.
+     - serious
+     - The derivative's testbench copy takes a second patch, beside the
+       IRQ_MASK one, that scales every watchdog limit by FRAME/384 and
+       changes nothing else. All twelve runs go first at one lane, with each
+       run's cycles and time recorded.
+     - The twelve runs on the derivative's RTL with the watchdog patch
+       (``make GRADE=half bench-top``, run 2026-12-26-half-bench), and the
+       testbench, gate-level, coverage and mutant checks of the derivative's
+       sign-off. At one lane the recompute run takes 73,484 cycles, against
+       its scaled limit of 100,000.
+   * - H4
+     - The merged top's extra rules were to run on the derivative because
+       its L is smaller, but it is about 90% of release 1.2's, whose run was
+       stopped after 5 h 26 min unfinished, and even the latch-up deck of the
+       black-box tops did not end in release 1.3.
+     - minor
+     - The slice and the top with black-box slices are the extra-rule
+       coverage that the release needs. The merged top is tried once, alone
+       at the start of a session with a stated time-out, and listed with its
+       time if it does not end.
+     - The extra-rule runs of the derivative with each deck's time (``make
+       decks-half``, ``decks-half-top``, ``decks-half-merged``, run
+       2026-12-26-half-extra-drc). Their record is still to come.
+   * - H5
+     - About 1.5% of spares at the top is 13 to 14 clusters of release 1.3's
+       content, but release 1.3 needed 22 (2.40%), 9 of them for the 150 um
+       reach alone, and the derivative's hub is about the same size, so the
+       spare inventory's reach check would fail.
+     - minor
+     - The reach binds. Clusters are made as small as still works (two
+       neighbours hold a change the size of IRQ_MASK), as many are drawn as
+       the reach needs, and the share that results is stated per level.
+     - The spare inventory of both levels in the first pass: the slice 23
+       clusters, 1.61%, farthest register 141.4 um, the top 21 clusters,
+       1.92%, farthest 136.3 um, with 30 registers in strips E and E' as the
+       stated exception.
+   * - H6
+     - Found in the build. The first spare clock gates left the clock net
+       when the clusters were placed and stayed open until the tree was
+       built. The placed netlist then had a clock gate with an open CLK pin,
+       and its proof of equivalence with the RTL failed.
+     - serious
+     - The gates stay on their domain's root clock net through placement.
+       They leave it only just before the tree is built
+       (``spare_detach.tcl``) and go onto leaves of the built tree right
+       after it (``spare_leaves.tcl``), so every netlist that the flow
+       writes keeps them clocked.
+     - The placed slice's equivalence with its RTL (``make GRADE=half
+       slice-equivalence``), which finds no difference in the first pass,
+       and the spare inventory's leaf-clock check, which fails on a fixture
+       with the gates on the root clock.
+   * - H7
+     - Found in the build. The tree builder on this kit builds its trees of
+       inverters as well as buffers (most of the slice's leaf nets are
+       driven by inverters), so a net of the tree may carry the clock
+       inverted. A leaf search that follows buffers alone misses the leaves
+       behind inverters, and one that ignores the inversions can hang a
+       spare gate on an inverted leaf, which would clock its flip-flop on the
+       falling edge.
+     - serious
+     - The leaf search follows the tree's buffers and inverters from the
+       clock port, keeps count of the inversions, and takes only leaves with
+       the clock's own polarity.
+     - The spare inventory's leaf-clock check of both levels, which traces
+       each spare gate's clock back to its port through buffers and
+       inverter pairs (first pass).
+   * - H8
+     - Found in the build. The tree builder filled every leaf to the kit's
+       fanout limit of 8 sinks, so no leaf had a slot for a spare gate.
+     - serious
+     - The tree is built with 7 sinks a leaf (a setting of the tools' make
+       include, 8 by default), which leaves one load slot on each leaf.
+     - The spare inventory's leaf-clock check, which fails on a leaf of more
+       than 8 loads (first pass). The clock latency and spread with spares
+       against a build without them (``make half-spare-latency``) are not
+       yet measured.
+   * - H9
+     - Found in the build. The floorplan check and the unit-size tool named
+       the 512x32 master, and failed on the derivative's slice, which has
+       none.
+     - minor
+     - The floorplan check reads the branch-state master from the
+       floorplan, and the unit-size tool reads a master's size from the cell
+       LEF and knows the 1024x32 wrapper.
+     - The floorplan check of the derivative's slice and the unit tables of
+       its first synthesis (design specification, section Half-rate
+       derivative (release 1.4)).
+   * - H10
+     - Found in the build. The slice's sign-off configuration kept release
+       1.0's entry that declares ``test_mode`` an unread input of the slice.
+       The derivative's spare clock gates read ``test_mode`` as their
+       enable, so the entry no longer held.
+     - minor
+     - The entry is left out of the derivative's slice configuration.
+     - The design checks of the derivative's slice sign-off.
+   * - H11
+     - Found in the build. The slice's ``chan_``, ``cfg_``, ``sts_`` and scan
+       pins were first placed from 10 um under the 1024x32's keep-out band
+       downwards, as beside release 1.0's SRAM pair, so the group reached
+       below the middle of the east edge, and the floorplan check failed.
+     - minor
+     - Beside one SRAM the east edge is logic up to the core's top, so the
+       group starts level with the 1024x32's middle (y = 733.2 um) and runs
+       down to 656 um, in the edge's north half.
+     - The floorplan check of the derivative's slice (pin sides).
