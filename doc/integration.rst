@@ -409,7 +409,7 @@ bounding box         3,102.72 x 2,952.18 um, 9.160 mm2                    3,102.
 notch, the channel   x = 1,551.36 to 3,102.72 um, y = 1,475.88 to         1,551.36 x 1,640.52 um
 switch's quarter     2,952.18 um: 1,551.36 x 1,476.30 um, 2.290 mm2       from (1,551.36, 1,640.52)
 L (die area)         6.870 mm2                                            7.635 mm2
-slices               1,480.8 x 937.44 um; slices 0 and 1 at x = 20.16     1,480.8 x 1,047.06 um
+slices               1,480.8 x 937.44 um, slices 0 and 1 at x = 20.16     1,480.8 x 1,047.06 um
                      um, y = 1,984.5 and 1,007.16 um (MX), slice 2 at
                      (20.16, 29.82) um and slice 3 at (1,532.16,
                      29.82) um (R0)

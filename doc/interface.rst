@@ -549,13 +549,11 @@ Samples and output
 ~~~~~~~~~~~~~~~~~~
 
 A beam delivers at most one sample every 12 cycles. A slice filters one
-frame in a coefficient period of 512 cycles, so a beam that delivers faster
-falls behind, and the input frames that no longer fit are dropped whole and
-counted as overruns, as Samples gives. Counting starts as Samples gives, at
-most 4 ``clk`` cycles after the core leaves reset with BEAM_EN[b] set, or
-after the BVALID of the write that sets it. The merged output keeps its
-words, tags, order and handshake, and carries at most 256 words in every 768
-cycles on average.
+frame in a coefficient period of 512 cycles, so a beam whose samples come
+closer on average falls behind, and the input frames that no longer fit are
+dropped whole and counted as overruns, as Samples gives. Counting starts as
+Samples gives. The merged output keeps its words, tags, order and handshake,
+and carries at most 256 words in every 768 cycles on average.
 
 Coefficients at the slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
