@@ -548,11 +548,11 @@ minimum low time of ``rst_n`` (4         34.8 ns (1.0), 30.8 ns    34.8 ns
 Samples and output
 ~~~~~~~~~~~~~~~~~~
 
-A beam delivers at most one sample every 12 cycles. A slice filters one
-frame in a coefficient period of 512 cycles, so a beam whose samples come
-closer on average falls behind, and the input frames that no longer fit are
-dropped whole and counted as overruns, as Samples gives. Counting starts as
-Samples gives. The merged output keeps its words, tags, order and handshake,
+A beam delivers at most one sample every 12 cycles. The design
+specification's cycle budget at one lane, with its room for one recompute
+in every eight frames, holds at that rate. Input frames that do not fit are
+dropped whole and counted as overruns, and counting starts, as Samples
+gives. The merged output keeps its words, tags, order and handshake,
 and carries at most 256 words in every 768 cycles on average.
 
 Coefficients at the slices
