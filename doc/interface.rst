@@ -582,12 +582,13 @@ MASK_ALL at 0.
 Resets
 ~~~~~~
 
-The resets act as Resets gives for release 1.0. Two registers of the
-derivative's RTL exist only at one lane: the coefficient store's phase,
-which advances the address on every second edge, and the filter's copy of
-the previous ``coef_first``, which finds its rising edge. Both are cleared
-by the core reset, and the address restarts at word 0, so the first word 0
-after a core reset is held for two cycles like every other word. No reset,
+The resets act as Resets gives for release 1.0. The registers that only
+the one-lane RTL has are the coefficient store's phase, which advances the
+address on every second edge, the filter's copy of the previous
+``coef_first``, which finds its rising edge, and the filter's read-enable
+and bank registers, which follow its reads of the branch store. All are
+cleared by the core reset, and the address restarts at word 0, so the first
+word 0 after a core reset is held for two cycles like every other word. No reset,
 synchroniser, hold-off or handshake of the RTL is counted in frames or
 lanes. The derivative has no slice reset registers (the 130 MHz grade's),
 so the slices leave reset on the second rising edge of ``clk`` after
