@@ -320,14 +320,17 @@ test:
 # grade's steps run the same targets with GRADE set, and its residue test;
 # release 1.2 adds its slice flow, port proofs, duties and gate openings, and
 # release 1.3 the spare inventory's bad inputs and the ECO bench on RTL, whole
-# and on copies with a part of the change cut.
+# and on copies with a part of the change cut. The half-rate derivative adds
+# its bench before layout (and without the watchdog scale, which must fail),
+# the one-SRAM branch store's unit bench, and its slice through placement with
+# the floorplan check and equivalence.
 CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top \
   grade-residue-test grade-unit-equivalence \
   $(addprefix grade-130-,bench-slice bench-top slice-place slice-checks slice-equivalence early-slice early-top)
 CI_STEPS += $(addprefix grade-130lp-,bench-slice slice-place slice-checks slice-equivalence early-top) \
   lp-port-proofs lp-port-proofs-bad lp-port-proofs-survivor duty-130 duty-130-bad duty-130lp lp-gate-openings lp-gate-openings-bad
 CI_STEPS += spare-inventory-bad meco-bench meco-bench-bad
-CI_STEPS += half-bench half-bench-bad
+CI_STEPS += half-bench half-bench-bad half-store-test $(addprefix grade-half-,slice-place slice-checks slice-equivalence)
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 $*
 
