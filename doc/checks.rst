@@ -60,6 +60,37 @@ stated exception and are listed apart. ``make spare-inventory-bad`` (in CI)
 sees it fail on a banned spare and on a cluster in channel A, on a small
 generated level, and pass on the same level without those faults.
 
+The half-rate derivative's clusters are smaller and its clock gates hang on
+leaves of the built tree, so its inventory takes three options from the
+derivative's settings: the cluster content (two NAND2, one NOR2, two
+inverters, a multiplexer, an AND-OR-invert gate and a delay gate besides the
+clock gate, the flip-flop and the tie cells), a share range of 0 to 2.5%
+because the reach alone sets the count, and ``--gate-clock leaf``. With it,
+each spare gate's clock must be a net that one tree buffer or inverter drives,
+with at most the kit's 8 loads, traced back through the tree to ``clk`` or
+``axi_clk`` with the clock's polarity. ``make spare-inventory-bad`` also runs
+the good generated level with this option, whose gates hang on the root
+clock, and requires the failure "CLK is on clk, which no tree buffer drives".
+
+Derivative's clock latency with and without spares
+---------------------------------------------------
+
+``make GRADE=half half-spare-latency HALF_PLAIN=DIR`` extracts the final
+database of each level at the slow corner and reads the late rising clock
+arrival at every own register (spare flip-flops, SRAM and slice pins left
+out), once for this build and once for the same commit built with
+``HALF_SPARES=0`` in another clone, whose ``build/half`` folder DIR names. It
+prints the mean, earliest, latest and spread per clock and the change. It is a
+study and not a check: it fails only on a missing database or an unparsed
+arrival line.
+
+Derivative's feed points
+------------------------
+
+``make GRADE=half half-feeds`` fails unless ``signoff/chn_top_half.feeds.toml``
+is what ``flow/chn_top/feed_points.py`` writes from the derivative top's final
+DEF, so that the drop analysis feeds the layout that is signed off.
+
 Scan shift
 ----------
 

@@ -442,3 +442,54 @@ a decode of 0x02C or 0x004, the OKAY term lost or stuck at 1, the read-back
 select stuck at 1, a constant bit in the read-back, the reset lost, D
 inverted, the load stuck at 0 or at 1, the gate inverted, and the mask
 cleared by a core reset.
+
+Half-rate derivative (release 1.4)
+----------------------------------
+
+The derivative's top names as its bench a copy of the locked testbench with
+the IRQ_MASK checks above and ``grades/half/bench/0001-watchdog-scale.patch``,
+which multiplies every watchdog limit, the default limit and the AXI transfer
+time-out by FRAME/384 and changes nothing else. At two lanes every limit keeps
+its value. All twelve runs pass at one lane, with 768 cycles a frame and no
+lost sample (run 2026-12-26-half-bench).
+
+=========================== ==========================================================
+target                      what it shows
+=========================== ==========================================================
+``make half-bench``         lock, design and bench of the derivative's top on its RTL,
+                            before layout (in CI)
+``make half-bench-bad``     the same bench without the watchdog scale fails on the
+                            recompute run's watchdog at 50,001 cycles (in CI)
+``make half-store-test``    the one-SRAM branch store alone at one lane: 18 frames
+                            written one word every 12 cycles, the taps of a recomputed
+                            and two filtered frames read back in the filter's order and
+                            checked against the words written and their residues, and a
+                            check on the 1024x32's pins that port B never writes the
+                            address that port A reads in the same cycle; its copies with
+                            the frame slot's parity bit dropped from the address and
+                            with a residue bit stuck in the read register must fail with
+                            the bench's own verdict (in CI)
+=========================== ==========================================================
+
+Weaknesses:
+
+* The store's residue check cannot see a dropped slot bit, since the word of
+  the neighbouring slot carries matching residues. Only the comparison with
+  the word written catches it, which is why the stuck residue bit has a bad
+  copy of its own.
+* The store reads only lane 0's address and takes the frame's parity from
+  the odd bank's enable, which is right only with one lane. Nothing in the
+  RTL stops it from being built with ``LANES = 2``.
+* The kit's functional SRAM model returns the old word on a read and a write
+  of one address in one cycle, so the check on the macro's pins is the only
+  place where such a collision shows.
+* The fixed stimulus delays of the locked bench were written for 384-cycle
+  frames. In the recompute run the core reset after 1,100 cycles now arrives
+  before the frame-71 recompute slot is committed, so at one lane no slice is
+  reset during a recompute slot. Changing the stimulus is outside the
+  watchdog patch, so this stays a listed gap.
+* The mutant draw on the derivative's RTL left survivors (run
+  2026-12-26-half-bench). A study build showed that none of them changes an
+  output port in any of the twelve runs, and one only changes a response
+  code while its valid is low, which the interface leaves free.
+
