@@ -69,6 +69,20 @@ chn_slice_eco,setup_slack_ns,0.839036
 chn_slice_eco,synth_cells,17166
 chn_slice_eco,timed_endpoints,13940
 chn_slice_eco,wire_length_um,881645
+chn_slice_half,bench_frame_cycles,768
+chn_slice_half,bench_lost_samples,0
+chn_slice_half,cell_area_um2,269027
+chn_slice_half,core_area_um2,1.13185e+06
+chn_slice_half,die_area_um2,1.38816e+06
+chn_slice_half,excepted_endpoints,0
+chn_slice_half,exceptions,4
+chn_slice_half,hold_slack_ns,0.072974
+chn_slice_half,period_ns,8.695
+chn_slice_half,power_mw,16.2349
+chn_slice_half,setup_slack_ns,0.467866
+chn_slice_half,synth_cells,13073
+chn_slice_half,timed_endpoints,12287
+chn_slice_half,wire_length_um,727061
 chn_top,bench_frame_cycles,384
 chn_top,bench_lost_samples,0
 chn_top,cell_area_um2,201964
