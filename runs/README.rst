@@ -110,7 +110,7 @@ run                                stage          WNS       TNS      hold      o
 2026-12-26-release-1.3-base        sign-off       +0.622 ns 0        +0.069 ns 0         0     318,331 um2
   (slice with spares, 34.301 mW)
 2026-12-26-release-1.3-base        sign-off       +0.731 ns 0        +0.070 ns 0         0     209,347 um2
-  (top with spares, 157.514 mW, open)
+  (top, spares, 157.514 mW, open)
 2026-12-26-release-1.3-base        sign-off       +0.731 ns 0        +0.068 ns 0         0     209,347 um2
   (IRQ_MASK metal ECO, open)
 2026-12-26-release-1.3             sign-off       +0.622 ns 0        +0.069 ns 0         0     318,331 um2
@@ -118,7 +118,7 @@ run                                stage          WNS       TNS      hold      o
 2026-12-26-release-1.3             sign-off       +0.731 ns 0        +0.070 ns 0         0     209,347 um2
   (top, gatesim failed, 157.51 mW)
 2026-12-26-release-1.3             sign-off       +0.731 ns 0        +0.068 ns 0         0     209,347 um2
-  (ECO, second run, gatesim failed)
+  (ECO, run again, gatesim failed)
 2026-12-26-extra-drc-1.3           extra DRC      n/a       n/a      n/a       n/a       0     1.3 slice; tops
   (black-box tops not ended)                                                                   not ended
 2026-12-26-half-bench              RTL bench      n/a       n/a      n/a       n/a       n/a   derivative,
