@@ -627,12 +627,12 @@ One make on a clean clone of commit ``dda2357`` rebuilt releases 1.0 to 1.3
 (run 2026-12-26-release-1.3), with the GDS MD5 sums of the earlier releases
 and these:
 
-================== ================================== ==================================
-layout             slice                              top
-================== ================================== ==================================
+================== ==================================== ====================================
+layout             slice                                top
+================== ==================================== ====================================
 1.3 base           ``0d3d2d5b4e7ba714c0d6d2f89358a419`` ``39f9584c854a79b7ba56f15f8824efcc``
-1.3 IRQ_MASK ECO   the base's                         ``cd7fca286bbcdb781132594bdcb7a087``
-================== ================================== ==================================
+1.3 IRQ_MASK ECO   the base's                           ``cd7fca286bbcdb781132594bdcb7a087``
+================== ==================================== ====================================
 
 The base slice gives SIGNOFF PASS with ``--release``. The base top and the
 ECO top pass every check but the command's gate-level ``test_mode`` runs
@@ -736,3 +736,34 @@ of about 26 GB on two threads, and on four threads as six decks of 8 to
 12 GB each, so a merged run needs a host with about 60 GB or a session
 given to it alone. ``make decks-130-merged`` runs the merged top of release
 1.1.
+
+Release 1.4, half-rate derivative (in progress)
+-----------------------------------------------
+
+Release 1.4 is the block's one-lane configuration for a derivative chip,
+at 115 MHz on the updated kit, with each slice's branch state in one
+1024x32 SRAM and smaller outlines (``chn_slice_half``, ``chn_top_half``).
+The design is in the specification, section "Half-rate derivative
+(release 1.4)", and its chip-level notes in the integration notes. It is
+not released: its first full pass is done (runs 2026-12-26-half-bench and
+2026-12-26-half-first-pass) and its RTL is frozen, and its release run
+follows in a later job.
+
+================== ====================================== ======================
+figure             first pass, commit ``9ea5d28``         limit or goal
+================== ====================================== ======================
+slice GDS MD5      ``363caae4fdb7e82512349459bf08b2af``
+top GDS MD5        ``4c792cbfc055e842ef50a9e977e4d12f``
+sign-off           slice 28 checks pass, top 30, the run
+                   table's rows written by ``--record``
+setup, slow        slice +0.468 ns, top +1.341 ns         no negative slack
+hold, fast         slice +0.073 ns, top +0.028 ns         no negative slack
+throughput         768 cycles a frame, no lost sample     768, 0
+power, frames 12   slice 16.235 mW, top with its slices   reported, no goal
+to 28              77.777 mW
+slice die          1,480.8 x 937.44 um                    1.388 mm2
+top L              3,102.72 x 2,952.18 um box, notch      9.160 mm2 box,
+                   1,551.36 x 1,476.30 um                 6.870 mm2 L
+spares             slice 23 clusters (1.61%), top 21      reach 150 um
+                   (1.92%), clock gates on leaves
+================== ====================================== ======================
