@@ -11,7 +11,9 @@ the routed top of the 130 MHz grade, ``img/chn_top_130_route.png``, by
 ``make GRADE=130 top-route-image``; release 1.2's, ``img/chn_top_130lp_route.png``,
 by ``make GRADE=130lp top-route-image``; release 1.3's spare clusters,
 ``img/chn_slice_130sp_spares.png`` and ``img/chn_top_130sp_spares.png``, by
-``make GRADE=130sp spare-images``. Sign-off rows give the command's own
+``make GRADE=130sp spare-images``; the derivative's placed and routed levels,
+``img/chn_slice_half_*.png`` and ``img/chn_top_half_*.png``, by ``make
+GRADE=half slice-image top-image slice-route-image top-route-image``. Sign-off rows give the command's own
 figures, at its RC corners. Rows of the 130 MHz grade are timed at 7.692 ns.
 
 ================================== ============== ========= ======== ========= ========= ===== ==============
@@ -123,4 +125,12 @@ run                                stage          WNS       TNS      hold      o
   (black-box tops not ended)                                                                   not ended
 2026-12-26-half-bench              RTL bench      n/a       n/a      n/a       n/a       n/a   derivative,
   (12 of 12 pass, 768 cycles)                                                                  no layout
+2026-12-26-half-first-pass         placement      -0.091 ns -0.642   -0.270 ns not run   n/a   257,501 um2
+  (derivative slice, spares)
+2026-12-26-half-first-pass         sign-off       +0.468 ns 0        +0.073 ns 0         0     269,027 um2
+  (derivative slice, 16.235 mW)
+2026-12-26-half-first-pass         sign-off       +1.341 ns 0        +0.028 ns 0         0     208,090 um2
+  (derivative top, 77.777 mW)
+2026-12-26-tool-rows-retry         gate-level     n/a       n/a      n/a       n/a       n/a   1.1 to 1.3
+  (gatesim test_mode, still open)                                                              tops
 ================================== ============== ========= ======== ========= ========= ===== ==============
