@@ -173,3 +173,18 @@ chn_top_eco,setup_slack_ns,1.16577
 chn_top_eco,synth_cells,9151
 chn_top_eco,timed_endpoints,11185
 chn_top_eco,wire_length_um,1.10166e+06
+chn_top_half,bench_frame_cycles,768
+chn_top_half,bench_lost_samples,0
+chn_top_half,cell_area_um2,208088
+chn_top_half,core_area_um2,9.1222e+06
+chn_top_half,die_area_um2,9.15979e+06
+chn_top_half,excepted_endpoints,14
+chn_top_half,exceptions,8
+chn_top_half,hold_slack_ns,0.02771
+chn_top_half,max_delays_ns,26.085
+chn_top_half,period_ns,8.695
+chn_top_half,power_mw,77.7773
+chn_top_half,setup_slack_ns,1.34049
+chn_top_half,synth_cells,8274
+chn_top_half,timed_endpoints,11240
+chn_top_half,wire_length_um,1.05144e+06
