@@ -6,7 +6,9 @@ committed files with ``make GRADE=half top-final`` on eight threads, first
 without spares and then, after each fault below was mended, with them. The
 build that was signed off is that of commit ``9ea5d28``, which the later
 commits do not change. Its slice GDS is ``363caae4fdb7e82512349459bf08b2af``
-and its top GDS ``4c792cbfc055e842ef50a9e977e4d12f``. Each level was then judged by the
+and its top GDS ``4c792cbfc055e842ef50a9e977e4d12f``. A build of both
+levels on a clean clone of commit ``9ff96ba`` with an empty build folder
+(``make GRADE=half top-final``) gave the same two MD5 sums. Each level was then judged by the
 sign-off command with ``--release`` on eight threads, once more with
 ``--record`` to write its rows of ``runs/signoff.csv``, and by the own
 checks. The whole flow takes under four minutes for both levels, and a
@@ -153,6 +155,12 @@ and 107. The four-state run after reset saw no unknown at 1,290 words and
 broadcast 5 in every slice. No TopMetal2 shape, no banned cell. The
 clock-path slew check is not applicable, since no SDC sets a clock-path
 transition.
+
+The command's equivalence check passes at both levels, but not by proof
+alone: in the slice 149 of 6,786 compare points (the butterfly's
+``mismatch`` and its products) and at the top one of 5,885
+(``u_merger.check_mismatch``) rest on 20,000 random cycles. These points
+are listed as a weakness.
 
 Faults found and mended
 -----------------------
