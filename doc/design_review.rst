@@ -641,9 +641,9 @@ derivative's build (run 2026-12-26-half-first-pass).
        neighbours hold a change the size of IRQ_MASK), as many are drawn as
        the reach needs, and the share that results is stated per level.
      - The spare inventory of both levels in the first pass: the slice 23
-       clusters, 1.61%, farthest register 141.4 um, the top 21 clusters,
-       1.92%, farthest 136.3 um, with 30 registers in strips E and E' as the
-       stated exception.
+       clusters, 1.61%, farthest register 141.4 um, the top 23 clusters,
+       2.12%, farthest 133.8 um, with 21 registers in strips E and E' as the
+       stated exception (run 2026-12-26-half-first-pass).
    * - H6
      - Found in the build. The first spare clock gates left the clock net
        when the clusters were placed and stayed open until the tree was

@@ -471,8 +471,9 @@ VSS strap in every 151.2 um, with a 1 x 5 via array wherever a strap crosses
 a stripe of its own net. Over the derivative's L these are 622 crossings for VDD
 and 625 for VSS (``flow/chn_top/feed_points.py`` on the first final DEF of
 the derivative), which the sign-off's drop analysis takes as its supplies.
-The derivative's static drop and the current through each crossing are not
-yet measured.
+Over the power window the static drop of slice and top together is 1.30 mV
+on VDD and 1.39 mV on VSS, and the worst current density 14.2% of the kit's
+limit in the slice and 9.5% at the top (run 2026-12-26-half-first-pass).
 
 SRAMs, clocks and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,8 +489,12 @@ release 1.0, and IRQ_MASK at 0x024 is part of the RTL, so a driver written
 for release 1.0 runs unchanged with MASK_ALL at 0.
 
 Spare clusters stand in both levels, out of the channels, strips, SRAM
-halos and the slice's keep-outs: 23 in each slice and 21 at the top, 5 of
+halos and the slice's keep-outs: 23 in each slice and 23 at the top, 5 of
 them on ``axi_clk`` (run 2026-12-26-half-first-pass). Their flip-flops sit
-in the scan chains, whose lengths in the derivative are not yet measured.
-The derivative's power, hand-off views and hand-off timing are not yet
-measured either.
+in the scan chains. The slice's four chains hold 488, 487, 492 and 489
+flip-flops, and the top's chains 2,357, 2,351, 2,372, 2,360 and 107 with the
+slices in them.
+
+Over frames 12 to 28 of the workload the slice takes 16.235 mW and the top
+with its four slices 77.777 mW. The hand-off views (``make handoff-half``)
+time the top within 0.040 ns of the sign-off run.

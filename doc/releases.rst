@@ -764,6 +764,6 @@ to 28              77.777 mW
 slice die          1,480.8 x 937.44 um                    1.388 mm2
 top L              3,102.72 x 2,952.18 um box, notch      9.160 mm2 box,
                    1,551.36 x 1,476.30 um                 6.870 mm2 L
-spares             slice 23 clusters (1.61%), top 21      reach 150 um
-                   (1.92%), clock gates on leaves
+spares             slice 23 clusters (1.61%), top 23      reach 150 um
+                   (2.12%), clock gates on leaves
 ================== ====================================== ======================

@@ -97,17 +97,18 @@ Channels, outline and spares
 ----------------------------
 
 Channel track use at global route: A 20.2%, B 46.3%, C 50.0%, E 53.4%,
-E' 45.4% (at most 60%). The slice's starting utilization is 51.8%, 53.1%
-placed.
+E' 45.4% (at most 60%). The slice's starting utilization is 51.8%, 52.14%
+with spares, and 53.5% placed. The hub above slice 3 is 42.1% full with its
+three SRAMs (41.6% without spares).
 
 =============================== ================= =================
 spares                          slice             top
 =============================== ================= =================
-clusters                        23                21
-cells, area                     276, 4,340 um2    252, 3,963 um2
-share of standard-cell area     1.61%             1.92%
-farthest register               141.4 um          136.3 um
-registers excepted              none              30, in strips E and E'
+clusters                        23                23, 5 on axi_clk
+cells, area                     276, 4,340 um2    276, 4,340 um2
+share of standard-cell area     1.61%             2.12%
+farthest register               141.4 um          133.8 um
+registers excepted              none              21, in strips E and E'
 =============================== ================= =================
 
 Clock latency of each level's own registers, late rising arrival at the
