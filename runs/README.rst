@@ -133,4 +133,6 @@ run                                stage          WNS       TNS      hold      o
   (derivative top, 77.777 mW)
 2026-12-26-tool-rows-retry         gate-level     n/a       n/a      n/a       n/a       n/a   1.1 to 1.3
   (gatesim test_mode, still open)                                                              tops
+2026-12-26-released-rebuild        layouts        n/a       n/a      n/a       n/a       n/a   1.0 to 1.3
+  (every release MD5 again)
 ================================== ============== ========= ======== ========= ========= ===== ==============
