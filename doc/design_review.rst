@@ -713,3 +713,29 @@ derivative's build (run 2026-12-26-half-first-pass).
        group starts level with the 1024x32's middle (y = 733.2 um) and runs
        down to 656 um, in the edge's north half.
      - The floorplan check of the derivative's slice (pin sides).
+   * - H12
+     - Found in the build. Built without spares for the latency comparison,
+       the derivative's top put channel E at 60.1% of its tracks at global
+       route, over the 60% limit, and the top's make stopped at the channel
+       count. With spares the same commit had read 51.9%.
+     - minor
+     - Release 1.3's soft blockage over the first 400 um of strip E above
+       the hub is applied to the derivative too; the build with spares then
+       reads 53.4% and the one without 52.4%.
+     - The channel count at global route in run
+       2026-12-26-half-first-pass, with and without spares.
+   * - H13
+     - Found in the build. With spares the derivative top's clock latency is
+       0.59 ns higher than in a build of the same commit without them,
+       although the spare gates are taken off the clock nets while the tree
+       is built. The spread among the top's own registers is not worse
+       (0.203 against 0.238 ns).
+     - minor
+     - Not mended. A build without spares at a placement density of 0.56
+       in place of 0.55 moved the latency by 0.23 ns, so the tree builder's
+       latency follows small changes of placement; keeping clusters out of
+       the strip under the hub's SRAM row took 0.10 ns off and was not
+       kept. The port budgets count from the mean arrival, so no slack is
+       lost.
+     - Run 2026-12-26-half-first-pass (``make GRADE=half
+       half-spare-latency``); listed as open.
