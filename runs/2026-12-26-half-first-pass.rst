@@ -22,6 +22,13 @@ Verdicts
     SIGNOFF FAIL chn_slice_half (not signed off): 28 passed; failed: record; not applicable: frozen, rebuilt, levels, goals, faults
     SIGNOFF PASS chn_slice_half: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record     (--record)
     SIGNOFF FAIL chn_top_half (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS chn_top_half: 30 passed; not applicable: frozen, rebuilt, faults, record     (--record)
+
+With the rows committed, both levels were run again with ``--release`` on the
+same build::
+
+    SIGNOFF PASS chn_slice_half: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS chn_top_half: 31 passed; not applicable: frozen, rebuilt, faults
 
 The only miss of the first runs was the run table: the command compares a
 run with ``--release`` against ``runs/signoff.csv``, which had no row for

@@ -48,15 +48,15 @@ commit `dda2357` (run `2026-12-26-release-1.3`, which also rebuilt releases
 | 1.2, power revision | 130 MHz | `d0bbd76` | `2026-12-26-release-1.2` | `57d011dbb3b8ece56bef1f27e07106c8` | `50cd5d517a3e562e6982de971bfdc321` | SIGNOFF PASS | 30 checks pass, `gatesim` fails on the `tool:` row |
 | 1.3 base, spare cells | 130 MHz | `dda2357` | `2026-12-26-release-1.3` | `0d3d2d5b4e7ba714c0d6d2f89358a419` | `39f9584c854a79b7ba56f15f8824efcc` | SIGNOFF PASS | 30 checks pass, `gatesim` fails on the `tool:` row |
 | 1.3 IRQ_MASK metal ECO | 130 MHz | as above, its sign-off again at `39a7f54` | as above | the base's | `cd7fca286bbcdb781132594bdcb7a087` | the base's | 31 checks pass (frozen included), `gatesim` fails on the `tool:` row |
-| 1.4 half-rate derivative, first pass (not released) | 115 MHz | `9ea5d28` | `2026-12-26-half-first-pass` | `363caae4fdb7e82512349459bf08b2af` | `4c792cbfc055e842ef50a9e977e4d12f` | 28 checks pass, SIGNOFF PASS with `--record` | 30 checks pass, `gatesim` included; the run table's row came with `--record` |
+| 1.4 half-rate derivative, first pass (not released) | 115 MHz | `9ea5d28` | `2026-12-26-half-first-pass` | `363caae4fdb7e82512349459bf08b2af` | `4c792cbfc055e842ef50a9e977e4d12f` | SIGNOFF PASS | SIGNOFF PASS, `gatesim` included |
 
 **Status: release 1.0 and its ECO are signed off. Release 1.1 is signed
 off at the slice, and its top is not signed off by the command. So is
 release 1.2, which meets its locked power goals, and so are release 1.3's
 base and its metal-only ECO, which meet the same goals.** Each 130 MHz top
 fails only the command's own gate-level `test_mode` run, a fault of the
-command. Release 1.4 is in progress: both of its levels pass every check of the
-command in their first pass, and their release run has not been made.
+command. Release 1.4 is in progress: in their first pass both of its levels
+give SIGNOFF PASS with `--release`, and its release run has not been made.
 
 ## Targets and results
 
@@ -125,8 +125,8 @@ Closed:
   all twelve runs passing at one lane with 768-cycle frames and no lost
   sample, the one-SRAM store's unit bench with its two bad copies, coverage
   and mutants; both levels to GDS with spare clusters whose clock gates hang
-  on the tree's leaves; every check of the sign-off command passing at both
-  levels, `gatesim` included, with the run table's rows written by
+  on the tree's leaves; SIGNOFF PASS with `--release` at both levels,
+  `gatesim` included, after the run table's rows were written by
   `--record`; the own checks, the ban check, the spare inventory and
   hand-off timing within 0.040 ns; the RTL freeze with each level's die area
   in the specification.
