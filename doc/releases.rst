@@ -754,8 +754,8 @@ figure             first pass, commit ``9ea5d28``         limit or goal
 ================== ====================================== ======================
 slice GDS MD5      ``363caae4fdb7e82512349459bf08b2af``
 top GDS MD5        ``4c792cbfc055e842ef50a9e977e4d12f``
-sign-off           SIGNOFF PASS with ``--release`` at both
-                   levels (29 and 31 checks)
+sign-off           SIGNOFF PASS with ``--release`` at
+                   both levels (29 and 31 checks)
 setup, slow        slice +0.468 ns, top +1.341 ns         no negative slack
 hold, fast         slice +0.073 ns, top +0.028 ns         no negative slack
 throughput         768 cycles a frame, no lost sample     768, 0
