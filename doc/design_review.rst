@@ -731,11 +731,12 @@ derivative's build (run 2026-12-26-half-first-pass).
        is built. The spread among the top's own registers is not worse
        (0.203 against 0.238 ns).
      - minor
-     - Not mended. A build without spares at a placement density of 0.56
-       in place of 0.55 moved the latency by 0.23 ns, so the tree builder's
-       latency follows small changes of placement; keeping clusters out of
-       the strip under the hub's SRAM row took 0.10 ns off and was not
-       kept. The port budgets count from the mean arrival, so no slack is
-       lost.
+     - Not mended. Builds at placement densities of 0.54, 0.55 and 0.56,
+       with and without spares, put the tree's latest sink 0.15 to 0.2 ns
+       later with spares on average, and the signed-off build at 0.55 is
+       the worst of the six by 0.45 ns, so most of the rise is the tree
+       builder's own variance with placement. Keeping clusters out of the
+       strip under the hub's SRAM row took 0.10 ns off and was not kept.
+       The port budgets count from the mean arrival, so no slack is lost.
      - Run 2026-12-26-half-first-pass (``make GRADE=half
        half-spare-latency``); listed as open.

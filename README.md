@@ -138,7 +138,8 @@ Open:
   the merged top's extra rules, which are to be tried alone at the start of a
   session. With spares the derivative top's clock latency is 0.59 ns higher
   than without them, although the spare gates stay off the tree while it is
-  built; a 1% change of placement density alone moved it by 0.23 ns. The
+  built; builds at three placement densities put the spares' own share at
+  0.15 to 0.2 ns and the rest down to the tree builder's variance. The
   top's hold margin at the fast corner is 28 ps. At one lane the locked
   bench's recompute run no longer resets a slice during a recompute slot,
   since its fixed delays were written for 384-cycle frames.
