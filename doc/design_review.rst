@@ -630,7 +630,10 @@ derivative's build (run 2026-12-26-half-first-pass).
        time if it does not end.
      - The extra-rule runs of the derivative with each deck's time (``make
        decks-half``, ``decks-half-top``, ``decks-half-merged``, run
-       2026-12-26-half-extra-drc). Their record is still to come.
+       2026-12-26-half-extra-drc): the slice clean in 59 min (latch-up
+       deck 55 min), the top with black-box slices clean in 99 min
+       (latch-up deck 95 min); the merged top not yet tried, since the
+       start of that session went to the first pass.
    * - H5
      - About 1.5% of spares at the top is 13 to 14 clusters of release 1.3's
        content, but release 1.3 needed 22 (2.40%), 9 of them for the 150 um

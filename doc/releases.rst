@@ -726,6 +726,9 @@ release 1.3, base top, slices black boxes  ``decks-130sp-top``        main rules
                                                                       clean; one M5.d marker from the
                                                                       black-box cut; the rest not ended
 release 1.3, ECO top, slices black boxes   ``decks-130sp-meco``       the same as the base top
+release 1.4 derivative, slice              ``decks-half``             clean, 59 min
+release 1.4 derivative, top, black boxes   ``decks-half-top``         clean, 99 min
+release 1.4 derivative, merged top         ``decks-half-merged``      not tried
 ========================================== ========================== ===================================
 
 Runs 2026-12-26-extra-drc-130 and 2026-12-26-extra-drc-1.2 hold the
@@ -766,4 +769,7 @@ top L              3,102.72 x 2,952.18 um box, notch      9.160 mm2 box,
                    1,551.36 x 1,476.30 um                 6.870 mm2 L
 spares             slice 23 clusters (1.61%), top 23      reach 150 um
                    (2.12%), clock gates on leaves
+extra DRC rules    clean on the slice (59 min) and on     clean before the
+                   the top with black-box slices          release
+                   (99 min); merged top not tried
 ================== ====================================== ======================

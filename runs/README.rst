@@ -135,4 +135,6 @@ run                                stage          WNS       TNS      hold      o
   (gatesim test_mode, still open)                                                              tops
 2026-12-26-released-rebuild        layouts        n/a       n/a      n/a       n/a       n/a   1.0 to 1.3
   (every release MD5 again)
+2026-12-26-half-extra-drc          extra DRC      n/a       n/a      n/a       n/a       0     derivative
+  (slice, black-box top)                                                                       slice, top
 ================================== ============== ========= ======== ========= ========= ===== ==============

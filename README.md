@@ -62,7 +62,7 @@ give SIGNOFF PASS with `--release`, and its release run has not been made.
 
 Figures come from the runs of the release table, but release 1.1's window
 power (run `2026-12-26-power-window-130`), the extra DRC rules (runs
-`2026-12-26-extra-drc-130`, `2026-12-26-extra-drc-1.2` and `2026-12-26-extra-drc-1.3`), and release
+`2026-12-26-extra-drc-130`, `2026-12-26-extra-drc-1.2`, `2026-12-26-extra-drc-1.3` and `2026-12-26-half-extra-drc`), and release
 1.2's starting utilization, channel and gate-enable figures (run
 `2026-12-26-release-1.2-first`, whose GDS MD5 sums equal the release run's),
 and release 1.3's starting utilization and channel figures (run
@@ -92,7 +92,7 @@ one lane. The period is 8.695 ns for release 1.0 and the derivative, and
 | butterfly read to write-back | at most 7 cycles | 7 | 7 | 7 | 7 | 7 |
 | coefficient address to slice register | at most 5 cycles, equal in all four | 5 | 5 | 5 | 5 | 5 |
 | TopMetal2 shapes, banned cells | none | none | none | none | none | none |
-| DRC and LVS | clean, no waiver | main deck clean, extra rules clean on the ECO slice and black-box ECO top | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on slice and black-box top, main rules clean on the merged top; extra rules on the merged top not run to their end | main deck clean at all levels, extra rules clean on the slice; on the black-box tops one M5.d marker from the black-box cut and the latch-up deck not run to its end | main deck and LVS clean at both levels; extra rules in run 2026-12-26-half-extra-drc |
+| DRC and LVS | clean, no waiver | main deck clean, extra rules clean on the ECO slice and black-box ECO top | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on slice and black-box top, main rules clean on the merged top; extra rules on the merged top not run to their end | main deck clean at all levels, extra rules clean on the slice; on the black-box tops one M5.d marker from the black-box cut and the latch-up deck not run to its end | main deck and LVS clean at both levels, extra rules clean on the slice and the black-box top; merged top not tried |
 
 ## What is closed and open
 
@@ -133,10 +133,10 @@ Closed:
 
 Open:
 
-- Release 1.4: the release run and its declaration (a later job), the kit's
-  extra DRC rules on the derivative (run `2026-12-26-half-extra-drc`), and
-  the merged top's extra rules, which are to be tried alone at the start of a
-  session. With spares the derivative top's clock latency is 0.59 ns higher
+- Release 1.4: the release run and its declaration (a later job), and the
+  merged top's extra rules, which are to be tried alone at the start of a
+  session. The slice and the black-box top are clean under the extra rules
+  (run `2026-12-26-half-extra-drc`). With spares the derivative top's clock latency is 0.59 ns higher
   than without them, although the spare gates stay off the tree while it is
   built; builds at three placement densities put the spares' own share at
   0.15 to 0.2 ns and the rest down to the tree builder's variance. The
