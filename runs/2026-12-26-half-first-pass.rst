@@ -30,6 +30,14 @@ same build::
     SIGNOFF PASS chn_slice_half: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
     SIGNOFF PASS chn_top_half: 31 passed; not applicable: frozen, rebuilt, faults
 
+The whole chain then ran once more as one command, ``make signoff-half`` on
+a clean clone of commit ``ba997e4`` with an empty build folder: both levels
+rebuilt to the same two GDS MD5 sums, both sign-off runs ended in SIGNOFF
+PASS with ``--release``, and the own checks, the ban check, the gate-level
+``test_mode`` check of the project's simulator, the spare inventory of
+both levels, the feed points, the hand-off timing and the clock spread all
+passed, in 26 minutes.
+
 The only miss of the first runs was the run table: the command compares a
 run with ``--release`` against ``runs/signoff.csv``, which had no row for
 the new levels. The runs with ``--record`` wrote them. Every other check

@@ -129,7 +129,10 @@ Closed:
   `gatesim` included, after the run table's rows were written by
   `--record`; the own checks, the ban check, the spare inventory and
   hand-off timing within 0.040 ns; the RTL freeze with each level's die area
-  in the specification.
+  in the specification. One `make signoff-half` on a clean clone rebuilt and
+  signed off both levels with the same GDS MD5 sums in 26 minutes, and every
+  released layout was rebuilt with its release MD5 sum (run
+  `2026-12-26-released-rebuild`).
 
 Open:
 
