@@ -37,7 +37,7 @@ ifeq ($(HALF_SPARES),1)
 # The spare clock gates are hung on the tree's leaves once it is built, so
 # each leaf keeps a load slot under the kit's fanout limit of 8.
 CTS_SINK_CLUSTER := 7
-SPARE_HOOKS := flow/scripts/spare_cells.tcl flow/scripts/spare_sites.py
+SPARE_HOOKS := flow/scripts/spare_cells.tcl flow/scripts/spare_sites.py flow/scripts/spare_small_cluster.tcl
 SPARE_CTS_HOOKS := flow/scripts/spare_detach.tcl flow/scripts/spare_leaves.tcl
 SLICE_SPARE_HOOKS := flow/chn_slice/grade_half_spares.tcl flow/chn_slice/grade_half_pre_cts.tcl \
   flow/chn_slice/grade_half_cts.tcl

@@ -4,28 +4,21 @@
 import argparse
 import statistics
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "eco"))
+import clock_arrivals  # noqa: E402
 
 
 def read_arrivals(path):
     """Late rising arrival of each register clock pin, by clock."""
     by_clock = {}
-    with open(path) as file:
-        for number, line in enumerate(file, 1):
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 6:
-                sys.exit(f"{path}:{number}: unparsed line: {line.strip()}")
-            pin, clocks = words[0], words[1]
-            try:
-                late_rise = float(words[2])
-            except ValueError:
-                sys.exit(f"{path}:{number}: unparsed arrival: {line.strip()}")
-            # Spare flip-flops are shut in function and SRAM and slice pins
-            # are not the level's own registers.
-            if pin.startswith("spare") or not pin.endswith("/CLK") or "," in clocks:
-                continue
-            by_clock.setdefault(clocks, {})[pin] = late_rise
+    for pin, (clocks, values) in clock_arrivals.read_arrivals(path).items():
+        # Spare flip-flops are shut in function and SRAM and slice pins
+        # are not the level's own registers.
+        if pin.startswith("spare") or not pin.endswith("/CLK") or "," in clocks:
+            continue
+        by_clock.setdefault(clocks, {})[pin] = values[0]
     if not by_clock:
         sys.exit(f"{path}: no register clock pin")
     return by_clock
