@@ -399,7 +399,7 @@ grade-signoff: slice-gds slice-views top-final handoff
 # grade is, in build/130lp. Its own checks add the gate openings: every
 # clock gate of the synthesized slice opens no more often than its register
 # group's load duty allows.
-GRADE_CHECKS := $(if $(filter 130lp,$(GRADE)), lp-gate-openings)$(if $(filter 130sp half,$(GRADE)), spare-inventory-levels)$(if \
+GRADE_CHECKS := $(if $(filter 130lp,$(GRADE)), lp-gate-openings)$(if $(filter 130sp 130rs half,$(GRADE)), spare-inventory-levels)$(if \
   $(filter half,$(GRADE)), half-feeds)
 .PHONY: signoff-130lp handoff-130lp
 signoff-130lp:
@@ -476,6 +476,7 @@ spare-inventory-levels:
 -include checks/port_proofs.mk
 -include checks/spares.mk
 -include flow/half.mk
+-include flow/reset_crossings.mk
 
 # PATH CLASSES
 # Worst setup slack of each class of path at one saved stage of a level, as

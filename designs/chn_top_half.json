@@ -6,6 +6,7 @@
     "build/half/rtl/chn_sram_2p_256x32.sv",
     "build/half/rtl/chn_clock_gate.sv",
     "build/half/rtl/chn_reset_sync.sv",
+    "build/half/rtl/chn_level_sync.sv",
     "build/half/rtl/chn_twiddle_rom.sv",
     "build/half/rtl/chn_butterfly.sv",
     "build/half/rtl/chn_fft.sv",
@@ -73,7 +74,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=recompute",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=reset_phase"
     ],
     "timescale": "1ns/1ps"
   },
