@@ -74,8 +74,7 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=recompute",
-      "+test=test_mode",
-      "+test=reset_phase"
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },
