@@ -4,10 +4,11 @@
 # on the updated kit, with each slice's branch state in one 1024x32 SRAM.
 
 # RTL
-# Release 1.0's RTL with release 1.2's register enables and the IRQ_MASK
-# change ahead of the derivative's own patches (one lane, one-SRAM branch
-# store). The 130 MHz grade's butterfly and slice reset patches are not taken.
-GRADE_SHARED_PATCHES := grades/130lp/0003-register-enables.patch eco/0001-irq-mask.patch
+# Release 1.0's RTL with release 1.2's register enables, the IRQ_MASK change
+# and the reset-crossing mend ahead of the derivative's own patches (one
+# lane, one-SRAM branch store). The 130 MHz grade's butterfly and slice reset
+# patches are not taken.
+GRADE_SHARED_PATCHES := grades/130lp/0003-register-enables.patch eco/0001-irq-mask.patch eco/0003-reset-crossings.patch
 
 # CONSTRAINTS
 # The derivative runs at release 1.0's clocks and port budgets, so it keeps
