@@ -35,6 +35,7 @@
     "files": [
       "build/130rs/rtl/chn_sram_1p_256x32.sv",
       "build/130rs/rtl/chn_sram_1p_256x16.sv",
+      "build/130rs/rtl/chn_level_sync.sv",
       "build/130rs/rtl/chn_axi_regs.sv",
       "build/130rs/rtl/chn_core_regs.sv",
       "build/130rs/rtl/chn_coef_store.sv",
@@ -42,7 +43,7 @@
       "build/130rs/rtl/chn_top.sv",
       "tb/chn_ref_pkg.sv",
       "tb/chn_scoreboard_pkg.sv",
-      "tb/chn_top_tb.sv"
+      "build/130rs/tb/chn_top_tb.sv"
     ],
     "inc": [],
     "data": [

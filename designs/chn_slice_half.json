@@ -35,6 +35,7 @@
     "files": [
       "build/half/rtl/chn_sram_1p_256x32.sv",
       "build/half/rtl/chn_sram_1p_256x16.sv",
+      "build/half/rtl/chn_level_sync.sv",
       "build/half/rtl/chn_axi_regs.sv",
       "build/half/rtl/chn_core_regs.sv",
       "build/half/rtl/chn_coef_store.sv",

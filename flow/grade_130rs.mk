@@ -6,6 +6,9 @@
 # settings, spares, constraints, die and scripts.
 include flow/grade_130sp.mk
 
+# The top's placement hook is release 1.3's.
+HOOK_GRADE := 130sp
+
 # RTL
 # Release 1.2's patches, then the IRQ_MASK change and the mend, in this order.
 RTL_GRADE :=

@@ -62,7 +62,7 @@ top-place: $(TOP_PLACE)/chn_top.def
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content,flow/chn_top/scan_stitch.tcl flow/chn_top/place_repair.tcl \
   $(if $(GRADE),flow/chn_top/grade_$(FLOW_GRADE)_place.tcl flow/chn_top/slice_reset_place.tcl \
   flow/chn_top/axi_reset_delay.tcl) \
-  $(if $(BASE_GRADE),flow/chn_top/grade_$(GRADE)_place.tcl flow/chn_top/sample_buffers_place.tcl) $(SPARE_HOOKS) $(TOP_SPARE_HOOKS))
+  $(if $(BASE_GRADE),flow/chn_top/grade_$(or $(HOOK_GRADE),$(GRADE))_place.tcl flow/chn_top/sample_buffers_place.tcl) $(SPARE_HOOKS) $(TOP_SPARE_HOOKS))
 	$(TOP_FLOW) do-place
 
 $(TOP_PLACE)/chn_top.def: $(TOP_RESULTS)/3_place.odb $(call content,flow/chn_top/place_report.tcl)
