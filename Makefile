@@ -475,6 +475,7 @@ spare-inventory-levels:
 -include flow/decks.mk
 -include checks/port_proofs.mk
 -include checks/spares.mk
+-include checks/reset_crossings.mk
 -include flow/half.mk
 -include flow/reset_crossings.mk
 
