@@ -11,10 +11,16 @@ RDC_CHECK = $(PYTHON) checks/reset_crossings.py \
 
 # MENDED RTL
 # Release 1.3.1 and the derivative must show no fault. Both run, and the
-# target fails at the end if either failed.
+# target fails at the end if either failed. A copy made before a grade took
+# the mend is not remade when the patch list alone changes, so each copy must
+# list the mend.
 rdc-check:
 	$(MAKE) --no-print-directory GRADE=130rs build/130rs/rtl/patched.txt
 	$(MAKE) --no-print-directory GRADE=half build/half/rtl/patched.txt
+	@for grade in 130rs half; do \
+	  grep -qx eco/0003-reset-crossings.patch build/$$grade/rtl/patched.txt || \
+	    { echo "build/$$grade/rtl lacks the mend: remove build/$$grade/rtl and run again"; exit 1; }; \
+	done
 	@failed=""; \
 	$(RDC_CHECK) --design designs/chn_top_130rs.json --name 130rs --out $(RDC)/130rs || failed="$$failed 130rs"; \
 	$(RDC_CHECK) --design designs/chn_top_half.json --name half --out $(RDC)/half || failed="$$failed half"; \
