@@ -58,7 +58,15 @@ TOP_GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).mk flow/chn_top/grade_$(
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 
-$(GRADE_RTL): $(call content,$(wildcard rtl/*.sv) $(GRADE_PATCHES))
+# The list of patches is a prerequisite of its own, so that a patch added to
+# or taken from the list remakes the copy.
+GRADE_PATCH_LIST := $(BUILD)/patch_list.txt
+$(GRADE_PATCH_LIST): FORCE
+	@mkdir -p $(dir $@)
+	@echo $(GRADE_PATCHES) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(GRADE_RTL): $(GRADE_PATCH_LIST) $(call content,$(wildcard rtl/*.sv) $(GRADE_PATCHES))
 	rm -rf $(BUILD)/rtl && mkdir -p $(BUILD)/rtl
 	cp rtl/*.sv $(BUILD)/rtl/
 	rm -f $@.new && touch $@.new
