@@ -181,3 +181,24 @@ gatesim-test-mode: $(SCAN)/cells.v
 	  if tail -n 1 $(GATE_RUN)/$$name.log | grep -q '^BENCH PASS$$'; then echo "PASS test_mode on the $$name netlist"; \
 	  else echo "FAIL test_mode on the $$name netlist"; grep -v -i warning $(GATE_RUN)/$$name.log | tail -5; failed=1; fi; \
 	done; test -z "$$failed"
+
+# CLOCK LEAD AND LAG
+# Worst setup and hold slack of the paths between axi_clk and clk at each
+# corner, on the top's sign-off layout, parasitics and libraries, and the skew
+# of axi_clk against clk at the pins that they leave (integration notes).
+LEAD_LAG := $(CHECKS)/clock_lead_lag
+LEAD_LAG_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+.PHONY: clock-lead-lag
+clock-lead-lag:
+	rm -rf $(LEAD_LAG) && mkdir -p $(LEAD_LAG)
+	for corner in $(LEAD_LAG_CORNERS); do \
+	  script=$(SIGNOFF_TOP)/timing/func/$$corner/sta.tcl; \
+	  test -f $$script || { echo "clock-lead-lag: no sign-off timing of $$corner in $(SIGNOFF_TOP)"; exit 1; }; \
+	  LEAD_LAG_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$script | tr -d '"')" \
+	  LEAD_LAG_ODB=$(SIGNOFF_TOP)/layout/final.odb LEAD_LAG_SPEF=$(SIGNOFF_TOP)/parasitics/$$corner.spef \
+	  LEAD_LAG_ROOT=$(CURDIR) LEAD_LAG_SDC=$(TOP_FUNC_SDC) LEAD_LAG_OUT=$(LEAD_LAG)/$$corner.tsv \
+	  openroad -no_splash -no_init -threads 4 -exit checks/clock_lead_lag.tcl > $(LEAD_LAG)/$$corner.log 2>&1 \
+	    || { tail -20 $(LEAD_LAG)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) checks/clock_lead_lag.py --level chn_top$(GRADE_SUFFIX) \
+	  $(foreach corner,$(LEAD_LAG_CORNERS),$(corner)=$(LEAD_LAG)/$(corner).tsv) | tee $(LEAD_LAG)/summary.txt
