@@ -202,3 +202,18 @@ clock-lead-lag:
 	done
 	$(PYTHON) checks/clock_lead_lag.py --level chn_top$(GRADE_SUFFIX) \
 	  $(foreach corner,$(LEAD_LAG_CORNERS),$(corner)=$(LEAD_LAG)/$(corner).tsv) | tee $(LEAD_LAG)/summary.txt
+
+# The summary must fail on a corner that lacks a check and on a negative slack.
+LEAD_LAG_BAD := build/checks/clock_lead_lag_bad
+.PHONY: clock-lead-lag-bad
+clock-lead-lag-bad:
+	rm -rf $(LEAD_LAG_BAD) && mkdir -p $(LEAD_LAG_BAD)
+	printf 'axi_clk\tclk\tsetup\t1.000\ta\tb\naxi_clk\tclk\thold\t0.100\ta\tb\nclk\taxi_clk\tsetup\t1.000\ta\tb\n' \
+	  > $(LEAD_LAG_BAD)/missing.tsv
+	printf 'axi_clk\tclk\tsetup\t1.000\ta\tb\naxi_clk\tclk\thold\t-0.010\ta\tb\nclk\taxi_clk\tsetup\t1.000\ta\tb\nclk\taxi_clk\thold\t0.100\ta\tb\n' \
+	  > $(LEAD_LAG_BAD)/negative.tsv
+	for case in missing negative; do \
+	  if $(PYTHON) checks/clock_lead_lag.py --level bad fast=$(LEAD_LAG_BAD)/$$case.tsv > $(LEAD_LAG_BAD)/$$case.out 2>&1; then \
+	    echo "clock-lead-lag passed the $$case input"; exit 1; \
+	  else echo "$$case: $$(tail -n 1 $(LEAD_LAG_BAD)/$$case.out)"; fi; \
+	done

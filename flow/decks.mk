@@ -80,3 +80,11 @@ decks-half-top:
 decks-half-merged:
 	$(MAKE) --no-print-directory GRADE=half top-final
 	$(call deck_run,chn_top_half_decks_merged,chn_top_half_merged)
+
+# Release 1.3.1: the top with the slices as black boxes after the slice's
+# sign-off run (make signoff-130rs). Its slice is release 1.3's base slice,
+# whose own run is decks-130sp.
+.PHONY: decks-130rs-top
+decks-130rs-top:
+	$(MAKE) --no-print-directory GRADE=130rs top-final
+	$(call deck_run,chn_top_130rs_decks,chn_top_130rs)
