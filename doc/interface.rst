@@ -313,7 +313,9 @@ Resets
 Both resets are asynchronous on assertion and are released through a
 two-stage synchroniser in their own domain. The core leaves reset on the
 second rising edge of ``clk`` after ``rst_n`` rises, and the AXI domain on
-the second rising edge of ``axi_clk`` after ``axi_rst_n`` rises.
+the second rising edge of ``axi_clk`` after ``axi_rst_n`` rises. Each domain
+sees the other's reset through a second two-stage synchroniser on ``clk``,
+from the third rising edge of ``clk`` after the assertion at the latest.
 
 ========================= ================================= =================================
 state                     rst_n alone                       axi_rst_n alone
@@ -321,9 +323,10 @@ state                     rst_n alone                       axi_rst_n alone
 slices, merger, frames    cleared, every frame in flight    kept. BEAM_EN clears, so the
 in flight                 is lost                           slices stop taking samples and
                                                             finish their started frames
-IRQ_STATUS, counters,     cleared                           kept
-armed injections
-CTRL, IRQ_ENABLE          kept                              cleared
+IRQ_STATUS, counters,     cleared; IRQ_STATUS at the first  kept
+armed injections          rising edge of ``clk``
+CTRL, IRQ_ENABLE          kept                              cleared; BEAM_EN at the first
+                                                            rising edge of ``axi_clk``
 IRQ_MASK (release 1.3's   kept                              cleared, so MASK_ALL is 0
 ECO on)
 ``irq``                   falls, as IRQ_STATUS clears       low
@@ -332,7 +335,9 @@ set in use, SET_SEL       the set in use takes SET_SEL, so  SET_SEL takes the se
                                                             cancelled (free) and none starts
 AXI transaction in        an accepted core-domain access    dropped without a response; a
 progress                  not yet answered ends with        core-domain write may or may not
-                          SLVERR and RDATA 0, exactly once. have taken effect
+                          SLVERR and RDATA 0, exactly once, have taken effect
+                          unless it was taken at an edge
+                          after ``rst_n`` fell (see below).
                           A write may or may not have taken
                           effect. AXI-domain registers
                           keep working
@@ -340,15 +345,28 @@ coefficient and gain      kept                              kept
 SRAMs
 ========================= ================================= =================================
 
-Both resets together set every register to its reset value, with SET_SEL and
-the set in use both 0. No port takes a transfer while the logic behind it is
-in reset:
+Both resets together set every register that has a reset value to it, with
+SET_SEL and the set in use both 0. No port takes a transfer while the logic
+behind it is in reset:
 
 * Samples are ignored during a core reset and are not counted.
 * ``out_valid`` is low during a core reset.
-* AWREADY, WREADY and ARREADY stay low for every address during an AXI reset,
-  and for core-domain addresses during a core reset (see Hold-offs). BVALID
-  and RVALID are low during an AXI reset.
+* AWREADY, WREADY and ARREADY stay low for every address during an AXI
+  reset. BVALID and RVALID are low during an AXI reset.
+* For core-domain addresses the READY signals are held off while the slave
+  sees the core in reset (see Hold-offs), so no core-domain access is
+  transferred at an ``axi_clk`` edge that comes more than two ``axi_clk``
+  cycles after ``rst_n`` falls, until the core has left reset.
+* A core-domain access transferred at an edge after ``rst_n`` fell is held
+  until the core has left reset, then carried out and answered normally. No
+  access reaches the core logic while it is in reset.
+
+READY and VALID change only at rising edges of ``axi_clk``, so the master
+and the slave agree on every transfer at any phase of either reset. A READY
+that has risen cannot be withdrawn before its transfer edge, because the
+port budget gives the master 8.7 ns of each ``axi_clk`` cycle. An access
+whose READY rose before ``rst_n`` fell is therefore still transferred, and
+held as above.
 
 An access presented in the first cycle after either reset ends is taken as
 soon as the hold-off ends and is answered normally.
@@ -366,8 +384,11 @@ reset         minimum low time         in ns
 Every register of the domain in reset is cleared asynchronously at the
 assertion, so no pipeline, buffer or handshake of that domain needs a clock
 edge to clear, and the synchroniser keeps the domain in reset for two edges
-after the release. The length is set by what must be loaded at clock edges
-while a reset lasts:
+after the release. Registers that the other domain reads are the exception:
+BEAM_EN and IRQ_STATUS are cleared at their domain's first clock edge, the
+toggles and the read data of the handover only by both resets together, and
+the request fields by neither. The length is set by what must be loaded at
+clock edges while a reset lasts:
 
 * During a core reset, the core's copy of the AXI request toggle and the set
   in use are loaded on ``clk``, and the AXI side's copy of the acknowledge
@@ -377,12 +398,21 @@ while a reset lasts:
   core-side access is abandoned on ``clk``.
 
 Each load needs one edge that falls clear of the recovery window of the
-asynchronous assertion. Both minimum lengths span two rising edges of
+asynchronous assertion, or one edge at which the synchroniser shows the
+other domain in reset. Both minimum lengths span two rising edges of
 ``axi_clk`` and four of ``clk`` at any phase, so at least one ``axi_clk``
-edge and three ``clk`` edges lie a full ``clk`` cycle after the assertion.
-The AXI side also records a core reset at its assertion and keeps the record
-until it has seen the core out of reset between transactions, so even a
-minimum-length core reset ends an open access with SLVERR.
+edge and three ``clk`` edges lie a full ``clk`` cycle after the assertion,
+and each synchroniser shows the reset at two ``axi_clk`` edges or more. The
+AXI side keeps a record of a core reset from the first edge at which its
+synchroniser shows it until it has seen the core out of reset between
+transactions, so even a minimum-length core reset ends an open access with
+SLVERR.
+
+Releases 1.0 to 1.3 have no synchroniser between the domains. There the
+registers of each domain read the other domain's reset, toggles, request
+fields, BEAM_EN and IRQ_STATUS while that reset clears them, and an access
+transferred after ``rst_n`` fell ends with SLVERR. The releases document
+gives what this can do.
 
 Speed grade of 130 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -459,8 +489,11 @@ counter read and an increment in the  The read returns the value before or after
 same cycle                            increment (free).
 core reset and an accepted AXI        A core-domain access not yet answered ends with
 access                                SLVERR and RDATA 0, exactly once. Whether a write took
-                                      effect is free. An AXI-domain access is answered
-                                      normally.
+                                      effect is free. One transferred at an edge after
+                                      ``rst_n`` fell is held, then carried out and answered
+                                      normally once the core has left reset. Where the fall
+                                      meets the transfer edge either may happen. An
+                                      AXI-domain access is answered normally.
 AXI reset and an accepted AXI access  No response. Whether a core-domain write took effect
                                       is free.
 core reset and a pending swap         The set in use takes SET_SEL at once.
