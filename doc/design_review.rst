@@ -743,3 +743,94 @@ derivative's build (run 2026-12-26-half-first-pass).
        The port budgets count from the mean arrival, so no slack is lost.
      - Run 2026-12-26-half-first-pass (``make GRADE=half
        half-spare-latency``); listed as open.
+
+Reset crossings
+---------------
+
+Three faults of one cause were found in the handover between the domains
+of releases 1.0 to 1.3 and of the derivative's first pass: a reset of one
+domain cleared registers between clock edges, and registers, READY outputs
+or SRAM pins of the other domain took those values with no synchroniser.
+The mend (release 1.3.1 and the derivative) is in the design
+specification, section "AXI registers and handover", and in the interface
+specification, section "Resets". Rows R4 to R6 were found while mending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A read of IRQ_STATUS whose ARREADY rose at one ``axi_clk`` edge is
+       transferred at the next while ``rst_n`` has fallen between them, and
+       ends with SLVERR although the core has not seen it. Seen in
+       simulation of release 1.3's ECO top and the derivative.
+     - serious
+     - The slave samples the core reset once at the transfer edge. An
+       access transferred while the core is in reset is handed over again
+       once the core is out of reset and answered normally. READY stays
+       registered: a READY that has risen cannot be withdrawn before its
+       transfer edge, because the port budget gives the master 8.7 ns of
+       the cycle, so the transfer itself still takes place, and no
+       core-domain access is transferred more than two ``axi_clk`` cycles
+       after the fall.
+     - Bench, run ``resets``: the fall of ``rst_n`` at 22 offsets around
+       the READY edge of reads and writes; ``make rs-bench-bad`` fails on
+       release 1.3's RTL.
+   * - R2
+     - The core reset cleared the AXI side's record of it, the acknowledge
+       toggle, the read data and IRQ_STATUS between edges, and about 40
+       ``axi_clk`` registers read them. A reset near an edge could leave the
+       slave waiting until an AXI reset, answer one read twice, or answer
+       OKAY with read data being cleared.
+     - serious
+     - The AXI side reads the core reset through a two-stage synchroniser
+       on ``clk``. The acknowledge follows a finished access one cycle later
+       from a pulse that the core reset clears; it and the read data are
+       cleared only by both resets. IRQ_STATUS is cleared at ``clk`` edges.
+     - The own reset-crossing check (``make rdc-check``, and ``make
+       rdc-check-bad`` on releases 1.3 and 1.0).
+   * - R3
+     - The AXI reset cleared the request fields, which drove the address,
+       data and write pins of the coefficient and gain SRAMs, and the
+       request toggle, which the core read with the AXI reset as a level.
+       A reset near a core write could write another word; a reset near
+       idle could replay the last request. BEAM_EN reached the slices'
+       input registers on ``clk`` as the AXI reset cleared it.
+     - serious
+     - The request fields have no reset, and the core copies them for its
+       access. The toggle is cleared only by both resets, passes two
+       registers and starts an access only while a synchroniser shows the
+       AXI side out of reset. BEAM_EN is cleared at ``axi_clk`` edges.
+     - The own reset-crossing check.
+   * - R4
+     - Found while mending. A grade's RTL copy was not remade when only its
+       list of patches changed, so the derivative's build could have kept
+       its RTL without the mend.
+     - serious
+     - The list of patches is a prerequisite of the copy.
+     - ``make rdc-check`` stops where a copy lacks the mend.
+   * - R5
+     - Found while mending. The mend answers core-domain registers about
+       one ``axi_clk`` cycle later, and the IRQ_MASK bench's interrupt race
+       then failed: its calibration assumed that an armed gain error
+       reaches IRQ_STATUS a fixed number of cycles after ``out_ready``
+       rises again.
+     - minor
+     - See the run record of release 1.3.1.
+     - Bench, run ``events``.
+   * - R6
+     - Found while mending, not mended. At an AXI reset's assertion the
+       slave's state register can pass through ACCEPT on its way to IDLE,
+       so an ``axi_clk`` register that the AXI reset leaves (SET_SEL,
+       BEAM_EN, the request fields and toggle) can load from it at that
+       edge. SET_SEL is loaded from the set in use at the next edge, BEAM_EN
+       is cleared at it, and the core drops a request disturbed so. Such
+       same-domain paths are outside the reset-crossing check.
+     - minor
+     - None; the effects end within one ``axi_clk`` cycle.
+     - Reasoning only; listed as a weakness.
