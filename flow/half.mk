@@ -3,7 +3,7 @@
 # change's checks and the derivative's own bench patches (grades/half/bench),
 # under build/half/tb. The other bench files are read from tb/ as they are.
 HALF := build/half
-HALF_BENCH_PATCHES = eco/0002-irq-mask-bench.patch eco/0004-reset-crossings-bench.patch $(sort $(wildcard grades/half/bench/*.patch))
+HALF_BENCH_PATCHES = eco/0002-irq-mask-bench.patch eco/0004-reset-crossings-bench.patch eco/0005-mask-race-steady-event.patch $(sort $(wildcard grades/half/bench/*.patch))
 .PHONY: half-bench-copy signoff-half
 
 half-bench-copy: $(HALF)/tb/chn_top_tb.sv

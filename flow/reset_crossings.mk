@@ -1,10 +1,11 @@
 # RESET CROSSINGS MENDED (RELEASE 1.3.1)
 # Release 1.3.1's bench is a copy of the locked bench with the IRQ_MASK
-# change's checks and the reset-crossing tests, under build/130rs/tb. The
-# other bench files are read from tb/ as they are. The derivative's bench
-# takes the same two patches (flow/half.mk).
+# change's checks, the reset-crossing tests and a steady event edge for the
+# IRQ_MASK race, under build/130rs/tb. The other bench files are read from
+# tb/ as they are. The derivative's bench takes the same three patches
+# (flow/half.mk).
 RS := build/130rs
-RS_BENCH_PATCHES := eco/0002-irq-mask-bench.patch eco/0004-reset-crossings-bench.patch
+RS_BENCH_PATCHES := eco/0002-irq-mask-bench.patch eco/0004-reset-crossings-bench.patch eco/0005-mask-race-steady-event.patch
 RS_CONFIG := signoff/chn_top_130rs.toml
 .PHONY: signoff-130rs handoff-130rs rs-bench rs-bench-bad
 
