@@ -327,18 +327,22 @@ test:
 # Every step runs, and the target fails at the end if any of them failed. The
 # grade's steps run the same targets with GRADE set, and its residue test;
 # release 1.2 adds its slice flow, port proofs, duties and gate openings, and
-# release 1.3 the spare inventory's bad inputs and the ECO bench on RTL, whole
-# and on copies with a part of the change cut. The half-rate derivative adds
+# release 1.3 the spare inventory's bad inputs. The half-rate derivative adds
 # its bench before layout (and without the watchdog scale, which must fail),
 # the one-SRAM branch store's unit bench, and its slice through placement with
-# the floorplan check and equivalence.
+# the floorplan check and equivalence. Release 1.3.1 adds its bench, which
+# must fail on its RTL without the reset-crossing mend, the reset-crossing
+# check on both mended RTLs and on releases 1.3 and 1.0, which must fail, and
+# the lead and lag summary's bad inputs. Release 1.3's metal-only ECO, which
+# the chip no longer takes, is outside CI (make meco-bench, meco-bench-bad).
 CI_STEPS := bench-slice bench-top test slice-place slice-checks slice-equivalence early-slice early-top \
   grade-residue-test grade-unit-equivalence \
   $(addprefix grade-130-,bench-slice bench-top slice-place slice-checks slice-equivalence early-slice early-top)
 CI_STEPS += $(addprefix grade-130lp-,bench-slice slice-place slice-checks slice-equivalence early-top) \
   lp-port-proofs lp-port-proofs-bad lp-port-proofs-survivor duty-130 duty-130-bad duty-130lp lp-gate-openings lp-gate-openings-bad
-CI_STEPS += spare-inventory-bad meco-bench meco-bench-bad
+CI_STEPS += spare-inventory-bad
 CI_STEPS += half-bench half-bench-bad half-store-test $(addprefix grade-half-,slice-place slice-checks slice-equivalence)
+CI_STEPS += rs-bench rs-bench-bad rdc-check rdc-check-bad clock-lead-lag-bad
 grade-130-%:
 	$(MAKE) --no-print-directory GRADE=130 $*
 
