@@ -493,3 +493,75 @@ Weaknesses:
   output port in any of the twelve runs, and one only changes a response
   code while its valid is low, which the interface leaves free.
 
+
+Reset crossings (release 1.3.1 and the derivative)
+--------------------------------------------------
+
+The benches of release 1.3.1 and of the derivative take two more patches
+after the IRQ_MASK checks. ``eco/0004-reset-crossings-bench.patch`` adds
+reset-phase cases to the ``resets`` run, after its own cases, and
+``eco/0005-mask-race-steady-event.patch`` lets one word out after the gain
+error of the ``events`` run's IRQ_MASK race is armed. The race assumed that
+the event reaches IRQ_STATUS a fixed number of cycles after ``out_ready``
+rises again, which a gap in the stalled merger pipeline breaks by a cycle;
+the hit word now waits behind the stalled output, so the event comes 4
+cycles after the release in every run. The race's checks are unchanged, and
+a new one fails the run if ``irq`` is already high at the release. Release
+1.3's own bench keeps the race as it was.
+
+Reset-phase cases: ``rst_n`` falls for its minimum of 4 ``clk`` cycles at
+22 offsets from the ``axi_clk`` edge at which READY rises for an access to
+the idle slave (0.05 ns either side of each ``clk`` edge from one ``axi_clk``
+cycle before that edge to two after it, and of the ``axi_clk`` edges three
+and four cycles after, three offsets in mid-cycle, and 6.5 ns before the
+transfer edge). Each offset is run with a read of IRQ_STATUS, a read and a
+write of GAIN[i], and a read of CTRL, 88 cases.
+
+* Every case has exactly one transfer and one response.
+* A core-domain access transferred after the fall ends OKAY once the core
+  has left reset, with IRQ_STATUS 0, the gain written before the case, or
+  its own write read back.
+* One transferred before the fall ends OKAY with its value or SLVERR with
+  RDATA 0. A write that ends OKAY leaves the new gain, one that ends SLVERR
+  the old or the new.
+* No core-domain access is transferred at an ``axi_clk`` edge more than two
+  ``axi_clk`` cycles after the fall, until the core has left reset. During
+  these cases this rule replaces the monitor's rule against a core-domain
+  transfer while ``rst_n`` is low.
+* A read of CTRL is transferred and answered at the same edges and with the
+  same data as without a reset, and the next core-domain access after each
+  case is answered normally.
+
+=========================== ==========================================================
+target                      what it shows
+=========================== ==========================================================
+``make rs-bench``           lock, design and bench of release 1.3.1's top on its RTL,
+                            all twelve runs (in CI)
+``make GRADE=half           the same on the derivative, at one lane (in CI)
+half-bench``
+``make rs-bench-bad``       the ``resets`` run on release 1.3.1's RTL without the
+                            mend fails: an access transferred after the fall ends
+                            SLVERR (in CI)
+``make rdc-check``          the own reset-crossing check passes on both mended RTLs
+                            (in CI)
+``make rdc-check-bad``      it fails on releases 1.3 and 1.0 and lists each known
+                            crossing (in CI)
+=========================== ==========================================================
+
+On both builds the cases end the same way (run 2026-12-27-reset-crossings):
+the fall came before the transfer edge in 39 cases (36 transferred at the
+usual edge, 3 held off, all OKAY after the core left reset) and after it in
+27 (11 OKAY, 16 SLVERR), and the 22 reads of CTRL were answered as without a
+reset. On the RTL without the mend, 18 cases fail.
+
+Weaknesses:
+
+* The simulation has no delays, so the 22 offsets fall into about 11
+  distinct intervals between clock edges, and the one-stage sample of the
+  core reset at the transfer edge never shows both of its outcomes.
+* IRQ_STATUS reads 0 before and after each core reset here, so only the
+  GAIN cases tell which side of the reset answered.
+* The reset-crossing check reads the structure only. It does not judge
+  same-domain paths, a glitch through reconvergent logic, the order of two
+  asynchronous events, the synchronisers' depth, the slices' own logic or
+  test mode.
