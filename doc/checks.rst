@@ -91,6 +91,34 @@ Derivative's feed points
 is what ``flow/chn_top/feed_points.py`` writes from the derivative top's final
 DEF, so that the drop analysis feeds the layout that is signed off.
 
+Reset crossings
+---------------
+
+``make rdc-check`` reads the top's RTL of release 1.3.1 and of the derivative
+in Yosys in functional mode (``test_mode`` and ``scan_en`` 0), with the
+slices, the SRAM macros and the clock gate cell as black boxes, and
+``checks/reset_crossings.py`` classifies every register by its clock and by
+the reset that clears it asynchronously (core, AXI, or both together). Every
+combinational path from such a register, or from a reset pin, to a register
+input, a black-box input or an output of the other domain fails unless the
+sink is cleared by the same reset or is the first stage of a
+``chn_level_sync`` or ``chn_sample_sync``. A register, clock or reset that
+cannot be classified fails the check. ``make rdc-check-bad`` must see it fail
+on release 1.3's and release 1.0's RTL, with each known crossing among the
+faults (88 and 86). Paths within one domain are counted and not judged.
+
+Clock lead and lag
+------------------
+
+``make clock-lead-lag`` reads a top's sign-off layout, parasitics and
+Liberty at each corner, times the paths between ``axi_clk`` and ``clk`` in
+both directions with the sign-off constraints, and gives the skew of
+``axi_clk`` against ``clk`` at the pins that they leave: a late ``axi_clk``
+is limited by the setup slack from ``axi_clk`` and the hold slack into it, an
+early one by the other two. The integration notes carry the figures.
+``make clock-lead-lag-bad`` must see the summary fail on a corner that lacks
+a check and on a negative slack.
+
 Scan shift
 ----------
 
