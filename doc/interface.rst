@@ -68,6 +68,16 @@ Strobes before the core leaves reset or before that BVALID are never taken.
 Those in the 4 cycles between may or may not be, so the testbench finds
 frame 0 from the data.
 
+When the write that sets BEAM_EN[b] finds the slice busy, counting starts at
+most 2 clk cycles after the slice becomes idle, which is when the merger has
+taken the last word of the slice's last frame. The merger can then still hold
+up to 10 words of that frame that ``out_*`` has not transferred, one of them
+on ``out_*``.
+
+After a write that clears BEAM_EN[b], strobes before its BVALID are taken,
+strobes from 2 clk cycles after it are not, and those between may or may not
+be.
+
 Merged output
 -------------
 
@@ -109,11 +119,17 @@ Transactions
 * The slave takes one transaction at a time. It takes the next only after
   the previous response has been transferred (BVALID and BREADY, or RVALID
   and RREADY).
+* When no hold-off applies, READY rises at the first ``axi_clk`` edge at
+  which the VALIDs are high and the slave is idle, which it is from the edge
+  after the previous response was transferred, and the access is taken at
+  the next edge.
 * A write is taken when AWVALID and WVALID are both high. AWREADY and
   WREADY then rise together for one cycle. A read is taken when ARVALID is
   high, with ARREADY high for one cycle.
-* When a write and a read are both presented, the write goes first, so a read
-  of the same address returns the new value.
+* The slave chooses from the VALIDs at the edge at which READY rises. When a
+  write and a read are both presented there, the write goes first, so a read
+  of the same address returns the new value. A read whose ARREADY has risen
+  is taken even if the write's VALIDs become complete in that cycle.
 * BVALID and RVALID stay high, with their response and data, until taken.
 * WSTRB is ignored and every write is a whole word. The two low address bits
   are ignored.
@@ -137,19 +153,23 @@ reads and writes of COEF_SHADOW, writes of COEF  SWAP_PENDING is 1
 every access                                     the AXI domain is in reset
 ================================================ =======================================
 
-A write that is held off also holds a read presented with it or after it,
-because writes go first. A read that is held off does not hold a write.
+A write that is held off also holds every read that waits while it is
+presented, because writes go first. A read that is held off does not hold a
+write.
 
 Latency
 ~~~~~~~
 
 Registers marked axi answer in the cycle after the transfer is taken.
-Registers marked core and COEF_SHADOW answer a few cycles later, through the
-handover. A GAIN access also waits for a cycle in which the merger does not
-read the gain table, which can take until the end of the frame being
-delivered. A GAIN write waits in addition until every word that read the old
-gain has been presented, so while ``out_ready`` is held low its response can
-wait for the output to move.
+Registers marked core and writes of COEF_SHADOW answer 2 ``axi_clk`` cycles
+later than these, through the handover, and reads of COEF_SHADOW 3 cycles
+later. GAIN accesses answer as those of COEF_SHADOW while the merger leaves
+the gain table free. Otherwise a GAIN access waits for a cycle in which the
+merger does not read the table, which can take until the end of the frame
+being delivered. A GAIN write waits in addition until every word that read
+the old gain has been presented. While ``out_ready`` is held low, a GAIN read
+or write can wait for the output to move, and so does every access behind
+it.
 
 Register map
 ------------
@@ -172,7 +192,13 @@ offset name             access domain from    fields
                                               [7:4] FFT error, [11:8] double error,
                                               [12] gain error once, [13] gain error twice;
                                               reads 0
-0x018  STATUS           R      core   1.0     [3:0] beam idle, [7:4] beam drained, [8] set in use
+0x018  STATUS           R      core   1.0     [3:0] beam idle: 1 while the beam holds no
+                                              frame, not even a partial input frame,
+                                              else 0;
+                                              [7:4] beam drained: 1 while a swap is
+                                              pending and every frame that the beam
+                                              started has passed or been flagged, else 0;
+                                              [8] set in use
 0x020  GAIN_ERR_COUNT   R      core   1.0     [15:0] words delivered after two gain mismatches
 0x024  IRQ_MASK         RW     axi    1.3 ECO [0] MASK_ALL: 1 holds ``irq`` low
 0x100  BEAM<b> counters R      core   1.0     0x100 + 16*b: RECOMPUTE_COUNT, +4 FLAGGED_COUNT,
@@ -183,6 +209,10 @@ offset name             access domain from    fields
 ====== ================ ====== ====== ======= ==============================================
 
 Any other address answers SLVERR, and reads return 0.
+
+After both resets with every beam disabled, STATUS reads 0x00F. The drained
+bits fall 3 ``clk`` cycles after a swap takes effect, so a read in those
+cycles can return them as 1 with [8] already equal to SET_SEL.
 
 IRQ_MASK is a revision of the register map that applies from release 1.3's
 metal-only ECO (``chn_top_130sp_meco``) on. The half-rate derivative
@@ -208,7 +238,8 @@ reads and writes it. A swap makes the shadow set the set in use:
 
 Every frame uses one set, the one it was filtered with, and across a swap a
 beam's frames move from the old set to the new one only once. Input frames
-complete during the swap wait and use the new set. A swap costs no sample
+whose last sample is taken at or after the ``clk`` edge at which the BVALID
+of the swap request rises wait and use the new set. A swap costs no sample
 when swaps are as far apart as the design specification's frame and slot
 schedule requires. Otherwise frames can be dropped and counted as overruns.
 
@@ -299,10 +330,12 @@ bits     effect on beam b (bit b of the field)
 [12]     the next word's gain multiply fails once and its repeat passes:
          no event
 [13]     the next word's gain multiply and its repeat both fail: the word
-         is delivered as computed and counted as a gain error
+         is delivered with its correct value and counted as a gain error
 ======== ================================================================
 
-A frame whose filtering has started when the pulse arrives is never affected.
+A filter or double error never affects a frame whose filtering has started
+when the pulse arrives. An FFT error can go to the frame being filtered, or
+to one that waits for its transform.
 An error armed on a beam that is disabled or idle waits for its next frame.
 A second pulse of the same kind before the first is used arms nothing more.
 A core reset clears every armed error.
@@ -455,12 +488,15 @@ resource. Where the order is free, either outcome is correct.
 case                                  outcome
 ===================================== ======================================================
 AXI write and read of one address     The write goes first and the read returns the new
-presented in one cycle                value.
+presented in one cycle                value. A read whose ARREADY rose before the write's
+                                      VALIDs were complete goes first and returns the old
+                                      value.
 AXI write and merger read of the      The merger reads first. The AXI access waits for a
 gain SRAM                             free cycle, and no new frame starts while it waits.
-                                      A word whose ``out_valid`` first rises after the
-                                      write's BVALID uses the new gain. Earlier words may
-                                      use either value.
+                                      A word first presented after the edge at which the
+                                      write's BVALID rises uses the new gain. A word first
+                                      presented at that edge, or earlier, may use either
+                                      value.
 AXI access to COEF_SHADOW and the     They never meet. The broadcast reads only the set in
 broadcast                             use, and COEF_SHADOW accesses are held off while the
                                       sets change roles.
@@ -471,9 +507,12 @@ swap request and coefficient writes   From the request until the swap takes effe
 swap and a recompute                  The swap waits until every started frame, including
                                       its recompute, has passed or been flagged. The
                                       recompute uses the old set.
-error injection and a frame in        The error goes to the next frame that starts after
-flight                                the pulse arrives. A frame already started is never
-                                      affected.
+error injection and a frame in        A filter or double error goes to the next frame
+flight                                whose filtering starts after the pulse arrives, and
+                                      never to a frame already started. An FFT error goes
+                                      to the next first transform that starts after the
+                                      pulse, which can be that of a frame already filtered
+                                      or being filtered.
 write of 1 to IRQ_STATUS and a new    The event wins and the bit stays set.
 event in the same cycle
 write of IRQ_MASK and a new event in  The event sets its IRQ_STATUS bit and is counted in
@@ -531,8 +570,10 @@ chan_ready          in    1       word taken
 cfg_enable          in    1       beam enable (level)
 cfg_hold            in    1       drain: start no new frame (level)
 cfg_inject          in    3       error injection pulses: filter, FFT, double
-sts_idle            out   1       the slice holds no frame
-sts_drained         out   1       every started frame has passed or is flagged
+sts_idle            out   1       the slice holds no frame, not even a partial
+                                  input frame
+sts_drained         out   1       high while ``cfg_hold`` is high and every
+                                  started frame has passed or is flagged
 sts_recompute       out   1       pulse: a frame is recomputed
 sts_flagged         out   1       pulse: a frame is flagged
 sts_overrun         out   1       pulse: an input frame was dropped
@@ -552,7 +593,8 @@ scan_out            out   4
   whole frame may be sent, and ``chan_flag`` is constant over a frame.
 * ``cfg_enable`` and ``cfg_hold`` are levels, ``cfg_inject`` is a one-cycle
   pulse per injection. ``sts_idle`` and ``sts_drained`` are levels, and each
-  other ``sts_`` output is a one-cycle pulse per event.
+  other ``sts_`` output is a one-cycle pulse per event. ``sts_drained``
+  follows ``cfg_hold`` two edges later.
 
 Half-rate derivative (release 1.4)
 ----------------------------------
