@@ -9,6 +9,7 @@
 # and may set:
 #   ::spare_content    the cluster's gates as {role cell tie ...}, in place of the default
 #   ::spare_extra_delays  roles of the delay gates added beside SRAM pins
+#   ::spare_site_margin   um between a cluster's centre and a keep-out, 12 by default
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scripts [file dirname [info script]]
@@ -120,7 +121,10 @@ proc in_exception_area {x y} {
 
 # SITES
 # Candidate centres on a grid of 10 um along every other row, where the row
-# runs at least 15 um to either side, 12 um clear of every keep-out.
+# runs at least 15 um to either side, clear of every keep-out by the margin.
+# The cluster's cells spread 12 um to either side of the centre before
+# legalization.
+set site_margin [expr {[info exists ::spare_site_margin] ? $::spare_site_margin : 12}]
 set sites {}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
@@ -130,7 +134,7 @@ foreach row [$block getRows] {
   }
   set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
   for {set x [expr {ceil(([um [$box xMin]] + 15) / 10) * 10}]} {$x < [um [$box xMax]] - 15} {set x [expr {$x + 10}]} {
-    if {![kept_out $x $y 12]} {
+    if {![kept_out $x $y $site_margin]} {
       lappend sites [list $x $y]
     }
   }
@@ -166,6 +170,16 @@ foreach port {clk axi_clk} {
     clock_sinks [$clock_port getNet] $port
   }
 }
+# A register without a reset has its reset pin on a tie cell's net.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set registers {}
 set resets {}
 foreach inst [$block getInsts] {
@@ -178,7 +192,9 @@ foreach inst [$block getInsts] {
   }
   set domain [dict get $::spare_domains $name]
   set reset [[$inst findITerm RESET_B] getNet]
-  dict incr resets "$domain [$reset getName]"
+  if {![tied $reset]} {
+    dict incr resets "$domain [$reset getName]"
+  }
   lassign [$inst getLocation] x y
   set x [um $x]
   set y [um $y]
@@ -188,7 +204,8 @@ foreach inst [$block getInsts] {
     [string map {\\ \\\\ \" \\\"} $name] $x $y $domain $weight [expr {$out ? "true" : "false"}]]
 }
 
-# The reset of a domain is the net on most of its registers' reset pins.
+# The reset of a domain is the net on most of its registers' reset pins,
+# leaving out the registers that have none.
 set domain_reset {}
 foreach key [lsort [dict keys $resets]] {
   lassign $key domain net
