@@ -41,6 +41,20 @@ chn_slice_130lp,setup_slack_ns,0.589274
 chn_slice_130lp,synth_cells,15944
 chn_slice_130lp,timed_endpoints,14278
 chn_slice_130lp,wire_length_um,837936
+chn_slice_130rs,bench_frame_cycles,384
+chn_slice_130rs,bench_lost_samples,0
+chn_slice_130rs,cell_area_um2,318331
+chn_slice_130rs,core_area_um2,1.29197e+06
+chn_slice_130rs,die_area_um2,1.55049e+06
+chn_slice_130rs,excepted_endpoints,0
+chn_slice_130rs,exceptions,4
+chn_slice_130rs,hold_slack_ns,0.069368
+chn_slice_130rs,period_ns,7.692
+chn_slice_130rs,power_mw,34.2942
+chn_slice_130rs,setup_slack_ns,0.621639
+chn_slice_130rs,synth_cells,15944
+chn_slice_130rs,timed_endpoints,14301
+chn_slice_130rs,wire_length_um,858949
 chn_slice_130sp,bench_frame_cycles,384
 chn_slice_130sp,bench_lost_samples,0
 chn_slice_130sp,cell_area_um2,318331

@@ -14,6 +14,7 @@ foreach channel $::chn_channels {
 }
 set ::spare_exception_areas $::spare_keep_outs
 set ::spare_exception {^$}
-# A cluster centre 12 um from channel B left a gate in it after legalization.
+# A cluster centre 12 um east of channel B left a gate in it after
+# legalization.
 set ::spare_site_margin 20
 source $::env(CHN_TOP_FLOW_DIR)/../scripts/spare_cells.tcl

@@ -9,7 +9,7 @@
 # and may set:
 #   ::spare_content    the cluster's gates as {role cell tie ...}, in place of the default
 #   ::spare_extra_delays  roles of the delay gates added beside SRAM pins
-#   ::spare_site_margin   um between a cluster's centre and a keep-out, 12 by default
+#   ::spare_site_margin   um in x between a cluster's centre and a keep-out, 12 by default
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scripts [file dirname [info script]]
@@ -96,10 +96,10 @@ foreach region [$block getRegions] {
 }
 lappend ::spare_boxes {*}$::spare_keep_outs
 
-proc kept_out {x y margin} {
+proc kept_out {x y margin_x margin_y} {
   foreach box $::spare_boxes {
     lassign $box name x0 y0 x1 y1
-    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+    if {$x > $x0 - $margin_x && $x < $x1 + $margin_x && $y > $y0 - $margin_y && $y < $y1 + $margin_y} {
       return 1
     }
   }
@@ -121,9 +121,9 @@ proc in_exception_area {x y} {
 
 # SITES
 # Candidate centres on a grid of 10 um along every other row, where the row
-# runs at least 15 um to either side, clear of every keep-out by the margin.
-# The cluster's cells spread 12 um to either side of the centre before
-# legalization.
+# runs at least 15 um to either side, and 12 um clear of every keep-out in y
+# and by the margin in x. The cluster's cells spread 12 um to either side of
+# the centre in x before legalization.
 set site_margin [expr {[info exists ::spare_site_margin] ? $::spare_site_margin : 12}]
 set sites {}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -134,7 +134,7 @@ foreach row [$block getRows] {
   }
   set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
   for {set x [expr {ceil(([um [$box xMin]] + 15) / 10) * 10}]} {$x < [um [$box xMax]] - 15} {set x [expr {$x + 10}]} {
-    if {![kept_out $x $y $site_margin]} {
+    if {![kept_out $x $y $site_margin 12]} {
       lappend sites [list $x $y]
     }
   }
