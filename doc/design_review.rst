@@ -753,7 +753,8 @@ domain cleared registers between clock edges, and registers, READY outputs
 or SRAM pins of the other domain took those values with no synchroniser.
 The mend (release 1.3.1 and the derivative) is in the design
 specification, section "AXI registers and handover", and in the interface
-specification, section "Resets". Rows R4 to R6 were found while mending.
+specification, section "Resets". Rows R4 to R8 were found while mending
+and in the build.
 
 .. list-table::
    :header-rows: 1
@@ -821,8 +822,15 @@ specification, section "Resets". Rows R4 to R6 were found while mending.
        reaches IRQ_STATUS a fixed number of cycles after ``out_ready``
        rises again.
      - minor
-     - See the run record of release 1.3.1.
-     - Bench, run ``events``.
+     - The stalled merger pipeline keeps whatever gaps the slices' supply
+       left in it, and a gap in front of the word that the error hits moves
+       the event by a cycle. After the error is armed, one word is now let
+       out, so that the hit word waits behind the stalled output and the
+       event comes 4 cycles after the release in every run
+       (``eco/0005-mask-race-steady-event.patch``). Release 1.3's bench
+       keeps the race as it was.
+     - Bench, run ``events``, at seeds 1 to 60 and stall delays of 0 to 19
+       cycles on releases 1.3 and 1.3.1 and the derivative (study runs).
    * - R6
      - Found while mending, not mended. At an AXI reset's assertion the
        slave's state register can pass through ACCEPT on its way to IDLE,
@@ -834,3 +842,21 @@ specification, section "Resets". Rows R4 to R6 were found while mending.
      - minor
      - None; the effects end within one ``axi_clk`` cycle.
      - Reasoning only; listed as a weakness.
+   * - R7
+     - Found in the build. The spare script gives a cluster's flip-flop the
+       reset net on most of its domain's registers. The mend's request
+       fields and BEAM_EN have no reset, so on both new tops the tie net
+       won for ``axi_clk``, and the AXI clusters' flip-flops were tied.
+     - minor
+     - Registers without a reset are left out of the count. Release 1.3's
+       base, which has none in that majority, places the same clusters.
+     - The spare inventory (flip-flop names); run
+       2026-12-27-reset-crossings.
+   * - R8
+     - Found in the build. On the derivative's new top a cluster centred
+       12 um east of channel B, the margin that the sites keep, left a gate
+       in the channel after legalization, since the cells spread 12 um to
+       either side.
+     - minor
+     - The derivative's top keeps centres 20 um from a keep-out's x edges.
+     - The spare inventory (keep-outs).
