@@ -142,6 +142,21 @@ chn_top_130lp,setup_slack_ns,0.771808
 chn_top_130lp,synth_cells,8399
 chn_top_130lp,timed_endpoints,11225
 chn_top_130lp,wire_length_um,1.05723e+06
+chn_top_130rs,bench_frame_cycles,384
+chn_top_130rs,bench_lost_samples,0
+chn_top_130rs,cell_area_um2,211365
+chn_top_130rs,core_area_um2,1.0141e+07
+chn_top_130rs,die_area_um2,1.01801e+07
+chn_top_130rs,excepted_endpoints,20
+chn_top_130rs,exceptions,8
+chn_top_130rs,hold_slack_ns,0.072013
+chn_top_130rs,max_delays_ns,23.076
+chn_top_130rs,period_ns,7.692
+chn_top_130rs,power_mw,157.837
+chn_top_130rs,setup_slack_ns,0.719991
+chn_top_130rs,synth_cells,8239
+chn_top_130rs,timed_endpoints,11371
+chn_top_130rs,wire_length_um,1.09239e+06
 chn_top_130sp,bench_frame_cycles,384
 chn_top_130sp,bench_lost_samples,0
 chn_top_130sp,cell_area_um2,209347
@@ -192,7 +207,7 @@ chn_top_half,bench_lost_samples,0
 chn_top_half,cell_area_um2,208088
 chn_top_half,core_area_um2,9.1222e+06
 chn_top_half,die_area_um2,9.15979e+06
-chn_top_half,excepted_endpoints,14
+chn_top_half,excepted_endpoints,12
 chn_top_half,exceptions,8
 chn_top_half,hold_slack_ns,0.02771
 chn_top_half,max_delays_ns,26.085
