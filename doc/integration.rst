@@ -51,16 +51,42 @@ Clocks and resets
 
 * ``clk`` is the 115 MHz core clock. ``axi_clk`` must be made by the chip as
   a divide-by-two of ``clk``, with its rising edges aligned to those of
-  ``clk`` at the block's pins. The block times the two together with no exception,
-  so any skew between them at the pins comes off its crossing margins.
+  ``clk`` at the block's pins. The block times the two together with no
+  exception. The hand-off Liberty holds no path between them inside the
+  block, so chip-level timing cannot see a skew between them: the chip must
+  hold ``axi_clk`` within the lead and lag below of ``clk`` at the pins.
 * In shift mode the chip bypasses the divider, and ``axi_clk`` follows
   ``clk`` edge for edge at 25 MHz.
 * ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
   synchronised inside the block on its own clock, and each may be asserted
-  alone. Their minimum lengths and their effects are given in the interface
+  alone. In release 1.3.1 and the derivative each reaches the other domain
+  through a second synchroniser on ``clk``. Their minimum lengths and their effects are given in the interface
   specification. Both clocks must run while a reset is asserted.
 * ``test_mode`` bypasses the reset synchronisers, so the reset ports act
   directly in test.
+
+The skew that each delivered top tolerates comes from its signed-off slack
+on the paths between the clocks in both directions, beyond the constraints'
+uncertainty (0.26 ns setup, 0.05 ns hold), with ``make clock-lead-lag`` on
+the sign-off runs of run 2026-12-27-reset-crossings. A late ``axi_clk`` is
+limited by the hold slack from ``clk`` into ``axi_clk`` registers, and an
+early one by the hold slack from ``axi_clk`` into ``clk`` registers.
+
+================ =============== ============================ =============================
+top              corner          ``axi_clk`` later than        ``axi_clk`` earlier than
+                                 ``clk`` by at most            ``clk`` by at most
+================ =============== ============================ =============================
+release 1.3.1    slow 1.08 V     0.765 ns                     0.476 ns
+(130 MHz)        typical 1.20 V  0.441 ns                     0.303 ns
+                 fast 1.32 V     0.227 ns                     0.230 ns
+derivative       slow 1.08 V     0.618 ns                     0.550 ns
+(115 MHz)        typical 1.20 V  0.392 ns                     0.276 ns
+                 fast 1.32 V     0.259 ns                     0.145 ns
+================ =============== ============================ =============================
+
+The limiting paths are the request data into the core's copy of it (early
+``axi_clk``) and the acknowledge's read data or the core reset's
+synchroniser into the AXI registers (late ``axi_clk``).
 
 Power
 -----
