@@ -778,7 +778,7 @@ and in the build.
        transfer edge, because the port budget gives the master 8.7 ns of
        the cycle, so the transfer itself still takes place, and no
        core-domain access is transferred more than two ``axi_clk`` cycles
-       after the fall.
+       after the fall (five ``clk`` cycles where the fall meets an edge).
      - Bench, run ``resets``: the fall of ``rst_n`` at 22 offsets around
        the READY edge of reads and writes; ``make rs-bench-bad`` fails on
        release 1.3's RTL.

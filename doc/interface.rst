@@ -348,7 +348,8 @@ two-stage synchroniser in their own domain. The core leaves reset on the
 second rising edge of ``clk`` after ``rst_n`` rises, and the AXI domain on
 the second rising edge of ``axi_clk`` after ``axi_rst_n`` rises. Each domain
 sees the other's reset through a second two-stage synchroniser on ``clk``,
-from the third rising edge of ``clk`` after the assertion at the latest.
+from the third rising edge of ``clk`` after the assertion, or the fourth
+where the assertion meets an edge.
 
 ========================= ================================= =================================
 state                     rst_n alone                       axi_rst_n alone
@@ -389,7 +390,8 @@ behind it is in reset:
 * For core-domain addresses the READY signals are held off while the slave
   sees the core in reset (see Hold-offs), so no core-domain access is
   transferred at an ``axi_clk`` edge that comes more than two ``axi_clk``
-  cycles after ``rst_n`` falls, until the core has left reset.
+  cycles after ``rst_n`` falls (five ``clk`` cycles where the fall meets a
+  ``clk`` edge), until the core has left reset.
 * A core-domain access transferred at an edge after ``rst_n`` fell is held
   until the core has left reset, then carried out and answered normally. No
   access reaches the core logic while it is in reset.

@@ -527,7 +527,8 @@ write of GAIN[i], and a read of CTRL, 88 cases.
 * No core-domain access is transferred at an ``axi_clk`` edge more than two
   ``axi_clk`` cycles after the fall, until the core has left reset. During
   these cases this rule replaces the monitor's rule against a core-domain
-  transfer while ``rst_n`` is low.
+  transfer while ``rst_n`` is low. The simulation has no delays, so a fall
+  never meets an edge, where the interface allows one ``clk`` cycle more.
 * A read of CTRL is transferred and answered at the same edges and with the
   same data as without a reset, and the next core-domain access after each
   case is answered normally.
