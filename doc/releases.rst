@@ -620,7 +620,8 @@ Release 1.3, spare cells and the IRQ_MASK ECO
 Release 1.3 is release 1.2 with spare clusters designed into both levels
 (``chn_slice_130sp``, ``chn_top_130sp``, ``make GRADE=130sp``), and its
 first metal-only change: IRQ_MASK at 0x024, made on the base top's spares
-(``chn_top_130sp_meco``). The chip takes the ECO's top with the base slices.
+(``chn_top_130sp_meco``). The chip took the ECO's top with the base slices
+until release 1.3.1 replaced it.
 The levels include release 1.2's locked limits, power window and goals
 included. The build and its faults are in run 2026-12-26-release-1.3-base.
 One make on a clean clone of commit ``dda2357`` rebuilt releases 1.0 to 1.3
@@ -702,6 +703,99 @@ Open:
   that the black-box cut separates from its 247 um path (run
   2026-12-26-extra-drc-1.3). The merged top was not run.
 
+Release 1.3.1, reset crossings mended
+-------------------------------------
+
+Release 1.3.1 is release 1.3 with the handover between the clock domains
+mended (``chn_slice_130rs``, ``chn_top_130rs``, ``make GRADE=130rs``), and
+the chip takes it in place of release 1.3's ECO top. Its RTL is release
+1.2's with the IRQ_MASK change and ``eco/0003-reset-crossings.patch``. The
+patch changes only the top's own modules, so the slice is release 1.3's
+base slice, rebuilt with the same GDS MD5 sum, and the top is a new run
+with release 1.3's settings, spares, constraints, die and scripts. The
+design is in the specification, section "AXI registers and handover", and
+the behaviour at the ports in the interface specification, section "Resets".
+The build, its runs and its faults are in run 2026-12-27-reset-crossings.
+
+================== ==================================== ====================================
+layout             slice                                top
+================== ==================================== ====================================
+1.3.1              ``0d3d2d5b4e7ba714c0d6d2f89358a419`` ``8a69a2fb045a56021d8ad6cf8672c309``
+                   (release 1.3's base slice)
+================== ==================================== ====================================
+
+Both levels give SIGNOFF PASS with ``--release`` (30 and 31 checks,
+``gatesim`` included), on the build of commit ``f3ce4f8``, after runs with
+``--record`` wrote their rows of the run table. The top does not meet the
+command's gate-level ``test_mode`` fault of release 1.3's tops.
+
+=================================== ======================= =====================
+figure                              release 1.3.1           release 1.3, ECO top
+=================================== ======================= =====================
+slice setup, hold                   +0.622 ns, +0.069 ns    the same slice
+top setup, hold                     +0.720 ns, +0.072 ns    +0.731 ns, +0.068 ns
+flat timing, func setup and hold    +0.620 ns, +0.063 ns    +0.620 ns, +0.068 ns
+slice power, frames 12 to 28        34.294 mW (35.0)        34.301 mW
+top with its slices                 157.84 mW (161.0)       157.514 mW
+synthesized cells of the top        8,239                   8,346
+spares at the top                   19 clusters, 2.04%      22 clusters, 2.40%
+channel C at global route           49.2%                   50.0%
+top clock spread, own registers     0.240 ns                0.255 ns
+static IR drop, both levels         VDD 4.23 mV, VSS        VDD 3.85 mV, VSS
+                                    1.61 mV                 2.01 mV
+current density, slice and top      10.4%, 21.7%            10.4%, 24.1%
+hand-off views against sign-off     within 0.042 ns         within 0.029 ns
+=================================== ======================= =====================
+
+Closed:
+
+* The mend: each reset reaches the other domain only through a two-stage
+  synchroniser on ``clk``; the request toggle, its fields, the acknowledge,
+  the read data, BEAM_EN and IRQ_STATUS change only at clock edges as the
+  other domain reads them; an access transferred after ``rst_n`` fell is
+  held until the core has left reset and answered normally.
+* The own reset-crossing check: no fault on release 1.3.1's RTL, 88 on
+  release 1.3's and 86 on release 1.0's, every known crossing among them.
+* The reset-phase cases in the ``resets`` run: 88 cases pass, and 18 fail on
+  the RTL without the mend.
+* The IRQ_MASK race of the ``events`` run, whose event edge a gap in the
+  stalled merger pipeline moved by a cycle, made steady.
+
+Open:
+
+* A READY that has risen before ``rst_n`` falls cannot be withdrawn within
+  the port budget, so such an access is still transferred, up to two
+  ``axi_clk`` cycles after the fall; it is held and answered normally, as
+  the interface specification states.
+* At an AXI reset's assertion the slave's state can pass through ACCEPT
+  on its way to IDLE, and ``axi_clk`` registers that the AXI reset leaves
+  can load from it for one edge (design review, row R6).
+
+Faults of the earlier releases
+------------------------------
+
+Releases 1.0 to 1.3 (frozen, ECO, base and IRQ_MASK ECO tops) and the
+derivative's first pass have the handover without synchronisers. They keep
+their layouts, and have these faults:
+
+* A core-domain access whose READY rose just before ``rst_n`` fell is
+  transferred during the core reset and ends with SLVERR (seen in
+  simulation).
+* A core reset asserted near an ``axi_clk`` edge can leave the slave waiting
+  for every later access until an AXI reset, answer one read twice, or
+  answer OKAY with read data that the reset is clearing.
+* An AXI reset asserted alone during a write of COEF_SHADOW or GAIN can
+  write another word of the shadow set or of the gain table, and one
+  asserted near an idle edge can make the core execute the last register
+  request again.
+* BEAM_EN and IRQ_STATUS reach the other domain's registers as their reset
+  clears them.
+
+Release 1.3's own bench also keeps the IRQ_MASK race whose event edge a gap
+in the stalled merger pipeline can move by a cycle; it passes in the
+release's run, and fails at other stall times (run
+2026-12-27-reset-crossings).
+
 Extra DRC rules
 ---------------
 
@@ -729,6 +823,9 @@ release 1.3, ECO top, slices black boxes   ``decks-130sp-meco``       the same a
 release 1.4 derivative, slice              ``decks-half``             clean, 59 min
 release 1.4 derivative, top, black boxes   ``decks-half-top``         clean, 99 min
 release 1.4 derivative, merged top         ``decks-half-merged``      not tried
+release 1.3.1, top, slices black boxes     ``decks-130rs-top``        clean, 76 min
+release 1.4 with the mend, top, black      ``decks-half-top``         clean, 67 min
+boxes
 ========================================== ========================== ===================================
 
 Runs 2026-12-26-extra-drc-130 and 2026-12-26-extra-drc-1.2 hold the
@@ -749,8 +846,10 @@ at 115 MHz on the updated kit, with each slice's branch state in one
 The design is in the specification, section "Half-rate derivative
 (release 1.4)", and its chip-level notes in the integration notes. It is
 not released: its first full pass is done (runs 2026-12-26-half-bench and
-2026-12-26-half-first-pass) and its RTL is frozen, and its release run
-follows in a later job.
+2026-12-26-half-first-pass), and its release run follows in a later job.
+After the RTL freeze the top's RTL took the reset-crossing mend of release
+1.3.1, which leaves the slice as it was, and the top was built and signed
+off again (run 2026-12-27-reset-crossings).
 
 ================== ====================================== ======================
 figure             first pass, commit ``9ea5d28``         limit or goal
@@ -772,4 +871,22 @@ spares             slice 23 clusters (1.61%), top 23      reach 150 um
 extra DRC rules    clean on the slice (59 min) and on     clean before the
                    the top with black-box slices          release
                    (99 min); merged top not tried
+================== ====================================== ======================
+
+================== ====================================== ======================
+figure             with the mend, commit ``f3ce4f8``      limit or goal
+================== ====================================== ======================
+slice GDS MD5      the first pass's
+top GDS MD5        ``08994f92dcebca4b002df9afefce807d``
+sign-off           SIGNOFF PASS with ``--release`` at
+                   both levels (29 and 31 checks)
+setup, slow        slice +0.468 ns, top +1.338 ns         no negative slack
+hold, fast         slice +0.073 ns, top +0.083 ns         no negative slack
+power, frames 12   slice 16.234 mW, top with its slices   reported, no goal
+to 28              78.37 mW
+spares at the top  23 clusters (2.08%), clock gates on    reach 150 um
+                   leaves
+channel C          59.2% at global route                  60%
+extra DRC rules    top with black-box slices:             clean before the
+                   clean, 67 min                          release
 ================== ====================================== ======================

@@ -13,7 +13,12 @@ by ``make GRADE=130lp top-route-image``; release 1.3's spare clusters,
 ``img/chn_slice_130sp_spares.png`` and ``img/chn_top_130sp_spares.png``, by
 ``make GRADE=130sp spare-images``; the derivative's placed and routed levels,
 ``img/chn_slice_half_*.png`` and ``img/chn_top_half_*.png``, by ``make
-GRADE=half slice-image top-image slice-route-image top-route-image``. Sign-off rows give the command's own
+GRADE=half slice-image top-image slice-route-image top-route-image``; the
+routed tops of release 1.3.1 and of the derivative with the mend,
+``img/chn_top_130rs_route.png`` and ``img/chn_top_half_route.png``, by the
+routed top's picture script from the final DEFs of run
+2026-12-27-reset-crossings, as ``make GRADE=130rs top-route-image`` draws
+them. Sign-off rows give the command's own
 figures, at its RC corners. Rows of the 130 MHz grade are timed at 7.692 ns.
 
 ================================== ============== ========= ======== ========= ========= ===== ==============
@@ -137,4 +142,16 @@ run                                stage          WNS       TNS      hold      o
   (every release MD5 again)
 2026-12-26-half-extra-drc          extra DRC      n/a       n/a      n/a       n/a       0     derivative
   (slice, black-box top)                                                                       slice, top
+2026-12-27-reset-crossings         RTL checks     n/a       n/a      n/a       n/a       n/a   1.3.1 and
+  (reset crossings, 0 faults)                                                                  derivative
+2026-12-27-reset-crossings         sign-off       +0.622 ns 0        +0.069 ns 0         0     318,331 um2
+  (1.3.1 slice, 34.294 mW)
+2026-12-27-reset-crossings         sign-off       +0.720 ns 0        +0.072 ns 0         0     211,360 um2
+  (1.3.1 top, 157.84 mW, gatesim)
+2026-12-27-reset-crossings         sign-off       +1.338 ns 0        +0.083 ns 0         0     211,020 um2
+  (derivative top, 78.37 mW)
+2026-12-27-reset-crossings         layouts        n/a       n/a      n/a       n/a       n/a   1.0 to 1.3
+  (every release MD5 again)
+2026-12-27-reset-crossings         extra DRC      n/a       n/a      n/a       n/a       0     1.3.1 and
+  (black-box tops, 76 and 67 min)                                                              derivative tops
 ================================== ============== ========= ======== ========= ========= ===== ==============

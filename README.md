@@ -16,18 +16,22 @@ Release 1.1 is a grade of 130 MHz on the updated kit with the same die, L
 outline, pins and SRAMs, and release 1.2 is that grade with clock gates for
 less power. Release 1.3 is release 1.2 with spare cells designed into both
 levels, and its first metal-only change made on them: register IRQ_MASK at
-0x024, which the chip takes. Each release's detail, with its closed and open lists, is in
+0x024. Release 1.3.1, which the chip takes, is release 1.3 with IRQ_MASK in
+the RTL and the handover between the clock domains mended, so that a reset
+of one domain reaches the other only through a synchroniser: the same slice
+and a new top run. Each release's detail, with its closed and open lists,
+and the faults of the releases before 1.3.1 are in
 [doc/releases.rst](doc/releases.rst).
 
 Release 1.4, in progress, is a half-rate derivative for a derivative chip:
 the block's one-lane configuration (12 cycles a sample, 768-cycle frames) at
 115 MHz on the updated kit, with each slice's branch state in one 1024x32
-SRAM (15 SRAMs in the block), IRQ_MASK in the RTL and smaller outlines
-(`chn_slice_half`, `chn_top_half`, `make GRADE=half`). Its first full pass
-of both levels is done and its RTL is frozen; the release run follows in a
-later job.
+SRAM (15 SRAMs in the block), IRQ_MASK and the mended handover in the RTL
+and smaller outlines (`chn_slice_half`, `chn_top_half`, `make GRADE=half`).
+Its first full pass of both levels is done, and its top has been built and
+signed off again with the mend; the release run follows in a later job.
 
-![Routed top level of release 1.2, run 2026-12-26-release-1.2-first](runs/img/chn_top_130lp_route.png)
+![Routed top level of release 1.3.1, run 2026-12-27-reset-crossings](runs/img/chn_top_130rs_route.png)
 
 ## Releases
 
@@ -37,8 +41,10 @@ rebuilt release 1.0 with the same GDS MD5 sums), and release 1.2's from
 commit `d0bbd76` (run `2026-12-26-release-1.2`, which also rebuilt releases
 1.0 and 1.1 with their GDS MD5 sums and verdicts), and release 1.3's from
 commit `dda2357` (run `2026-12-26-release-1.3`, which also rebuilt releases
-1.0 to 1.2 with their GDS MD5 sums and verdicts). Every verdict is with
-`--release`.
+1.0 to 1.2 with their GDS MD5 sums and verdicts), and release 1.3.1's and
+the derivative's new top from the build of commit `f3ce4f8` (run
+`2026-12-27-reset-crossings`, which also rebuilt every earlier release with
+its GDS MD5 sum). Every verdict is with `--release`.
 
 | release | core clock | commit | run | GDS MD5, slice | GDS MD5, top | slice | top |
 |---|---|---|---|---|---|---|---|
@@ -48,51 +54,57 @@ commit `dda2357` (run `2026-12-26-release-1.3`, which also rebuilt releases
 | 1.2, power revision | 130 MHz | `d0bbd76` | `2026-12-26-release-1.2` | `57d011dbb3b8ece56bef1f27e07106c8` | `50cd5d517a3e562e6982de971bfdc321` | SIGNOFF PASS | 30 checks pass, `gatesim` fails on the `tool:` row |
 | 1.3 base, spare cells | 130 MHz | `dda2357` | `2026-12-26-release-1.3` | `0d3d2d5b4e7ba714c0d6d2f89358a419` | `39f9584c854a79b7ba56f15f8824efcc` | SIGNOFF PASS | 30 checks pass, `gatesim` fails on the `tool:` row |
 | 1.3 IRQ_MASK metal ECO | 130 MHz | as above, its sign-off again at `39a7f54` | as above | the base's | `cd7fca286bbcdb781132594bdcb7a087` | the base's | 31 checks pass (frozen included), `gatesim` fails on the `tool:` row |
+| 1.3.1, reset crossings mended (the chip's) | 130 MHz | `f3ce4f8` | `2026-12-27-reset-crossings` | `0d3d2d5b4e7ba714c0d6d2f89358a419` (1.3's base) | `8a69a2fb045a56021d8ad6cf8672c309` | SIGNOFF PASS | SIGNOFF PASS, `gatesim` included |
 | 1.4 half-rate derivative, first pass (not released) | 115 MHz | `9ea5d28` | `2026-12-26-half-first-pass` | `363caae4fdb7e82512349459bf08b2af` | `4c792cbfc055e842ef50a9e977e4d12f` | SIGNOFF PASS | SIGNOFF PASS, `gatesim` included |
+| 1.4 with the mend (not released) | 115 MHz | `f3ce4f8` | `2026-12-27-reset-crossings` | the first pass's | `08994f92dcebca4b002df9afefce807d` | SIGNOFF PASS | SIGNOFF PASS, `gatesim` included |
 
-**Status: release 1.0 and its ECO are signed off. Release 1.1 is signed
-off at the slice, and its top is not signed off by the command. So is
-release 1.2, which meets its locked power goals, and so are release 1.3's
-base and its metal-only ECO, which meet the same goals.** Each 130 MHz top
-fails only the command's own gate-level `test_mode` run, a fault of the
-command. Release 1.4 is in progress: in their first pass both of its levels
-give SIGNOFF PASS with `--release`, and its release run has not been made.
+**Status: release 1.0 and its ECO are signed off, and so is release 1.3.1,
+which the chip takes, at both levels with `gatesim` included.** Release 1.1
+is signed off at the slice, and its top is not signed off by the command.
+So is release 1.2, which meets its locked power goals, and so are release
+1.3's base and its metal-only ECO, which meet the same goals. Each of those
+three 130 MHz tops fails only the command's own gate-level `test_mode` run,
+a fault of the command that release 1.3.1's top does not meet. Releases 1.0
+to 1.3 have the faults of the handover that release 1.3.1 mends. Release
+1.4 is in progress: with the mend both of its levels give SIGNOFF PASS with
+`--release`, and its release run has not been made.
 
 ## Targets and results
 
 Figures come from the runs of the release table, but release 1.1's window
 power (run `2026-12-26-power-window-130`), the extra DRC rules (runs
-`2026-12-26-extra-drc-130`, `2026-12-26-extra-drc-1.2`, `2026-12-26-extra-drc-1.3` and `2026-12-26-half-extra-drc`), and release
+`2026-12-26-extra-drc-130`, `2026-12-26-extra-drc-1.2`,
+`2026-12-26-half-extra-drc` and `2026-12-27-reset-crossings`), and release
 1.2's starting utilization, channel and gate-enable figures (run
 `2026-12-26-release-1.2-first`, whose GDS MD5 sums equal the release run's),
-and release 1.3's starting utilization and channel figures (run
-`2026-12-26-release-1.3-base`, whose GDS MD5 sums equal the release run's).
-The derivative's column comes from run `2026-12-26-half-first-pass`
-(commit `9ea5d28`), its power from that run's window of frames 12 to 28 at
-one lane. The period is 8.695 ns for release 1.0 and the derivative, and
-7.692 ns for releases 1.1 to 1.3. Every row of each release is in
+Release 1.3's figures are in the releases document. Release 1.3.1's column and the derivative's come from run
+`2026-12-27-reset-crossings` (build of commit `f3ce4f8`), the derivative's
+slice figures, starting utilization and gate enables from run
+`2026-12-26-half-first-pass` on the same slice, its power from the window
+of frames 12 to 28 at one lane. The period is 8.695 ns for release 1.0
+and the derivative, and 7.692 ns for releases 1.1 to 1.3.1. Every row of each release is in
 [doc/releases.rst](doc/releases.rst).
 
-| target | specification | 1.0 after the ECO | 1.1 | 1.2 | 1.3 ECO top on the base slice | 1.4 derivative, first pass |
+| target | specification | 1.0 after the ECO | 1.1 | 1.2 | 1.3.1, the chip's | 1.4 derivative with the mend |
 |---|---|---|---|---|---|---|
-| setup, func, slow corner 1.08 V 125 C | no negative slack | slice +0.839 ns, top +1.166 ns | +0.583 ns, +0.450 ns | +0.589 ns, +0.772 ns | +0.622 ns, +0.731 ns | +0.468 ns, +1.341 ns |
-| hold, fast corner | 0 ns with 50 ps uncertainty | +0.060 ns, +0.036 ns | +0.059 ns, +0.046 ns | +0.032 ns, +0.073 ns | +0.069 ns, +0.068 ns | +0.073 ns, +0.028 ns |
-| flat timing, setup and hold | no negative slack | +0.838 ns, +0.036 ns | +0.457 ns, +0.043 ns | +0.590 ns, +0.032 ns | +0.620 ns, +0.068 ns | +0.467 ns, +0.064 ns |
-| hand-off views against sign-off, func setup | within 2% of the period | -0.015 ns | +0.014 ns | +0.032 ns | -0.029 ns | -0.040 ns |
+| setup, func, slow corner 1.08 V 125 C | no negative slack | slice +0.839 ns, top +1.166 ns | +0.583 ns, +0.450 ns | +0.589 ns, +0.772 ns | +0.622 ns, +0.720 ns | +0.468 ns, +1.338 ns |
+| hold, fast corner | 0 ns with 50 ps uncertainty | +0.060 ns, +0.036 ns | +0.059 ns, +0.046 ns | +0.032 ns, +0.073 ns | +0.069 ns, +0.072 ns | +0.073 ns, +0.083 ns |
+| flat timing, setup and hold | no negative slack | +0.838 ns, +0.036 ns | +0.457 ns, +0.043 ns | +0.590 ns, +0.032 ns | +0.620 ns, +0.063 ns | +0.467 ns, +0.073 ns |
+| hand-off views against sign-off, func setup | within 2% of the period | -0.015 ns | +0.014 ns | +0.032 ns | +0.042 ns | -0.004 ns |
 | throughput, lost samples with one recompute in eight frames | 384 cycles per 256 words, 0 | 384, 0 | 384, 0 | 384, 0 | 384, 0 | 768 cycles a frame at one lane, 0 |
-| power over frames 12 to 28 | 1.2: slice at most 35.0 mW, top with its slices at most 161.0 mW | not measured | 38.291 mW, 174.844 mW | 34.017 mW, 156.272 mW | 34.301 mW, 157.514 mW | 16.235 mW, 77.777 mW (no goal) |
+| power over frames 12 to 28 | 1.2: slice at most 35.0 mW, top with its slices at most 161.0 mW | not measured | 38.291 mW, 174.844 mW | 34.017 mW, 156.272 mW | 34.294 mW, 157.84 mW | 16.234 mW, 78.37 mW (no goal) |
 | power over the whole workload | reported | 22.07 mW, 103.20 mW | 24.904 mW, 116.497 mW | 20.383 mW, 97.34 mW | not measured | not measured |
-| synthesized cells, slice and top | 17,000 and 13,000 estimated | 17,166, 9,151 | 17,388, 9,240 | 15,944, 8,399 | 15,944, 8,346 (without spares) | 13,073, 8,274 (14,600 and 9,200 estimated) |
+| synthesized cells, slice and top | 17,000 and 13,000 estimated | 17,166, 9,151 | 17,388, 9,240 | 15,944, 8,399 | 15,944, 8,239 | 13,073, 8,283 (14,600 and 9,200 estimated) |
 | starting utilization of the slice | 52% | 51.9% (frozen) | 52.41% (open) | 51.7% | 51.7%, 52.05% with spares | 51.8%, 52.14% with spares |
-| channels between slices | at most 40 um, 60% of tracks | 39.9 um, C 50% (frozen) | C 58% | C 49.2% | C 50.0% | A, B 39.9 um, C 31.2 um; C 50.0% |
-| static IR drop, both levels | 36 mV (3%) per rail | VDD 4.45 mV, VSS 1.62 mV | VDD 4.37 mV, VSS 1.79 mV | VDD 3.27 mV, VSS 1.53 mV (window power) | VDD 3.85 mV, VSS 2.01 mV (window power) | VDD 1.30 mV, VSS 1.39 mV (window power) |
-| DC current density, slice and top | the kit's limits | 11.3%, 23.1% | 13.6%, 32.7% | 11.8%, 15.3% | 10.4%, 24.1% | 14.2%, 9.5% |
-| clock spread among own registers | within the port limits | 147 ps, 383 ps | 137 ps, 220 ps | 115 ps, 128 ps | 106 ps, 255 ps (open) | 111 ps, 192 ps |
-| clock gate enables | 1.2: at least 5% of the period | n/a | n/a | +2.443 ns, +2.427 ns | not measured again (release 1.2's RTL) | slice +3.169 ns routed (flow) |
+| channels between slices | at most 40 um, 60% of tracks | 39.9 um, C 50% (frozen) | C 58% | C 49.2% | C 49.2% | A, B 39.9 um, C 31.2 um; C 59.2% |
+| static IR drop, both levels | 36 mV (3%) per rail | VDD 4.45 mV, VSS 1.62 mV | VDD 4.37 mV, VSS 1.79 mV | VDD 3.27 mV, VSS 1.53 mV (window power) | VDD 4.23 mV, VSS 1.61 mV (window power) | VDD 1.30 mV, VSS 1.39 mV (window power) |
+| DC current density, slice and top | the kit's limits | 11.3%, 23.1% | 13.6%, 32.7% | 11.8%, 15.3% | 10.4%, 21.7% | 14.2%, 11.1% |
+| clock spread among own registers | within the port limits | 147 ps, 383 ps | 137 ps, 220 ps | 115 ps, 128 ps | 106 ps, 240 ps | 111 ps, 174 ps |
+| clock gate enables | 1.2: at least 5% of the period | n/a | n/a | +2.443 ns, +2.427 ns | not measured again (release 1.2's slice) | slice +3.169 ns routed (flow) |
 | butterfly read to write-back | at most 7 cycles | 7 | 7 | 7 | 7 | 7 |
 | coefficient address to slice register | at most 5 cycles, equal in all four | 5 | 5 | 5 | 5 | 5 |
 | TopMetal2 shapes, banned cells | none | none | none | none | none | none |
-| DRC and LVS | clean, no waiver | main deck clean, extra rules clean on the ECO slice and black-box ECO top | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on slice and black-box top, main rules clean on the merged top; extra rules on the merged top not run to their end | main deck clean at all levels, extra rules clean on the slice; on the black-box tops one M5.d marker from the black-box cut and the latch-up deck not run to its end | main deck and LVS clean at both levels, extra rules clean on the slice and the black-box top; merged top not tried |
+| DRC and LVS | clean, no waiver | main deck clean, extra rules clean on the ECO slice and black-box ECO top | main deck clean, extra rules clean on slice and black-box top | main deck clean, extra rules clean on slice and black-box top, main rules clean on the merged top; extra rules on the merged top not run to their end | main deck and LVS clean at both levels; extra rules clean on the slice (1.3's base) and on the top with black-box slices (76 min); merged top not tried | main deck and LVS clean at both levels; extra rules clean on the slice; extra rules clean on the mended top with black-box slices (67 min); merged top not tried |
 
 ## What is closed and open
 
@@ -133,26 +145,49 @@ Closed:
   signed off both levels with the same GDS MD5 sums in 26 minutes, and every
   released layout was rebuilt with its release MD5 sum (run
   `2026-12-26-released-rebuild`).
+- Release 1.3.1 and the derivative's mend (run `2026-12-27-reset-crossings`):
+  the reset-crossing patch on both RTLs, the own reset-crossing check with
+  no fault on them and 88 and 86 faults on releases 1.3 and 1.0, the
+  reset-phase cases in the `resets` run (88 cases, 18 of which fail on the
+  RTL without the mend), the IRQ_MASK race made steady, the spare clusters
+  mended for registers without reset; release 1.3.1's slice rebuilt as
+  release 1.3's base slice and its new top, and the derivative's new top,
+  each with SIGNOFF PASS with `--release` at both levels, `gatesim`
+  included, after their run table rows were written by `--record`; the own
+  checks, the ban check, the spare inventory, the gate-level `test_mode`
+  check and hand-off timing within 0.042 ns; the skew of `axi_clk` against
+  `clk` that each top tolerates, in the integration notes. Every earlier
+  released layout was rebuilt with its release MD5 sum on the final scripts.
 
 Open:
 
 - Release 1.4: the release run and its declaration (a later job), and the
-  merged top's extra rules, which are to be tried alone at the start of a
-  session. The slice and the black-box top are clean under the extra rules
-  (run `2026-12-26-half-extra-drc`). With spares the derivative top's clock latency is 0.59 ns higher
+  merged top's extra rules, not tried: they need a session or a host of
+  their own, and this session went to the mend. The slice is clean under
+  the extra rules (run `2026-12-26-half-extra-drc`), and the mended top with
+  black-box slices is clean too (67 min, run `2026-12-27-reset-crossings`). Channel C of the mended top reads
+  59.2% of its tracks at global route, against the limit of 60%. With spares the derivative top's clock latency is 0.59 ns higher
   than without them, although the spare gates stay off the tree while it is
   built; builds at three placement densities put the spares' own share at
-  0.15 to 0.2 ns and the rest down to the tree builder's variance. The
-  top's hold margin at the fast corner is 28 ps. At one lane the locked
+  0.15 to 0.2 ns and the rest down to the tree builder's variance (first
+  pass). At one lane the locked
   bench's recompute run no longer resets a slice during a recompute slot,
   since its fixed delays were written for 384-cycle frames.
 
 - The `tool:` rows in `signoff/pending`. The command's gate-level simulator
-  keeps the term `rst_n & test_mode` of the 130 MHz tops at its start value,
-  so their netlists stay in reset in the `test_mode` run. The own check
-  `gatesim-test-mode` runs that test in its place and passes. All four rows
-  were tried again with signoff 1.6d and fail the same way (run
-  `2026-12-26-tool-rows-retry`).
+  keeps the term `rst_n & test_mode` of the 130 MHz tops of releases 1.1 to
+  1.3 at its start value, so their netlists stay in reset in the `test_mode`
+  run. The own check `gatesim-test-mode` runs that test in its place and
+  passes. All four rows were tried again with signoff 1.6d and fail the same
+  way (run `2026-12-26-tool-rows-retry`). Release 1.3.1's top passes the
+  command's run.
+- Releases 1.0 to 1.3 keep the faults of the handover that release 1.3.1
+  mends (doc/releases.rst). In release 1.3.1 and the derivative a READY
+  that has risen before `rst_n` falls cannot be withdrawn within the port
+  budget, so such an access is still transferred, up to two `axi_clk`
+  cycles after the fall, and then held and answered normally. At an AXI
+  reset's assertion, `axi_clk` registers that the AXI reset leaves can load
+  for one edge from a state passing through ACCEPT (design review, R6).
 - The kit's extra DRC rules on the merged top. On release 1.2's merged top
   the main rules ended clean, and the extra rules, which the command runs
   there as one flat deck of 26 GB, had not ended after 5 h 26 min when the
@@ -191,7 +226,7 @@ The test command, which CI runs, is:
 
     make ci
 
-Its 39 steps are the lock, design, bench, coverage and mutant checks, the
+Its 42 steps are the lock, design, bench, coverage and mutant checks, the
 model tests, the slice flow through global placement with its floorplan
 check, equivalence of the placed slice against the RTL, and the early
 sign-off of both levels (the top's synthesis reads the routed slice's timing
@@ -199,12 +234,17 @@ view, so the slice is built to its views first). The 130 MHz grade repeats
 them with its residue test and unit equivalence, and release 1.2 adds its
 bench, slice flow, early top, port proofs, duties and gate openings, each
 with its bad-input run, and the port proof that finds the surviving mutant
-of its register enables. Release 1.3 adds the spare inventory's bad inputs
-and the ECO's bench on RTL, whole and on copies with a part of the change
-cut. The half-rate derivative adds its bench before layout and the same
-bench without the watchdog scale, which must fail, the one-SRAM store's
-unit bench with its bad copies, and its slice through placement with the
-floorplan check and equivalence. The early sign-off of release 1.3's base
+of its register enables. Release 1.3 adds the spare inventory's bad inputs.
+The half-rate derivative adds its bench before layout and the same bench
+without the watchdog scale, which must fail, the one-SRAM store's unit
+bench with its bad copies, and its slice through placement with the
+floorplan check and equivalence. Release 1.3.1 adds its bench and the same
+bench on its RTL without the mend, which must fail, the reset-crossing
+check on both mended RTLs and on releases 1.3 and 1.0, which must fail, and
+the lead and lag summary's bad inputs. Release 1.3's metal-only ECO, which
+the chip no longer takes, left CI with this change: its bench targets
+(`make meco-bench`, `make meco-bench-bad`) last ran in CI at commit
+`75f14c8`, and its flow runs from `make signoff-130sp`. The early sign-off of release 1.3's base
 slice is left out of CI, whose run already takes over 20 minutes; the
 release run covers it.
 
@@ -219,10 +259,12 @@ release run covers it.
 | `make GRADE=130 TARGET`, `make GRADE=130lp TARGET` | any flow target for release 1.1 or 1.2 |
 | `make power-window-130`, `make duty-130` | release 1.1's power and register duties over frames 12 to 28 |
 | `make power-130lp`, `make drop-spots` | release 1.2's power by class over the window and the whole run, and the top's worst drop spots, after `make signoff-130lp` |
+| `make signoff-130rs`, `make handoff-130rs` | release 1.3.1: both levels to GDS in `build/130rs`, sign-off with `--release`, own checks with the spare inventory, hand-off views |
+| `make rs-bench`, `make rdc-check`, `make GRADE=130rs clock-lead-lag` | release 1.3.1's bench before layout; the reset-crossing check of both mended RTLs; the skew between the clocks that a signed-off top tolerates |
 | `make signoff-half`, `make handoff-half` | the half-rate derivative (release 1.4, in progress): both levels to GDS in `build/half`, sign-off with `--release`, own checks with the spare inventory and feed points, hand-off views |
 | `make GRADE=half TARGET`, `make half-bench`, `make half-store-test` | any flow target for the derivative; its bench before layout; the one-SRAM store's unit bench |
 | `make GRADE=half half-spare-latency HALF_PLAIN=DIR` | the derivative's clock latency and spread with spares against a build of the same commit with `HALF_SPARES=0` |
-| `make decks-eco`, `make decks-130`, `make decks-130lp`, `make decks-130lp-top`, `make decks-130lp-merged`, `make decks-130sp`, `make decks-130sp-top`, `make decks-130sp-meco`, `make decks-half`, `make decks-half-top`, `make decks-half-merged` | the kit's extra DRC rules, hours each, after the release's sign-off target |
+| `make decks-eco`, `make decks-130`, `make decks-130lp`, `make decks-130lp-top`, `make decks-130lp-merged`, `make decks-130sp`, `make decks-130sp-top`, `make decks-130sp-meco`, `make decks-130rs-top`, `make decks-half`, `make decks-half-top`, `make decks-half-merged` | the kit's extra DRC rules, hours each, after the release's sign-off target |
 
 Each sign-off target fails unless every run ends in SIGNOFF PASS and every
 check passes. Reports are under `build/signoff/`.
@@ -242,7 +284,7 @@ flow runs are listed with their versions and steps in
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, clock tree and routing scripts |
 | `checks/` | the project's own checks (`doc/checks.rst`) |
-| `eco/` | kit update and the ECO on the frozen databases; release 1.3's RTL and bench patches, spare mapping and metal-only ECO flow |
+| `eco/` | kit update and the ECO on the frozen databases; release 1.3's RTL and bench patches, spare mapping and metal-only ECO flow; the reset-crossing patch and its bench patches |
 | `grades/` | RTL patches of the speed grade, of its power revision and of the half-rate derivative, with the derivative's bench patch |
 | `power/` | register groups, power split and load duty scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
