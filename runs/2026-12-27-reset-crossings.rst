@@ -130,6 +130,14 @@ channel C at global route          49.2%                    59.2% (limit 60%)
 synthesized cells of the top       8,239                    8,283
 ================================== ======================== ========================
 
+Each chain then ran once more as one command on a clean clone of commit
+``3d30393`` with an empty build folder, ``make signoff-130rs`` and ``make
+signoff-half`` beside each other on eight threads each: both rebuilt their
+levels to the same four GDS MD5 sums, every sign-off run ended in SIGNOFF
+PASS with ``--release``, and the own checks and the hand-off timing passed,
+in 22 and 21 minutes. CI (``.ci/run``) passed 42 of 42 steps on a clean
+clone of the same commit with an empty HOME.
+
 Skew between the clocks
 -----------------------
 

@@ -156,8 +156,11 @@ Closed:
   included, after their run table rows were written by `--record`; the own
   checks, the ban check, the spare inventory, the gate-level `test_mode`
   check and hand-off timing within 0.042 ns; the skew of `axi_clk` against
-  `clk` that each top tolerates, in the integration notes. Every earlier
-  released layout was rebuilt with its release MD5 sum on the final scripts.
+  `clk` that each top tolerates, in the integration notes. One
+  `make signoff-130rs` and one `make signoff-half` on clean clones of
+  `3d30393` rebuilt the four GDS with the same MD5 sums and passed every
+  run and check, in 22 and 21 minutes. Every earlier released layout was
+  rebuilt with its release MD5 sum on the final scripts.
 
 Open:
 
