@@ -147,8 +147,9 @@ ends, and the access is then taken and answered normally.
 ================================================ =======================================
 access                                           held off while
 ================================================ =======================================
-any register marked core, COEF_SHADOW, GAIN      the core is in reset, and for up to 3
-                                                 axi_clk cycles after it leaves reset
+any register marked core, COEF_SHADOW, GAIN      the slave sees the core in reset, and for
+                                                 up to 3 axi_clk cycles after it leaves
+                                                 reset
 reads and writes of COEF_SHADOW, writes of COEF  SWAP_PENDING is 1
 every access                                     the AXI domain is in reset
 ================================================ =======================================
@@ -368,13 +369,19 @@ set in use, SET_SEL       the set in use takes SET_SEL, so  SET_SEL takes the se
                           a pending swap completes at once  a pending swap is completed or
                                                             cancelled (free) and none starts
 AXI transaction in        an accepted core-domain access    dropped without a response; a
-progress                  not yet answered ends with        core-domain write may or may not
-                          SLVERR and RDATA 0, exactly once, have taken effect
-                          unless it was taken at an edge
-                          after ``rst_n`` fell (see below).
-                          A write may or may not have taken
-                          effect. AXI-domain registers
-                          keep working
+progress                  not yet answered ends with        core-domain write whose READY
+                          SLVERR and RDATA 0, exactly once, has risen may or may not have
+                          unless it was taken at an edge    taken effect, even if it was not
+                          after ``rst_n`` fell (see below)  transferred
+                          or its response rises by the
+                          second rising edge of ``clk``
+                          after ``rst_n`` falls (the third
+                          where the fall meets an edge).
+                          The latter may instead be
+                          answered normally, with the state
+                          from before the reset. A write
+                          may or may not have taken effect.
+                          AXI-domain registers keep working
 coefficient and gain      kept                              kept
 SRAMs
 ========================= ================================= =================================
@@ -440,8 +447,8 @@ edge and three ``clk`` edges lie a full ``clk`` cycle after the assertion,
 and each synchroniser shows the reset at two ``axi_clk`` edges or more. The
 AXI side keeps a record of a core reset from the first edge at which its
 synchroniser shows it until it has seen the core out of reset between
-transactions, so even a minimum-length core reset ends an open access with
-SLVERR.
+transactions, so even a minimum-length core reset ends with SLVERR every
+open access whose response comes later.
 
 Releases 1.0 to 1.3 have no synchroniser between the domains. There the
 registers of each domain read the other domain's reset, toggles, request
@@ -529,14 +536,19 @@ the same cycle (release 1.3's ECO on) every case. A write that sets MASK_ALL hol
 counter read and an increment in the  The read returns the value before or after the
 same cycle                            increment (free).
 core reset and an accepted AXI        A core-domain access not yet answered ends with
-access                                SLVERR and RDATA 0, exactly once. Whether a write took
-                                      effect is free. One transferred at an edge after
-                                      ``rst_n`` fell is held, then carried out and answered
-                                      normally once the core has left reset. Where the fall
-                                      meets the transfer edge either may happen. An
-                                      AXI-domain access is answered normally.
-AXI reset and an accepted AXI access  No response. Whether a core-domain write took effect
-                                      is free.
+access                                SLVERR and RDATA 0, exactly once, unless its response
+                                      rises by the second rising edge of ``clk`` after
+                                      ``rst_n`` falls (the third where the fall meets an
+                                      edge). Such an access may instead be answered
+                                      normally, with the state from before the reset.
+                                      Whether a write took effect is free. One transferred
+                                      at an edge after ``rst_n`` fell is held, then carried
+                                      out and answered normally once the core has left
+                                      reset. Where the fall meets the transfer edge either
+                                      may happen. An AXI-domain access is answered
+                                      normally.
+AXI reset and an AXI access whose     No response. Whether a core-domain write took effect
+READY has risen                       is free, even if it was not transferred.
 core reset and a pending swap         The set in use takes SET_SEL at once.
 AXI reset and a pending swap          SET_SEL takes the set in use. Whether the swap took
                                       effect is free, and SWAP_PENDING reads 0 afterwards.

@@ -188,7 +188,12 @@ Open:
   mends (doc/releases.rst). In release 1.3.1 and the derivative a READY
   that has risen before `rst_n` falls cannot be withdrawn within the port
   budget, so such an access is still transferred, up to two `axi_clk`
-  cycles after the fall, and then held and answered normally. At an AXI
+  cycles after the fall, and then held and answered normally. An access
+  whose response rises by the second rising edge of `clk` after `rst_n`
+  falls may be answered normally with the state from before the reset, and
+  a core-domain write whose READY has risen before `axi_rst_n` falls may
+  take effect without a transfer (interface specification, sections Resets
+  and Requests that meet). At an AXI
   reset's assertion, `axi_clk` registers that the AXI reset leaves can load
   for one edge from a state passing through ACCEPT (design review, R6).
 - The kit's extra DRC rules on the merged top. On release 1.2's merged top
