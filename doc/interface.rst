@@ -400,8 +400,12 @@ behind it is in reset:
   cycles after ``rst_n`` falls (five ``clk`` cycles where the fall meets a
   ``clk`` edge), until the core has left reset.
 * A core-domain access transferred at an edge after ``rst_n`` fell is held
-  until the core has left reset, then carried out and answered normally. No
-  access reaches the core logic while it is in reset.
+  until the core has left reset, then carried out and answered normally. If
+  ``rst_n`` falls again before the first rising edge of ``clk`` after the
+  core has left reset, the access is held through that reset too. If it
+  falls after the second such edge, the access ends as any open access
+  does. In between, or where the fall meets one of these edges, either may
+  happen. No access reaches the core logic while it is in reset.
 
 READY and VALID change only at rising edges of ``axi_clk``, so the master
 and the slave agree on every transfer at any phase of either reset. A READY
@@ -544,9 +548,15 @@ access                                SLVERR and RDATA 0, exactly once, unless i
                                       Whether a write took effect is free. One transferred
                                       at an edge after ``rst_n`` fell is held, then carried
                                       out and answered normally once the core has left
-                                      reset. Where the fall meets the transfer edge either
-                                      may happen. An AXI-domain access is answered
-                                      normally.
+                                      reset. If ``rst_n`` falls again before the first
+                                      rising edge of ``clk`` after the core has left
+                                      reset, the access is held through that reset too.
+                                      If it falls after the second such edge, the access
+                                      ends as any open access does. In between, or where
+                                      the fall meets one of these edges, either may
+                                      happen. Where the first fall meets the transfer
+                                      edge either may happen. An AXI-domain access is
+                                      answered normally.
 AXI reset and an AXI access whose     No response. Whether a core-domain write took effect
 READY has risen                       is free, even if it was not transferred.
 core reset and a pending swap         The set in use takes SET_SEL at once.
